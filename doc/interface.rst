@@ -1,0 +1,276 @@
+Interface
+=========
+
+The texture cache `texture_cache` takes quad requests from the texture address
+stage of one shader core and returns sixteen decoded texels for each quad to the
+filter partition. Blocks that are not resident are fetched from the L1 texture
+memory and decoded from ETC2 RGB8. Control and status are reached over AHB-Lite
+on the fabric clock.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Kind
+     - Description
+   * - ``gpu_clk``
+     - clock
+     - 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``gpu_rst_n``
+     - reset, active low
+     - asserted asynchronously, released through a two-stage synchronizer
+   * - ``fabric_clk``
+     - clock
+     - 400 MHz in functional mode, 100 MHz in scan shift, asynchronous to ``gpu_clk``
+   * - ``fabric_rst_n``
+     - reset, active low
+     - asserted asynchronously, released through a two-stage synchronizer
+
+Every interface except AHB-Lite is in the ``gpu_clk`` domain. The block leaves
+reset two or three ``gpu_clk`` cycles after ``gpu_rst_n`` rises. A transfer
+offered in the first cycle after the reset pin rises is held by the source until
+the port is ready, as for any valid/ready transfer.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Description
+   * - ``quad_valid``
+     - in
+     - 1
+     - a quad request is offered
+   * - ``quad_ready``
+     - out
+     - 1
+     - the block accepts the offered quad at this edge
+   * - ``quad_block_address``
+     - in
+     - 31
+     - address of the 8-byte ETC2 RGB8 block (byte address divided by 8)
+   * - ``quad_texel_index``
+     - in
+     - 64
+     - bits ``4i+3:4i`` select the block texel returned as output texel ``i``
+   * - ``quad_end_of_batch``
+     - in
+     - 1
+     - the quad is the last of its tile
+   * - ``texel_valid``
+     - out
+     - 1
+     - sixteen texels of one quad are offered
+   * - ``texel_ready``
+     - in
+     - 1
+     - the filter accepts them at this edge
+   * - ``texel_quad_tag``
+     - out
+     - 12
+     - tag of the quad (see Quad tags)
+   * - ``texel_data``
+     - out
+     - 512
+     - bits ``32i+31:32i`` hold output texel ``i``
+   * - ``l1_req_valid``
+     - out
+     - 1
+     - a block fetch is requested
+   * - ``l1_req_ready``
+     - in
+     - 1
+     - the L1 accepts the request at this edge
+   * - ``l1_req_address``
+     - out
+     - 31
+     - block address to fetch
+   * - ``l1_req_tag``
+     - out
+     - 8
+     - line index that the response must carry back
+   * - ``l1_rsp_valid``
+     - in
+     - 1
+     - a block is returned
+   * - ``l1_rsp_ready``
+     - out
+     - 1
+     - the block accepts the response at this edge
+   * - ``l1_rsp_block``
+     - in
+     - 64
+     - the ETC2 block, bit 63 first (byte 0 of the block is bits 63:56)
+   * - ``l1_rsp_tag``
+     - in
+     - 8
+     - the ``l1_req_tag`` of the request that it answers
+   * - ``ahb_*``
+     - 
+     - 
+     - AHB-Lite slave: ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+       in; ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     - replaces each synchronized reset by its reset pin
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     - chains 0 to 15 in the ``gpu_clk`` domain, chain 16 in the ``fabric_clk`` domain
+
+A transfer on a valid/ready port happens at a rising edge of its clock at which
+valid and ready are both high. A source must hold valid and its payload until the
+transfer. Every output is driven by a register, so no input reaches an output in
+the same cycle.
+
+Data formats
+------------
+
+The texels of a block are numbered ``n = 4y + x``, with ``x`` across and ``y``
+down. A returned texel is RGBA8 with R in bits 7:0, G in 15:8, B in 23:16 and A
+in 31:24, and A is always 0xFF. Decoding follows ETC2 RGB8 in all five modes
+(individual, differential, T, H and planar), without punch-through alpha.
+
+The block hash is an XOR fold of the block address ``a``::
+
+   hash[9:0] = a[9:0] ^ a[19:10] ^ a[29:20] ^ {9'b0, a[30]}
+
+Its low six bits are the set index and its high four bits the partial tag. The
+cache line of a block is ``{set, way}``.
+
+Quad tags
+---------
+
+``texel_quad_tag`` is the number of quads accepted on the quad port since the
+``gpu_clk`` domain left reset, before this quad, modulo 4096. The first quad after
+reset has tag 0. Texels return in an order that the block chooses, and the
+filter matches them to its quads by tag. At most about 200 quads can be inside the
+block at once, so two quads inside the block never share a tag.
+
+Normal operation
+----------------
+
+Every accepted quad is returned exactly once, with its tag and with the sixteen
+texels that its indices select from its decoded block. The block accepts one quad
+per cycle while its sorting arrays have room, and returns one per cycle while
+``texel_ready`` is high. Quads are grouped into batches of up to 64 (the sizing
+parameter ``SORT_ENTRIES``) and each batch is looked up in order of its sort keys.
+A batch ends at a quad flagged ``quad_end_of_batch``, or earlier when its sorting
+array is full, and may run past the flag while the previous batch still drains.
+Each missing block is requested once from the L1 with the line index as its tag.
+Responses may return in any order and are accepted whenever a line buffer is free.
+
+In an idle block, a batch whose flagged quad is accepted at edge E starts its
+lookup with the quad of the smallest key in the cycle that ends at edge E+3
+(cycle 0 of that quad). A quad that hits a resident line is transferred on the
+texel port at the sixth edge after its cycle 0 while ``texel_ready`` is high, and
+never later than the seventh.
+
+Control and status registers
+----------------------------
+
+The registers are 32 bits wide, at word offsets of ``ahb_haddr``. Accesses of any
+size act on the whole register. The slave inserts no wait state and always
+answers OKAY. Offsets not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CONTROL
+     - read, write
+     - 0x3
+     - bit 0 intake enable, bit 1 counter enable
+   * - 0x04
+     - INVALIDATE
+     - read, write
+     - 0x0
+     - writing 1 to bit 0 starts an invalidate of every line; bit 0 reads 1 until it completes
+   * - 0x08
+     - STATUS
+     - read
+     - 0x1
+     - bit 0 idle, bit 1 batch in progress, bit 2 fill outstanding
+   * - 0x0C
+     - HIT_COUNT
+     - read, write
+     - 0
+     - quads that hit a resident line; any write clears it
+   * - 0x10
+     - DECODE_COUNT
+     - read, write
+     - 0
+     - blocks decoded; any write clears it
+
+STATUS, HIT_COUNT and DECODE_COUNT are copies that cross from the ``gpu_clk``
+domain and are a few cycles old when read. Idle means that no quad is inside the
+block and no fill is outstanding. Batch in progress means that intake or a sorting
+array holds a quad. Fill outstanding means that a line is in flight. The counters
+count while counter enable is 1 and wrap at 2^32.
+
+With intake enable at 0, ``quad_ready`` falls within four ``gpu_clk`` cycles and
+the filling batch closes as soon as the draining batch is empty, so that every
+accepted quad still returns.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two quads of one block in one batch or in batches close together
+     - one L1 request; the later quad waits for the same fill and returns the same texels
+   * - Two blocks with one hash in one batch
+     - their quads interleave by slot; each block gets its own line, one request each
+   * - A lookup of a line in the cycle of its fill write, or one cycle later
+     - the quad sees the line in flight, joins the wait list and is replayed from the line buffer or the line store
+   * - A response for a line that is not in flight
+     - accepted and dropped
+   * - Every way of a set locked or in flight
+     - the quad is retried later; the order of return is free
+   * - Invalidate while fills are outstanding or quads wait
+     - lookup is held until every fill and waiting quad has returned, then every line is cleared in one cycle
+   * - Quads accepted while an invalidate is pending
+     - may hit lines from before it; quads accepted after INVALIDATE reads 0 never do
+   * - A second write of 1 to INVALIDATE while one is pending
+     - ignored
+   * - Counter clear and counted event in one cycle
+     - the clear wins and the event is not counted
+   * - Counter write while counter enable is 0
+     - the counter is cleared
+
+Resets
+------
+
+A reset of the ``gpu_clk`` domain alone clears every quad, line, batch, queue,
+counter and the tag count. From the first ``gpu_clk`` edge after ``gpu_rst_n``
+falls until the domain leaves reset, ``quad_ready``, ``texel_valid``,
+``l1_req_valid`` and ``l1_rsp_ready`` are low. The L1 must drop the block's
+outstanding requests when ``gpu_rst_n`` is asserted. AHB-Lite keeps working, and
+an invalidate that was pending completes after the reset. STATUS reads idle once
+the copy has crossed.
+
+A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
+register copies to their reset values, and texture traffic keeps running. While
+``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
+writes have no effect and reads return 0.

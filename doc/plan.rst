@@ -1,0 +1,248 @@
+Specification
+=============
+
+The texture cache is one flat block, `texture_cache`, placed once in each of the
+ten shader cores of the GPU. It sorts each batch of quads by block hash, looks the
+sorted batch up in a 4-way cache of 256 decoded lines, fetches missing ETC2 RGB8
+blocks from the L1 texture memory, decodes them at eight texels per cycle, and
+replays sixteen 32-bit texels per quad to the filter partition. The ports,
+registers and the outcome of every request that meets another are given in
+Interface. This section gives the structure, the timing and the physical plan.
+
+Clocking and modes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``gpu_clk``
+     - ``fabric_clk``
+     - Case analysis
+   * - ``func``
+     - 1.0 ns
+     - 2.5 ns, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Timing is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, with 5%
+on-chip variation on cells and nets, 10% on the SRAM macros (which have a typical
+view only), 30 ps of setup and 8 ps of hold uncertainty. Functional registers use
+a synchronous reset or none, because the kit has no scan flip-flop with an
+asynchronous reset. The two reset synchronizers are the only asynchronous-reset
+registers, and their four stages stay off the scan chains. In ``test_mode`` each
+synchronized reset is replaced by its pin.
+
+.. list-table:: Port budgets in ``func``, from the mean clock arrival
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input delay
+     - Output delay
+   * - quad request
+     - west
+     - 450 ps
+     - 450 ps
+   * - texel output
+     - east
+     - 400 ps
+     - 400 ps
+   * - L1 request and response
+     - north
+     - 550 ps
+     - 550 ps
+   * - AHB-Lite
+     - west
+     - 1.0 ns of 2.5 ns
+     - 1.0 ns of 2.5 ns
+
+The budget of each interface applies to its handshake signals in both
+directions, so the first register behind every input and the register that drives
+every output are placed next to the pins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - intake
+     - ``quad_intake``
+     - two-entry input buffer, acceptance count (quad tag), hash and key, payload write one cycle after insertion
+   * - sorting arrays
+     - ``sort_array`` (two)
+     - systolic insertion sort of 16-bit keys, one key in or out per cycle
+   * - batch control
+     - ``batch_control``
+     - filling and draining roles, batch close, drain under ``drain_allow``
+   * - payload store
+     - ``payload_store``
+     - two 1R1W 128x64 macros side by side, one bank of 64 slots per batch
+   * - lookup
+     - ``tag_lookup``
+     - line state, partial tags, tag macros and write buffers, hit and miss decision, locks, victim choice, retry buffer, drain control, invalidate
+   * - L1 request queue
+     - ``l1_request_queue``
+     - eight-entry queue of misses
+   * - wait list
+     - ``wait_list``
+     - 32 quads whose line is in flight, matched on line index by each fill
+   * - decoder
+     - ``etc2_decoder``
+     - ETC2 RGB8 in all five modes, eight texels per cycle
+   * - line fill
+     - ``line_fill``
+     - response intake, four 512-bit line buffers, line store write, replay of waiting quads from the buffers
+   * - line store
+     - ``line_store``
+     - four 256x128 macros, one line read or write per cycle
+   * - replay
+     - ``texel_replay``
+     - source select, sixteen 16:1 selects of 32 bits, eight-place output queue
+   * - control
+     - ``ahb_control``, ``status_crossing``
+     - registers in the ``fabric_clk`` domain, counters in the ``gpu_clk`` domain, crossings
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper
+(``sram_1r1w_128x64``, ``sram_1rw_64x28``, ``sram_1rw_256x128``, ``clock_gate``,
+``sync_cell``, ``reset_sync``).
+
+Sort keys and batches
+---------------------
+
+The key is ``{hash[9:0], slot[5:0]}``, where the slot is the position of the quad
+in its batch. Sorting by key puts the quads of one block next to each other in
+arrival order, unless another block of the batch has the same hash, in which case
+the two interleave by slot. The payload (block address, indices and quad tag) is
+written to row ``{bank, slot}`` of the payload store one cycle after the key is
+inserted. The draining bank is read in cycle 1 of each lookup, so the last read of
+a bank and the first write of the next batch to that bank never fall in one cycle.
+
+The filling batch closes when its array is full, or when the draining array is
+empty and the filling array holds a quad flagged end-of-batch, or intake is
+disabled and the filling array is not empty. Until then the filling array takes
+quads past an end-of-batch flag, so batches of unequal length never stall intake.
+The roles swap without a bubble. ``SORT_ENTRIES`` may be set from 32 to 64
+without changing the key. Below 64 a 64-quad tile spans two batches.
+
+Each quad is tagged with its acceptance count. The count does not depend on how
+batches close, so the filter can always name the quad that a tag belongs to.
+
+Hit pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - 0
+     - the key leaves the draining sorting array
+   * - 1
+     - payload read; line state and partial tags of the set compared; tag macros of the candidate ways read
+   * - 2
+     - full tag compare against macros and write buffers; lock check; hit, pending or miss; victim allocated on a miss
+   * - 3
+     - line store read of the hit line
+   * - 4
+     - read data registered beside the texel select
+   * - 5
+     - texel select into the output register
+   * - 6
+     - ``texel_valid`` asserted
+
+No stage after cycle 0 stalls. A key is popped only while the wait list, the L1
+request queue and the retry buffer have room for every quad in cycles 0 to 2, and
+the output queue has a place for every quad in cycles 0 to 6. The output queue
+has eight places and is bypassed when empty, so a hit reaches the texel port in
+cycle 6, one cycle inside the seven that the filter's skid buffer allows, and a
+fall of ``texel_ready`` never loses a quad.
+
+Cache protocol
+--------------
+
+A line is resident, in flight (allocated, until its line store write) or invalid.
+A line is locked while any quad between cycle 2 and its replay names it: the
+replay stages, the wait list and the retry buffer. A victim is never locked,
+never in flight, and never a way whose two-entry tag write buffer is full.
+
+- Hit on a resident line: the quad is replayed from the line store.
+- Hit on a line in flight: the quad joins the wait list.
+- Miss: the victim is an invalid way, else the next usable way after the set's
+  round-robin pointer. Its tag is written through the write buffer of its way,
+  the line becomes in flight, a request tagged with the line index is queued and
+  the quad joins the wait list.
+- No usable way: the quad and its whole payload move to the retry buffer. An entry
+  is retried as soon as its set has a usable way and the wait list and request
+  queue have room. The drain is then held for one cycle and the retry takes cycle
+  1 of that slot.
+- Fill: the decoder writes texels 0 to 7, then 8 to 15, into a free line buffer.
+  The line is written to the line store in one cycle of a free slot and becomes
+  resident in that cycle. Waiting quads replay from the line buffer while it holds
+  the line, and from the line store after that.
+- A quad that enters the wait list compares its line with the line buffers and
+  with the line store writes of the current and previous cycles, so a quad that
+  saw its line in flight just before the write is still replayed.
+- A free slot is one that a missing or waiting quad leaves. When a decoded line or
+  a ready wait-list entry has waited 16 cycles for one, or every line buffer is
+  full, the drain is held for one cycle to make one.
+- Tag reads and writes share the single port of each tag macro. A lookup reads
+  only the ways whose partial tag matches. Buffered writes drain in cycles when
+  their way is not read, and every lookup compares the write buffers as well as
+  the macros. Consecutive quads of one set see the previous allocation through a
+  bypass from cycle 2.
+- Invalidate: the drain is held until cycles 0 to 2 hold no quad, no fill is
+  outstanding, and the wait list and retry buffer are empty. Every valid bit is
+  then cleared in one cycle and the drain is released.
+
+The wait list follows the miss buffer of Data_buf in "Preprocessing method for
+multi-core parallel access to the texture unit" (Computer & Digital Engineering,
+2019, no. 11), section 3.2.2, item 5: each returned block is compared with every
+waiting entry until all of its entries have been served.
+
+Throughput
+----------
+
+Each sorting array takes one key per cycle and the lookup drains one per cycle.
+Each quad takes exactly one replay slot. A hit uses the line store port in its
+slot, and a quad that misses or waits leaves its slot's port free for a line write
+and its replay slot free for a waiting quad. With at most one new block per two
+quads, writes never exceed the free slots, and the decoder at two cycles a block
+keeps pace. The block therefore sustains one quad per cycle in and out on average,
+provided that the L1 accepts a request every cycle and returns each block within
+24 cycles. Beyond that the wait list fills and the block slows down but stays
+correct.
+
+Both the decoder and the free slots run at full load at that bound, so the order
+of new blocks matters. Orders in which the hits of a batch cluster need more line
+buffers than four: a batch that ends in 32 hits followed by one that starts with
+32 hits needs 32. The rate of such a clustered order is measured by the cycle
+model and by the bench, and stands as an open limit of the design.
+
+Control
+-------
+
+The enables cross to ``gpu_clk`` through two-stage synchronizers. Invalidate and
+counter clears cross as toggles, and invalidate completion returns as a toggle.
+The counters live in the ``gpu_clk`` domain and are published to the fabric
+domain by a two-phase request and acknowledge toggle with held data. STATUS bits
+cross through two-stage synchronizers.
+
+Test
+----
+
+Full scan: 16 chains in the ``gpu_clk`` domain and one in the ``fabric_clk``
+domain, of even length, stitched by placement, never mixing domains and never
+ending on the first stage of a synchronizer. The scan ports are declared in the
+RTL with the outputs tied low, and the layout flow connects them. Clock gates sit
+on each sorting array (enabled while it fills or drains) and on the decoder
+(enabled while it holds a block), with ``scan_en`` as test enable. Each gate is
+also enabled while its domain's reset is asserted, so that the synchronous reset
+reaches the registers behind it.
