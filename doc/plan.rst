@@ -192,7 +192,10 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   saw its line in flight just before the write is still replayed.
 - A free slot is one that a missing or waiting quad leaves. When a decoded line or
   a ready wait-list entry has waited 16 cycles for one, or every line buffer is
-  full, the drain is held for one cycle to make one.
+  full, the drain is held for one cycle to make one. Behind traffic that leaves no
+  free slot, a ready waiter is therefore replayed within 17 cycles for each ready
+  waiter ahead of it, so a full wait list empties within 32 x 17 = 544 cycles of
+  its last fill.
 - Tag reads and writes share the single port of each tag macro. A lookup reads
   only the ways whose partial tag matches. Buffered writes drain in cycles when
   their way is not read, and every lookup compares the write buffers as well as
@@ -201,6 +204,33 @@ never in flight, and never a way whose two-entry tag write buffer is full.
 - Invalidate: the drain is held until cycles 0 to 2 hold no quad, no fill is
   outstanding, and the wait list and retry buffer are empty. Every valid bit is
   then cleared in one cycle and the drain is released.
+
+Rules settled by the protocol models
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The protocol models (see Protocol models) fixed these points, which the plan left
+open. Each has a counterexample when it is left out or changed.
+
+- Every quad in cycles 0 to 2 counts against the room of both the wait list and
+  the retry buffer. A retry is counted as the quad of cycle 0, and it needs no
+  room in the retry buffer, since it frees its own entry.
+- Priority in cycle 0: a drain hold for a free slot, then a retry, then a pop.
+  Retries go on while an invalidate is pending.
+- A quad entering the wait list is ready at once if its line is in a decoded line
+  buffer, if its decode completes in that cycle, or if its line store write falls
+  in that or the previous cycle.
+- The cycle-2 decision uses the line state read in cycle 1, corrected by the
+  allocation of the previous cycle. The full tag is the newest write-buffer entry
+  of the set, else the tag read from the macro.
+- A line written to the line store in cycle 2 of a lookup is still in flight for
+  that lookup's victim choice.
+- A free slot carries one line store write (the oldest full line buffer) and one
+  replay (the oldest ready waiter), which may read the buffer being written. A
+  waiter whose line is only in the line store needs a slot with no write.
+- An L1 response is accepted only while a line buffer is free and the decoder can
+  take a block.
+- A hit keeps its line locked until its line store read in cycle 3.
+- The round-robin pointer of a set moves to every victim chosen in it.
 
 The wait list follows the miss buffer of Data_buf in "Preprocessing method for
 multi-core parallel access to the texture unit" (Computer & Digital Engineering,
@@ -225,6 +255,41 @@ of new blocks matters. Orders in which the hits of a batch cluster need more lin
 buffers than four: a batch that ends in 32 hits followed by one that starts with
 32 hits needs 32. The rate of such a clustered order is measured by the cycle
 model and by the bench, and stands as an open limit of the design.
+
+The cycle model (``python3 model/cycle_model.py``, L1 latency 24, 8,192
+steady-state cycles) gives these rates in quads per 1,000 cycles. "Single" has
+only one-quad new blocks, "mixed" has new blocks of one to four quads, and
+"stress" is the clustered order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line buffers
+     - Wait entries
+     - Single
+     - Mixed
+     - Stress
+   * - 4
+     - 32
+     - 892
+     - 901
+     - 780
+   * - 8
+     - 64
+     - 980
+     - 989
+     - 833
+   * - 16
+     - 64
+     - 996
+     - 993
+     - 888
+
+At exactly one new block per two quads the decoder, the line store port and the
+replay slots are all fully loaded, so every slot that finds no ready waiter is
+lost for good and must be paid back by a drain hold. No size in the table reaches
+1,000, which the specification requires, and the design keeps four line buffers and
+32 wait entries until the rate is mended. This miss is listed as open.
 
 Control
 -------

@@ -18,7 +18,9 @@ module tb_texture_cache;
   // bounds stated by the bench
   localparam int INVALIDATE_BOUND = 600;
   localparam int INTAKE_OFF_BOUND = 10;
-  localparam int WAITING_BOUND = 400;
+  // 29 waiters at 17 cycles each behind all-hit traffic, plus up to 200 cycles of
+  // sorting, lookup, fill and replay, from the specification's starvation rule
+  localparam int WAITING_BOUND = 700;
   localparam int HIT_LATENCY_LIMIT = 7;
   localparam int WORKLOAD_RATE_GOAL = 1000;
   localparam int STEADY_WINDOW = 8192;
