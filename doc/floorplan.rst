@@ -1,0 +1,330 @@
+Floorplan
+=========
+
+The block is one flat level on ASAP7 with ten SRAM macros. The floorplan is
+derived from the synthesized netlist by the scripts in ``flow/``, which find the
+macros and ports by query, so the same scripts serve every netlist. The figures
+below are those of the current netlist (70,570 cells, 16,944 registers). The
+outline is fixed at RTL freeze.
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle, wider than tall, sized so that standard cells and
+macros fill 52% of the core when placement starts. The cell area counts each
+functional flip-flop at the area of its scan twin, because the scan cells are
+swapped in after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells, scan twins counted
+     - 12,072.3 um2
+   * - Macros (4 x 16.72 x 84, 4 x 14.63 x 6, 2 x 8.36 x 33.6)
+     - 6,530.8 um2
+   * - Core target, (12,072.3 + 6,530.8) / 0.52
+     - 35,775 um2
+   * - Core margin, four rows
+     - 1.08 um
+   * - Die
+     - 234.495 x 156.330 um
+   * - Core
+     - 232.308 x 154.170 um, 571 rows of 4,302 sites
+   * - Starting utilization
+     - 51.94%
+
+With the margin m and the core target A, the die height is
+H = (5m + sqrt(m^2 + 6A)) / 3, the root of (1.5H - 2m)(H - 2m) = A, rounded to
+whole rows, and the width is 1.5H. The margin keeps the core origin on the site
+and row grid. Signal routing uses M2 to M7. M1 carries only cell pins and rails,
+and M8 and M9 belong to the GPU top.
+
+Keep-out
+--------
+
+The sensor keep-out is a square of 6% of the die, sqrt(0.06 x 234.495 x 156.330)
+= 46.90 um on a side, centred at 65% of the width and 35% of the height
+(152.42, 54.72). Its edges are rounded to the site and row grid, which gives the box
+x 128.952 to 175.878 and y 31.320 to 78.300 (6.01% of the die). It holds a hard
+placement blockage and routing obstructions on M1 to M4. Rows stop 1.08 um short of
+it on every side, as they do at the macros, because the rails and via stacks of a
+row against its edge would lie within spacing of the obstructions.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Contents
+   * - A
+     - x 1.08 to 47.14, full height
+     - intake, both sorting arrays, payload macros
+   * - B
+     - x 47.14 to 128.95, y 1.08 to 86.16
+     - line store macros
+   * - C
+     - x 47.14 to 128.95, above B
+     - lookup, line state, tag macros, retry buffer
+   * - D
+     - x 128.95 to 233.39, above the keep-out
+     - decoder, line fill, wait list, L1 request queue
+   * - E
+     - x 175.88 to 233.39, up to the keep-out's top
+     - line read registers, texel select, output queue
+
+The region boxes guide the macro placement only. No cell is fenced, because a fence
+closes its area to every other cell in the placer. The placement stage reports the
+fill of each region's rows, and the first placement gave A 47%, B 55%, C 52%, D 49%
+and E 54%.
+
+Macros
+------
+
+Macro origins lie on the site grid across and on a 2.16 um grid up. The 2.16 um step
+is a multiple of both the row height (0.27 um) and the M4 track pitch (0.048 um), so
+the macro pins, which are all on M4 at one edge, land on tracks. Only R0 and MY are
+used, because a flip in y would move the pins off the tracks. Each macro has a halo
+of 1.08 um in which no rows are left. All macros are FIXED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - Line store 0 to 3
+     - (47.142, 2.160), (69.862, 2.160), (86.582, 2.160), (109.302, 2.160)
+     - MY, R0, MY, R0
+     - the two 6 um channels
+   * - Payload (``u_high``, ``u_low``)
+     - (36.612, 41.040), (36.612, 77.760)
+     - R0
+     - west, toward the sorting arrays
+   * - Tags 0 to 3
+     - x 79.218, y 88.560 to 114.480 in steps of 8.64
+     - R0
+     - west, toward the hash from region A
+
+The line store row is 4 x 16.72 + 2 x 6 = 78.88 um long. It ends 2.9 um west of the
+keep-out, and the rounding to sites leaves 2.93 um. Macro 0 is mirrored so that its
+pins face macro 1 across the first channel, and macros 2 and 3 repeat the pair. The
+payload macros stand at the east side of region A, 2.17 um west of the line store.
+The tag column is centred on the line store row, 2.4 um above it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``quad_*``, ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - west
+     - M4
+     - each interface grouped, positions chosen by the pin placer
+   * - ``texel_*``
+     - east
+     - M4
+     - grouped, below 1/4 of the keep-out's side above its top edge
+   * - ``l1_req_*``, ``l1_rsp_*``
+     - north
+     - M5
+     - grouped, east of the keep-out's west edge, over region D
+   * - ``gpu_clk``
+     - south
+     - M5
+     - middle of the edge
+   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 15
+     - south
+     - M5
+     - at (k + 0.5) / 16 of the core width, 1 um apart
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - south
+     - M5
+     - 1 um and 2 um east of the core's west edge
+   * - ``gpu_rst_n``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - chosen by the pin placer
+
+Pins keep 1.08 um from the die corners.
+
+Power grid
+----------
+
+Every fourth M6 and M7 track is reserved for the GPU top. With a 0.064 um track
+pitch, the three free tracks between two reserved ones take only minimum-width
+(0.032 um) wires, so each M6 and M7 strap is a group of three such wires. The
+reserved tracks are found from the obstructions that the manufacturability rules
+place on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch per net (um)
+     - Count (VDD, VSS)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+     - every row edge
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.216
+     - 10.8
+     - 22, 22, and 4 short straps per net beside macro halos and the keep-out
+   * - M6
+     - horizontal strap groups of 3 wires
+     - 0.032
+     - 10.24
+     - 16, 15 groups
+   * - M7
+     - vertical strap groups of 3 wires, the supply pins
+     - 0.032
+     - 5.12
+     - 46, 45 groups
+
+The M2 rails join M5 through via stacks at every crossing, and the macros' M4
+supply pins are joined by the M5 straps that cross them. Cuts on neighbouring
+minimum-width wires would stand 32 nm apart, under the 33 nm V5 and 45 nm V6
+spacing. So each M5 strap joins the outer wires of an M6 group with one cut
+0.078 um either side of its centre line and the middle wire with one cut on it,
+and M6 and M7 join only at the corners and the centre of each 3 x 3 crossing,
+where the diagonal gap is 45.3 nm. The grid generator neither makes V5 cuts to
+minimum-width M6 nor keeps two wires of one net on neighbouring tracks, so the
+flow draws the M6 and M7 groups and their cuts itself.
+
+The counts and pitches follow from a static estimate at 125 mW, which the placed
+netlist reads at SS with an input activity of 0.1 before the clock tree is built.
+That is 0.198 A at 0.63 V over 35,815 um2 of core. Resistances are the kit's
+per-layer values for minimum width, scaled to the strap width. The estimate assumes
+that the top's M8 straps of each net cross the M7 straps at least every 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Largest drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 0.6
+   * - M2 to M5 via stack
+     - 0.3
+   * - M5 straps between M6 groups
+     - 1.7
+   * - V5 cuts, five per crossing
+     - 1.5
+   * - M6 groups between M7 groups
+     - 0.7
+   * - V6 cuts, five per crossing
+     - 0.5
+   * - M7 groups between feed points 20 um apart
+     - 5.9
+   * - Sum, each rail
+     - 11.2 (1.8% of 0.63 V)
+
+The M7 groups dominate, and their drop grows with the square of the top's feed
+spacing.
+
+Scan
+----
+
+After the floorplan, every functional flip-flop (``DFFHQNx1``, ``x2``, ``x3`` of
+any threshold) is replaced by the scan flip-flop of the same drive and threshold
+(``SDFHx1``, ``x2``, ``x3``). The output stays QN, so the logic keeps its polarity.
+SE goes to ``scan_en``, and SI waits for stitching. The four stages of
+``u_gpu_reset_sync`` and ``u_fabric_reset_sync`` keep their asynchronous-reset cells
+and stay off the chains. The current netlist has 16,940 scan flip-flops.
+
+After global placement, each scan flip-flop's clock is traced back through clock
+gates and buffers to its clock port. The ``gpu_clk`` flip-flops are sorted by x
+and cut into 16 stripes of equal even length (1,050 or 1,052 now), and the
+``fabric_clk`` flip-flops form chain 16 (128 now). A chain runs north through the
+west half of its stripe and back south through the east half, from ``scan_in[k]``
+to ``scan_out[k]`` on the south edge. Since every stage inverts, each chain holds
+an even number of flip-flops. A domain with an odd count gets one added scan
+flip-flop at the end of its last chain, named ``scan_balance_<clock>``. It shares
+the clock of its neighbour and takes the scan data on both D and SI. No chain ends
+on a synchronizer's first stage. When the U order puts one last, it changes place
+with the nearest earlier flip-flop. The tie on each ``scan_out`` is removed and the
+port is driven by the last QN. The stitch writes ``build/layout/scan_chains.json``
+with each chain's clock, ports and flip-flops in order.
+
+Placement
+---------
+
+The manufacturability rules add routing obstructions on the reserved tracks, the
+M5 to M7 range for clock trunks, and one site of padding on each side of every cell
+with five or more signal pins. Their padding and clock layers hold for one session
+only, so the power grid, global placement and detailed placement stages each read
+them again. Global placement is timing-driven at a target density of the padded
+cells' share of the rows plus 0.10 (0.63 now). Detailed placement follows a design
+repair of slew, capacitance and fanout, which buffers ``scan_en`` and the new scan
+nets.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF, the starting DEF, the chain
+report and the flow scripts to the targets below and exits non-zero on any miss.
+``scripts/test_check_floorplan.sh`` shows that it fails on the bad inputs in
+``tests/cases/`` and passes on the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - Starting utilization
+     - 52% within 0.5 points, since whole rows and sites move it less than that
+   * - Outline
+     - wider than tall, aspect 1.5 within 0.002
+   * - Keep-out
+     - one square of 6% of the die within 0.6 um on a side, centre within 0.3 um,
+       obstructions on M1 to M4, no cell in it
+   * - Pins
+     - every signal port on its interface's edge, no pin above M7
+   * - Macros
+     - four line store, four tag and two payload macros, inside the die, no
+       overlap, R0 or MY, line store pairs facing across 6 um, payload and tag
+       pins facing west, line store at least 2.9 um west of the keep-out
+   * - Scan
+     - 16 ``gpu_clk`` and 1 ``fabric_clk`` chains of even length, each flip-flop
+       on one chain and clocked from its chain's clock, the chain connected from
+       ``scan_in`` to ``scan_out`` through buffers at most, no chain ending on a
+       synchronizer's first stage, no scan flip-flop left off
+   * - Layers
+     - no supply wire above M7, no ``set_routing_layers`` in the flow above M7
+
+Running
+-------
+
+The stages run from the make include in ``tools/``, each reading the previous
+database from ``build/layout/`` and writing its own database and DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make floorplan``
+     - floorplan, scan swap, taps, rules and power grid (``4_pdn``)
+   * - ``make global_place``
+     - timing-driven global placement (``5_global_place``)
+   * - ``make place``
+     - scan stitching, detailed placement, reports and ``placed.png``
+   * - ``make floorplan_check``
+     - the floorplan and scan check on the placed design
+   * - ``make floorplan_check_test``
+     - the check on its bad inputs and on the placed design
