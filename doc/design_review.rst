@@ -44,7 +44,7 @@ R-1 to R-6 come from a second review of the plan.
      - Three misses in sets s to s+2 pick way 0 while way 0 is read every cycle: a third write is lost from the two-entry buffer.
      - serious
      - A victim is never a way with a full write buffer; with no usable way the quad is retried.
-     - pipeline model; bench run ``test=oneset``
+     - pipeline model; bench run ``test=one_set``
    * - DR-7
      - The 6-bit batch number wraps while a quad of batch k waits, so two outstanding quads share a tag.
      - serious
@@ -64,7 +64,7 @@ R-1 to R-6 come from a second review of the plan.
      - The last 29 quads of a tile wait, then every later quad hits: no free slot ever comes.
      - serious
      - A ready line or entry that has waited 16 cycles holds the drain for one cycle.
-     - bench run ``test=starve``
+     - bench run ``test=starvation``
    * - DR-11
      - Region C (4,160 um2) must hold about 4,960 scan flip-flops, the tag macros and their logic, about 80% full.
      - serious
@@ -114,4 +114,4 @@ R-1 to R-6 come from a second review of the plan.
      - Nine sets hold four unlocked lines of one partial tag; nine new blocks fill every tag write buffer and the ninth quad retries, but no line ever unlocks to wake it.
      - serious
      - A retry entry is woken whenever its set has a usable way and the queues have room.
-     - pipeline model; bench run ``test=oneset``
+     - pipeline model; bench run ``test=one_set``

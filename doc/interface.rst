@@ -266,9 +266,14 @@ A reset of the ``gpu_clk`` domain alone clears every quad, line, batch, queue,
 counter and the tag count. From the first ``gpu_clk`` edge after ``gpu_rst_n``
 falls until the domain leaves reset, ``quad_ready``, ``texel_valid``,
 ``l1_req_valid`` and ``l1_rsp_ready`` are low. The L1 must drop the block's
-outstanding requests when ``gpu_rst_n`` is asserted. AHB-Lite keeps working, and
-an invalidate that was pending completes after the reset. STATUS reads idle once
-the copy has crossed.
+outstanding requests when ``gpu_rst_n`` is asserted. AHB-Lite keeps working. An
+invalidate that was pending completes, either at the reset or by a run just after
+it. Because the ``gpu_clk`` side of the invalidate handshake restarts from its
+reset value, INVALIDATE may also read 1 for a few cycles after a ``gpu_clk``
+reset that no write preceded, and the block then runs one invalidate of its
+already empty lines. STATUS reads idle once the copy has crossed. The counter
+copies are republished within about 15 ``gpu_clk`` cycles of the domain leaving
+reset.
 
 A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
 register copies to their reset values, and texture traffic keeps running. While

@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+# a stage is redone when the content of its inputs changes, not their dates
+SOURCE_TIMES := $(shell python3 scripts/keep_source_times.py)
+
+include tools/tools.mk
+include tools/layout.mk
+include tools/backend.mk
+include tools/checks.mk
+
+SIGNOFF_CONFIG = signoff/texture_cache.toml
+SIGNOFF_JOBS ?= 8
+PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
+
+.DEFAULT_GOAL := all
+.PHONY: all handoff test bench mutants early ci signoff model clean
+
+all: handoff
+
+handoff: final views
+
+# reference model and decoder against an independent package
+test:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+
+early: $(LAYOUT_DIR)/7_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# what every landing runs
+ci: test bench place floorplan_check floorplan_check_test
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_detail_place.v
+	$(MAKE) early
+
+# every level from a clean checkout, then the sign-off command and the project's own checks
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks test-checks
+
+model:
+	sh model/murphi/run_models.sh
+
+clean:
+	rm -rf build/*
