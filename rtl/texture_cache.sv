@@ -1,5 +1,5 @@
 module texture_cache #(
-  parameter int SORT_ENTRIES = 64
+  parameter int SORT_ENTRIES = 32
 ) (
   input  logic         gpu_clk,
   input  logic         gpu_rst_n,
