@@ -7,7 +7,7 @@ EQUIV = eqcheck
 OPENROAD_EXE = $(shell command -v $(PNR))
 
 TOP = texture_cache
-SORT_ENTRIES = 64
+SORT_ENTRIES = 32
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
