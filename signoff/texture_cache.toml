@@ -1,10 +1,13 @@
-include = "signoff/texture_cache.limits.toml"
+include = ["signoff/texture_cache.limits.toml", "signoff/texture_cache.power.toml"]
 design = "design.json"
+
+[vars]
+layout = "build/layout"
 
 [files]
 synth = "build/synth/texture_cache.synth.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
