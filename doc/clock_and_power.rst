@@ -1,0 +1,159 @@
+Clock tree and power grid
+=========================
+
+Clock tree
+----------
+
+``gpu_clk`` enters on M5 at the middle of the south edge and drives one balanced
+tree of LVT buffers: a BUFx24 at the root and BUFx4, BUFx8 and BUFx12 below it.
+``fabric_clk`` enters on the west edge with the AHB-Lite port and gets a two-level
+tree of the same cells. Both trees are built by ``flow/cts.tcl`` with a skew bound
+of 40 ps. The port-skew window for ASAP7 is 5% of the period or 30 ps from the
+mean arrival of the port registers. A spread of 40 ps that is centred on the mean
+keeps every port register within 20 ps of it, inside the tighter of the two.
+
+The three clock gates (one on each sorting array and one in the decoder) are
+nodes of the tree. Each gate is driven from an upper level, and the registers
+behind it hang on a branch of their own that is balanced against the rest. A gate
+therefore sees the clock about 135 ps before the last register, and
+``report_clock_skew`` counts that clock gating check as skew (180 ps at SS).
+The register-to-register skew is the figure in the table below.
+
+The nets from the clock pin to the last branching buffer are routed on M5 to M7,
+as the manufacturability rules require. The flow gives them that layer range in
+the router, while the leaf nets use M2 to M7. The upper half of the tree also gets
+the router's non-default rule of double spacing.
+
+A tree buffer under an M5 strap cannot take its via straight up, so the router
+reaches M5 with a jog of 0.3 to 0.5 um on M4 beside the strap, and the trunk rule
+counts that jog. After the tree is built, every clock buffer within 0.3 um of an
+M5 strap is moved beside it and fixed there (110 of 506 in this build). Of the 47
+trunk nets of the routed block, 4,234 um lie on M5 to M7 and 23 um on M2 to M4.
+The manufacturability check still counts 13 segments below M5, against 49 before
+the buffers were moved (see Open items).
+
+The platform estimates clock wires at 51 ohm/um, but the trunk runs on M5 to M7
+(19 ohm/um and less) and the leaves are short. The clock stages therefore
+estimate clock wires with M5 values.
+
+``scan_en`` reaches 17,032 scan flip-flops and three clock gates through a
+buffer tree. It is held by case analysis in ``func``, so the clock tree stage
+repairs it explicitly as a case-analysis port.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin loads 25 fF. The tree builder would put the ten macros on a
+tree of their own and clock them well ahead of the registers, so their clock pins
+are disconnected before the tree is built. Afterwards each macro gets a BUFx12 of
+its own near its clock pin, fed two levels above the nearest leaf buffer. The
+macros then clock 17 to 48 ps ahead of the registers at SS. This eases the 50 ps
+input hold that the macros need at every corner and gives the 512-bit read path
+more time. Hung directly on a leaf, the macros clocked about 100 ps after the
+registers, and fed one level above the leaves the hold buffers doubled.
+
+Results
+~~~~~~~
+
+The figures come from the routed block with parasitics extracted by the
+platform's rules. The SRAM arrivals and hold slacks rest on the macros' typical
+view, so they are estimates.
+
+.. list-table:: ``gpu_clk`` tree
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Register latency
+     - 267 to 291 ps
+     - 139 to 155 ps
+   * - SRAM clock pin latency
+     - 244 to 250 ps
+     - 132 to 135 ps
+   * - Port registers (4,839), mean latency
+     - 277 ps
+     - 148 ps
+   * - Port registers, spread from the mean
+     - -5.1 to +12.9 ps
+     - -4.0 to +6.5 ps
+   * - Worst setup slack
+     - +23.7 ps
+     - +209.5 ps
+   * - Worst hold slack
+     - +26.6 ps
+     - +9.9 ps
+
+.. list-table:: Tree size
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+     - Skew at the tree stage
+   * - ``gpu_clk``
+     - 16,906
+     - 490 and 10 for the SRAMs
+     - 6
+     - 10.1 ps
+   * - ``fabric_clk``
+     - 130
+     - 6
+     - 2
+     - 1.7 ps
+
+Latencies include the 5% derate (late at SS, early at FF). Timing repair after the
+tree aims at 10 ps of setup margin and 10 ps of hold margin at both corners. The
+hold margin covers the change from estimated to extracted parasitics and the
+4 to 6 ps by which hold inside a block reads worse in flat timing at the top.
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl``. Rails on M1 and M2 follow every row, M5
+carries vertical straps, and M6 and M7 carry straps made of minimum-width wires.
+Every fourth M6 and M7 track is reserved for the GPU top, and the free tracks
+between two reserved ones leave room for minimum-width wires only. Each M6 and M7
+strap is therefore three 0.032 um wires on the three free tracks between two
+reserved ones. The M7 straps are the block's supply pins, where the GPU top's
+M8 lands. The SRAMs have their supply pins on M4, and the M5 straps that cross
+them connect to them.
+
+.. list-table:: Grid as built
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch of one net
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - VDD and VSS straps, 0.288 um apart
+     - 0.216 um
+     - 10.8 um
+   * - M6
+     - groups of three wires, VSS 5.12 um from VDD
+     - 3 x 0.032 um
+     - 10.24 um
+   * - M7
+     - groups of three wires, VSS 2.56 um from VDD
+     - 3 x 0.032 um
+     - 5.12 um
+
+The build has 26 M5 straps, 16 M6 and 46 M7 strap groups for VDD, and 26, 15 and
+45 for VSS, with 10,595 vias on the M6 and M7 straps. Static IR drop was not
+measured in the layout flow, so the 3% limit rests on the sign-off run.
+
+Open items
+----------
+
+The manufacturability check counts 13 clock trunk segments below M5. Eleven are
+M4 wires and via pads of jogs of 0.3 to 1.3 um beside six buffers whose straight
+via to M5 is blocked, among them the root buffer of ``gpu_clk``, which stays under
+the strap of a line store pin channel. Two are M2 wires that join the inputs of
+two neighbouring buffers on one net. The check accepts pin access within 0.25 um
+only.
