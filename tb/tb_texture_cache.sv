@@ -26,6 +26,9 @@ module tb_texture_cache;
   localparam int STEADY_WINDOW = 8192;
   localparam int STALL_LIMIT = 4000;
 
+  // entries per sorting array at the design's sizing; a longer tile spans two batches
+  localparam int BATCH_QUADS = 32;
+
   // clocks and resets
   real period_ns = 1.0;
   logic gpu_clk = 1'b0;
@@ -333,7 +336,7 @@ module tb_texture_cache;
   endfunction
 
   // exactly 32 new blocks in every 64 quads, in groups of one to four quads; the other
-  // quads hit blocks that were new two and three batches earlier, which are resident
+  // quads hit blocks that were new two and three tiles earlier, which are resident
   task automatic make_workload_batch(output quad_t batch [$]);
     logic [30:0] fresh [$];
     logic [30:0] pool [$];
@@ -373,8 +376,9 @@ module tb_texture_cache;
     end
   endtask
 
-  // alternating orders: 32 new blocks of one quad sort ahead of 32 hits, then 32 hits sort
-  // ahead of 32 new blocks, so that 64 hits meet at every second batch boundary
+  // alternating orders: new blocks of one quad sort ahead of the hits in one batch and
+  // behind them in the next, so that the hits of two batches meet at every second boundary.
+  // A tile is one full batch, because a split tile would mix the two halves.
   task automatic make_clustered_batch(output quad_t batch [$]);
     logic [30:0] fresh [$];
     logic [30:0] pool [$];
@@ -383,13 +387,13 @@ module tb_texture_cache;
     batch.delete();
     hits_last = (batch_number % 2 == 0);
     pool = history[history.size() - 3];
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < BATCH_QUADS / 2; j++) begin
       fresh.push_back(next_set_block(hits_last ? 4'($urandom_range(7)) : 4'($urandom_range(15, 8))));
       batch.push_back(make_quad(fresh[j]));
       batch.push_back(make_quad(pool[j]));
     end
     batch.shuffle();
-    batch[63].end_of_batch = 1'b1;
+    batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
     history.push_back(fresh);
     if (history.size() > 8) begin
       void'(history.pop_front());
@@ -660,7 +664,9 @@ module tb_texture_cache;
     logic [31:0] hits;
     logic [31:0] hits_now;
     logic [31:0] decodes;
+    logic [30:0] resident [$];
     int unsigned requests;
+    int cycles;
 
     step("misses then hits");
     for (int i = 0; i < 16; i++) begin
@@ -766,6 +772,33 @@ module tb_texture_cache;
     push_blocks(batch);
     push_blocks(batch);
     wait_drained();
+
+    // Each pass gives every set one block under a partial tag of its own, so that no lookup
+    // reads a tag macro and every buffered tag write drains at once. Tiles of 16 keep the
+    // wait list short.
+    step("four blocks in every set of an empty cache all stay resident");
+    invalidate(INVALIDATE_BOUND, cycles);
+    resident.delete();
+    for (int way = 0; way < 4; way++) begin
+      for (int tile = 0; tile < 4; tile++) begin
+        blocks.delete();
+        for (int index = 16 * tile; index < 16 * tile + 16; index++) begin
+          blocks.push_back(fresh_block({4'(way), 6'(index)}));
+        end
+        push_blocks(blocks);
+        wait_drained();
+        resident = {resident, blocks};
+      end
+    end
+    read_counters(hits, decodes);
+    requests = l1.request_count;
+    resident.shuffle();
+    push_blocks(resident);
+    wait_drained();
+    if (l1.request_count != requests) begin
+      bench_fail($sformatf("%0d of 256 blocks, four in each set, were fetched again", l1.request_count - requests));
+    end
+    expect_counters(hits + 256, decodes, "256 blocks, four in each set");
   endtask
 
   // random traffic with backpressure on both outputs
@@ -925,15 +958,66 @@ module tb_texture_cache;
       bench_fail($sformatf("a quad took %0d cycles, more than %0d, behind all-hit traffic",
                            scoreboard.longest_latency, WAITING_BOUND));
     end
+
+    // the gap between the waves sweeps the second wave's fills across the writes and
+    // replays of the first, so that the line buffers are reclaimed in many orders
+    step("two waves of misses behind all-hit traffic");
+    for (int gap = 0; gap < 64; gap += 4) begin
+      batch.delete();
+      for (int wave = 0; wave < 2; wave++) begin
+        for (int i = 0; i < 4; i++) begin
+          logic [30:0] address;
+          address = random_block();
+          repeat (3) batch.push_back(make_quad(address));
+        end
+        repeat ((wave == 0) ? gap : 200) batch.push_back(make_quad(pick(warm_pool)));
+      end
+      batch[batch.size() - 1].end_of_batch = 1'b1;
+      push_batch(batch);
+      wait_drained();
+    end
   endtask
 
-  // DR-6: one set, and nine sets whose reads keep the tag write buffers full
+  // DR-6: sets whose reads keep the tag write buffers full, and one set under random traffic
 
   task automatic test_one_set();
     logic [30:0] resident [9] [$];
     logic [30:0] batch [$];
+    logic [30:0] newest [$];
     logic [30:0] miss;
+    int unsigned requests;
 
+    // Eight sets are filled under one partial tag, so that every lookup in them reads all
+    // four ways and no tag write drains. They are loaded one block at a time, which leaves
+    // their round-robin pointers equal, so each pair of sets in a round queues two writes
+    // on one way.
+    step("second tag writes queued behind reads of their way");
+    for (int way = 0; way < 4; way++) begin
+      for (int index = 0; index < 8; index++) begin
+        push_one(fresh_block({4'd9, 6'(40 + index)}));
+        wait_drained();
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      newest.delete();
+      batch.delete();
+      for (int index = 0; index < 8; index++) begin
+        newest.push_back(fresh_block({4'd9, 6'(40 + index)}));
+        batch = {batch, newest[index], newest[index], newest[index]};
+      end
+      requests = l1.request_count;
+      push_blocks(batch);
+      wait_drained();
+      push_blocks(newest);
+      wait_drained();
+      if (l1.request_count - requests != 8) begin
+        bench_fail($sformatf("8 new blocks, each looked up four times, made %0d L1 requests",
+                             l1.request_count - requests));
+      end
+    end
+
+    step("nine sets, a miss between hits in each");
+    batch.delete();
     for (int s = 0; s < 9; s++) begin
       for (int w = 0; w < 4; w++) begin
         resident[s].push_back(fresh_block({4'd7, 6'(10 + s)}));
@@ -1037,6 +1121,42 @@ module tb_texture_cache;
     push_one(random_block());
     wait_drained();
     expect_counters(0, 1, "counters after a gpu reset");
+
+    // behind all-hit traffic a decoded line waits up to 16 cycles for a free slot, so a reset
+    // a few fills into a miss burst finds line buffers reserved, half written or held
+    step("gpu reset while decoded lines wait for a free slot");
+    l1.set_latency(24, 24, 1'b0);
+    l1.set_ready_random(100);
+    for (int round = 0; round < 6; round++) begin
+      int unsigned responses;
+      warm_up(1);
+      responses = l1.response_count;
+      for (int i = 0; i < 24; i++) begin
+        push_one(random_block());
+      end
+      start_feeder(STYLE_HITS);
+      wait (l1.response_count >= responses + 2 + 2 * round);
+      wait_cycles(round % 3);
+      gpu_reset(4);
+      stop_feeder();
+      wait_drained(8000);
+      expect_status(STATUS_IDLE, "STATUS after a gpu reset with fills in the line buffers");
+      invalidate(INVALIDATE_BOUND, cycles);
+    end
+    l1.set_latency(10, 40, 1'b1);
+
+    // in test mode the pin drives the gpu reset directly, as in a capture cycle; the reset
+    // is held for ten edges so that the decoder's latency checks see no block across it
+    step("gpu reset in test mode, traffic running");
+    test_mode = 1'b1;
+    start_feeder(STYLE_RANDOM);
+    wait_cycles(300);
+    gpu_reset(10);
+    wait_cycles(300);
+    stop_feeder();
+    wait_drained(8000);
+    test_mode = 1'b0;
+    expect_status(STATUS_IDLE, "STATUS after a gpu reset in test mode");
 
     step("fabric reset alone, traffic running");
     start_feeder(STYLE_RANDOM);
@@ -1263,14 +1383,13 @@ module tb_texture_cache;
     history.delete();
     for (int k = 0; k < 3; k++) begin
       logic [30:0] list [$];
-      for (int j = 0; j < 32; j++) begin
+      for (int j = 0; j < BATCH_QUADS / 2; j++) begin
         list.push_back(next_set_block((k % 2 == 0) ? 4'($urandom_range(15, 8)) : 4'($urandom_range(7))));
       end
       history.push_back(list);
       warm = {warm, list};
     end
-    push_blocks(warm[0:63]);
-    push_blocks(warm[64:95]);
+    push_blocks(warm);
     wait_drained();
     batch_number = 0;
     start_feeder(STYLE_CLUSTERED);
@@ -1301,11 +1420,12 @@ module tb_texture_cache;
     $display("workload: input %0d, output %0d quads per 1000 cycles", input_rate, output_rate);
     recent = {history[history.size() - 2], history[history.size() - 3]};
 
-    step("isolated all-hit batches of 1, 8, 24 and 48 quads");
+    // each batch must fit one sorting array, or it is split and the pop edges move
+    step("isolated all-hit batches of 1, 8, 24 and 32 quads");
     isolated_hit_batch(recent[0:0]);
     isolated_hit_batch(recent[1:8]);
     isolated_hit_batch(recent[9:32]);
-    isolated_hit_batch({recent[33:63], recent[0:16]});
+    isolated_hit_batch(recent[64 - BATCH_QUADS:63]);
 
     // the rate is held to its bar of 1,000 by the sign-off goal on this figure, so that
     // a rate miss leaves the run's functional checks usable for mutants and gate runs
