@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 8
 PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
 
 .DEFAULT_GOAL := all
-.PHONY: all handoff test bench mutants early ci signoff model clean
+.PHONY: all handoff test bench function early ci signoff model clean
 
 all: handoff
 
@@ -25,16 +25,17 @@ test:
 	python3 -m pytest -q tests
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
+# the bench's checks of the RTL that every landing runs
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 early: $(LAYOUT_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # what every landing runs
-ci: test bench place floorplan_check floorplan_check_test
+ci: test function place floorplan_check floorplan_check_test
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_detail_place.v
 	$(MAKE) early
 

@@ -56,12 +56,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are decoded on whole words, every access acts on the whole register, only transfer type bit 1 tells an active transfer from idle, and no register has a write field above bit 1"
+
+# held counter copies come first, so the synchroniser entry below does not take them
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.hit_count_held*", "u_status_crossing.decode_count_held*"]
+reason = "counter copies are held in the gpu domain and captured in the fabric domain only when the synchronized publish toggle changes"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status_crossing.*"]
+from = ["u_status_crossing.*", "u_ahb_control.control_counter_enable", "u_ahb_control.control_intake_enable"]
 reason = "enables, invalidate and clear toggles, publish request and acknowledge, and status bits each pass a two-stage sync_cell"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_status_crossing.*hit_count_held*", "u_status_crossing.*decode_count_held*"]
-reason = "counter copies are held in the gpu domain and captured in the fabric domain only when the synchronized publish toggle changes"
+scheme = "reset"
+modes = ["func"]
+from = ["gpu_rst_n"]
+to = ["u_gpu_reset_sync.first_stage", "u_gpu_reset_sync.second_stage"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.first_stage", "u_fabric_reset_sync.second_stage"]
+reason = "asserted asynchronously, released through the two-stage reset synchronizer"
