@@ -24,13 +24,20 @@ as the manufacturability rules require. The flow gives them that layer range in
 the router, while the leaf nets use M2 to M7. The upper half of the tree also gets
 the router's non-default rule of double spacing.
 
-A tree buffer under an M5 strap cannot take its via straight up, so the router
-reaches M5 with a jog of 0.3 to 0.5 um on M4 beside the strap, and the trunk rule
-counts that jog. After the tree is built, every clock buffer within 0.3 um of an
-M5 strap is moved beside it and fixed there (110 of 506 in this build). Of the 47
-trunk nets of the routed block, 4,234 um lie on M5 to M7 and 23 um on M2 to M4.
-The manufacturability check still counts 13 segments below M5, against 49 before
-the buffers were moved (see Open items).
+Every cell with a pin on a trunk net (the tree buffers, the SRAM clock buffers and
+the clock gates, 504 cells) must take its via stack straight up to M5, because the
+manufacturability check counts any trunk wire on M1 to M4 that lies more than
+0.25 um from a pin. Three placements prevented that: a cell under or beside an M5
+strap, a cell in a line store pin channel or at the keep-out, where M4 is full, and
+two trunk cells side by side, whose inputs the router joined on M2. After the tree
+and the SRAM clock buffers are built, each trunk cell therefore moves to the nearest
+legal site whose edges stand at least 0.5 um from every M5 strap, 3.5 um from every
+macro and from the keep-out, and 1.5 um from any other trunk cell within one row.
+The cells are then fixed and kept from the repairs that follow (157 cells moved in
+this build, none further than a few rows). In the routing stages each trunk net
+also gets the router's own layer range of M5 to M7, which pin access alone may
+leave. The router command for it is named in the make include of the layout tools,
+so a router without such a command skips this step.
 
 The platform estimates clock wires at 51 ohm/um, but the trunk runs on M5 to M7
 (19 ohm/um and less) and the leaves are short. The clock stages therefore
@@ -78,11 +85,11 @@ view, so they are estimates.
      - -5.1 to +12.9 ps
      - -4.0 to +6.5 ps
    * - Worst setup slack
-     - +23.7 ps
-     - +209.5 ps
+     - +26.5 ps
+     - +219.0 ps
    * - Worst hold slack
-     - +26.6 ps
-     - +9.9 ps
+     - +26.0 ps
+     - +8.1 ps
 
 .. list-table:: Tree size
    :header-rows: 1
@@ -93,15 +100,20 @@ view, so they are estimates.
      - Levels
      - Skew at the tree stage
    * - ``gpu_clk``
-     - 16,906
-     - 490 and 10 for the SRAMs
+     - 15,818
+     - 479 and 10 for the SRAMs
      - 6
-     - 10.1 ps
+     - 13.2 ps
    * - ``fabric_clk``
      - 130
-     - 6
+     - 12
      - 2
-     - 1.7 ps
+     - 0.7 ps
+
+The slack rows and the tree size are those of the current build. The latency rows
+come from the build before the trunk cells were moved and the flip-flops were held
+to LVT, and were not measured again. The extracted register latency at SS now
+reaches 336 ps, against 291 ps before.
 
 Latencies include the 5% derate (late at SS, early at FF). Timing repair after the
 tree aims at 10 ps of setup margin and 10 ps of hold margin at both corners. The
@@ -151,9 +163,8 @@ measured in the layout flow, so the 3% limit rests on the sign-off run.
 Open items
 ----------
 
-The manufacturability check counts 13 clock trunk segments below M5. Eleven are
-M4 wires and via pads of jogs of 0.3 to 1.3 um beside six buffers whose straight
-via to M5 is blocked, among them the root buffer of ``gpu_clk``, which stays under
-the strap of a line store pin channel. Two are M2 wires that join the inputs of
-two neighbouring buffers on one net. The check accepts pin access within 0.25 um
-only.
+The trunk check reaches zero only with both measures. With the cells moved but
+without the router's layer range, 30 segments were left on five nets: M2 wires of
+1.6 um from each clock gate output to the root buffer of its branch, and M4 runs of
+up to 4.6 um between leaf buffers over the first sorting array. A router without a
+layer range for single nets will need another way to hold those nets to M5 to M7.

@@ -245,7 +245,12 @@ any threshold) is replaced by the scan flip-flop of the same drive and threshold
 (``SDFHx1``, ``x2``, ``x3``). The output stays QN, so the logic keeps its polarity.
 SE goes to ``scan_en``, and SI waits for stitching. The four stages of
 ``u_gpu_reset_sync`` and ``u_fabric_reset_sync`` keep their asynchronous-reset cells
-and stay off the chains. The current netlist has 16,940 scan flip-flops.
+and stay off the chains. The current netlist has 15,944 scan flip-flops.
+
+Flip-flops are LVT throughout. Synthesis maps them to LVT, and the RVT and SLVT
+variants of ``SDFH`` and ``DFFASRHQN`` are barred in every later stage. Without
+that bar, the area recovery of timing-driven global placement turned 14,948 of the
+scan flip-flops into RVT cells.
 
 After global placement, each scan flip-flop's clock is traced back through clock
 gates and buffers to its clock port. The ``gpu_clk`` flip-flops are sorted by x
@@ -272,6 +277,16 @@ them again. Global placement is timing-driven at a target density of the padded
 cells' share of the rows plus 0.10 (0.63 now). Detailed placement follows a design
 repair of slew, capacitance and fanout, which buffers ``scan_en`` and the new scan
 nets.
+
+Every switching port has a buffer of its own, placed next to its pin. The buffers
+are inserted at the start of detailed placement, after scan stitching has given
+``scan_in`` and ``scan_out`` their loads and drivers, and repairs keep them. The port
+buffer command leaves out ports under case analysis, so ``scan_en`` and
+``test_mode`` each get a ``BUFx4`` inserted by hand, which is kept from later
+repairs. The clock ports feed the roots of their trees, constant outputs stay on
+their tie cells, and the 36 unread AHB-Lite inputs have no load. The stage stops
+with an error if any other port still drives or is driven by logic directly. The
+current netlist has 826 port buffers.
 
 Checks
 ------
@@ -306,6 +321,37 @@ report and the flow scripts to the targets below and exits non-zero on any miss.
        synchronizer's first stage, no scan flip-flop left off
    * - Layers
      - no supply wire above M7, no ``set_routing_layers`` in the flow above M7
+
+Abstract
+--------
+
+The LEF abstract for the GPU top is written from the routed block. Below M6 it
+keeps the obstructions that the abstract writer derives from the block's own
+shapes, and it adds the keep-out box as an obstruction on each of M1 to M4. M6 and
+M7 are written anew, because the writer closes both layers over the whole block.
+Each run of three free tracks between two reserved tracks becomes one obstruction
+across the block, whose edges stand one minimum spacing (0.032 um) from the metal of
+the reserved tracks on either side. The reserved tracks themselves stay open. On M7
+the runs that carry the supply pins are left to the pins.
+
+The abstract is read back after it is written, together with the routed database
+and the rules file, and the view stage fails unless every check below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the current block
+   * - No M6 or M7 obstruction within spacing of a reserved track
+     - 0 of 597 (M6) and 0 of 895 (M7) reserved tracks touched
+   * - Every free M6 and M7 track closed over the block, or a supply pin on it
+     - 0 of 1,791 (M6) and 0 of 2,687 (M7) free tracks open
+   * - Keep-out closed on M1, M2, M3 and M4
+     - closed on all four
+
+The abstract of the previous flow fails the same check with every reserved track
+covered and the keep-out open on M2 to M4. ``make check-abstract
+ABSTRACT_LEF=FILE`` runs the check on any abstract.
 
 Running
 -------

@@ -30,7 +30,7 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/restrictions.tcl
 
 # cells kept out of repairs, as in synthesis
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG* DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -161,98 +161,147 @@ dict for {inst_name entries} $sram_pins_by_inst {
 }
 detailed_placement
 
-# tree buffers clear of the M5 straps
-# A tree buffer under an M5 strap cannot take its via straight up, and the router
-# then jogged 0.3 to 0.5 um on M4 beside the strap, which the trunk rule counts.
-# Such buffers move beside the strap, 0.3 um clear, and stay fixed there.
-set clearance [expr {round(0.3 * $dbu)}]
-set bands {}
+# clock trunk cells
+# The trunk rule counts every wire below M5 on the nets from the clock pin to the last
+# branching buffer, so each cell on such a net must take its via stack straight up to
+# M5. Under or beside an M5 strap, in a line store pin channel or at the keep-out, the
+# router jogged on M4 instead, and two buffers side by side had their inputs joined on
+# M2. These cells move to the nearest site clear of the straps, the macros, the
+# keep-out and each other, and stay fixed there.
+source [file dirname [info script]]/clock_trunk.tcl
+set trunk_cells [clock_trunk_cells [clock_trunk_nets {gpu_clk fabric_clk}]]
+
+set strap_clearance [expr {round(0.5 * $dbu)}]
+set macro_clearance [expr {round(3.5 * $dbu)}]
+set trunk_gap [expr {round(1.5 * $dbu)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# rows by height, and what no trunk cell may overlap in each
+set straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
-        lappend bands [list [expr {[$sbox xMin] - $clearance}] [$sbox yMin] [expr {[$sbox xMax] + $clearance}] [$sbox yMax]]
+        lappend straps [list [expr {[$sbox xMin] - $strap_clearance}] [$sbox yMin] \
+          [expr {[$sbox xMax] + $strap_clearance}] [$sbox yMax]]
       }
     }
   }
 }
-set fixed_boxes {}
+set macros {}
+set blocked [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst isFixed]} {
-    set box [$inst getBBox]
-    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [expr {[$box xMin] - $macro_clearance}] [expr {[$box yMin] - $macro_clearance}] \
+      [expr {[$box xMax] + $macro_clearance}] [expr {[$box yMax] + $macro_clearance}]]
+  } elseif {[$inst isFixed]} {
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-
-proc overlapping {boxes x0 y0 x1 y1} {
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
-      return [list $left $right]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend macros [list [expr {[$box xMin] - $macro_clearance}] [expr {[$box yMin] - $macro_clearance}] \
+    [expr {[$box xMax] + $macro_clearance}] [expr {[$box yMax] + $macro_clearance}]]
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  dict lappend rows $y0 [list [$box xMin] [$box xMax] [$row getOrient]]
+  foreach obstacle [concat $straps $macros] {
+    lassign $obstacle left bottom right top
+    if {$top > $y0 && $bottom < $y1 && $right > [$box xMin] && $left < [$box xMax]} {
+      dict lappend blocked $y0 [list $left $right]
     }
   }
-  return ""
 }
 
-proc in_row {x0 y0 x1} {
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
-      return 1
+proc nearest_site {x0 y0 width} {
+  global rows blocked taken site_width row_height
+  set best ""
+  set best_cost 0
+  for {set step 0} {$step <= 24} {incr step} {
+    set dy [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $row_height}]
+    if {$best ne "" && abs($dy) >= $best_cost} break
+    set y [expr {$y0 + $dy}]
+    if {![dict exists $rows $y]} continue
+    set intervals {}
+    if {[dict exists $blocked $y]} {
+      set intervals [dict get $blocked $y]
+    }
+    foreach offset [list [expr {-$row_height}] 0 $row_height] {
+      if {[dict exists $taken [expr {$y + $offset}]]} {
+        set intervals [concat $intervals [dict get $taken [expr {$y + $offset}]]]
+      }
+    }
+    foreach piece [dict get $rows $y] {
+      lassign $piece row_left row_right orient
+      set free [list [list $row_left [expr {$row_right - $width}]]]
+      foreach interval $intervals {
+        lassign $interval left right
+        set cut {}
+        foreach span $free {
+          lassign $span a b
+          set lo [expr {$left - $width}]
+          if {$right <= $a || $lo >= $b} {
+            lappend cut $span
+            continue
+          }
+          if {$lo >= $a} {
+            lappend cut [list $a $lo]
+          }
+          if {$right <= $b} {
+            lappend cut [list $right $b]
+          }
+        }
+        set free $cut
+      }
+      foreach span $free {
+        lassign $span a b
+        set a [expr {$row_left + int(ceil(double($a - $row_left) / $site_width)) * $site_width}]
+        set b [expr {$row_left + int(floor(double($b - $row_left) / $site_width)) * $site_width}]
+        if {$a > $b} continue
+        set x [expr {min(max($row_left + round(double($x0 - $row_left) / $site_width) * $site_width, $a), $b)}]
+        set cost [expr {abs($x - $x0) + abs($dy)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $x $y $orient]
+          set best_cost $cost
+        }
+      }
     }
   }
-  return 0
+  return $best
 }
 
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_origin [[[lindex [$block getRows] 0] getBBox] xMin]
-set clock_buffers {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![regexp {^BUF} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-  if {[[$output getNet] getSigType] eq "CLOCK"} {
-    lappend clock_buffers $inst
-  }
-}
+set taken [dict create]
 set moved 0
-foreach inst $clock_buffers {
-  set box [$inst getBBox]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box dx]] x0 y0 x1 y1 width
-  set band [overlapping $bands $x0 $y0 $x1 $y1]
-  if {$band eq ""} continue
-  lassign $band left right
-  set to_left [expr {$row_origin + int(floor(double($left - $width - $row_origin) / $site_width)) * $site_width}]
-  set to_right [expr {$row_origin + int(ceil(double($right - $row_origin) / $site_width)) * $site_width}]
-  set candidates {}
-  for {set step 0} {$step < 8} {incr step} {
-    set further_left [expr {$to_left - $step * $site_width}]
-    set further_right [expr {$to_right + $step * $site_width}]
-    if {$x0 + $x1 < $left + $right} {
-      lappend candidates $further_left $further_right
-    } else {
-      lappend candidates $further_right $further_left
-    }
+set unplaced {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk_cells] {
+  lassign [$inst getLocation] x0 y0
+  set width [[$inst getMaster] getWidth]
+  set spot [nearest_site $x0 $y0 $width]
+  if {$spot eq ""} {
+    lappend unplaced [$inst getName]
+    continue
   }
-  foreach x $candidates {
-    if {![in_row $x $y0 [expr {$x + $width}]]} continue
-    if {[overlapping $bands $x $y0 [expr {$x + $width}] $y1] ne ""} continue
-    if {[overlapping $fixed_boxes $x $y0 [expr {$x + $width}] $y1] ne ""} continue
-    $inst setLocation $x $y0
-    $inst setPlacementStatus FIRM
-    lappend fixed_boxes [list $x $y0 [expr {$x + $width}] $y1]
+  lassign $spot x y orient
+  if {$x != $x0 || $y != $y0} {
     incr moved
-    break
   }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $y [list [expr {$x - $trunk_gap}] [expr {$x + $width + $trunk_gap}]]
 }
+if {[llength $unplaced]} {
+  error "cts: no free site near the clock trunk cells [lrange $unplaced 0 9]"
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+puts "cts: [llength $trunk_cells] clock trunk cells, $moved moved clear of straps, macros and each other"
 detailed_placement
-set still_under 0
-foreach inst $clock_buffers {
-  set box [$inst getBBox]
-  if {[overlapping $bands [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne ""} {
-    incr still_under
-  }
-}
-puts "cts: $moved of [llength $clock_buffers] clock buffers moved off the M5 straps, $still_under still under one"
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

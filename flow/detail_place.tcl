@@ -6,6 +6,43 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/restrictions.tcl
 set_routing_layers -signal M2-M7
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+# They go in after scan stitching, which gives scan_in and scan_out their loads and
+# drivers. Each buffer starts on its pin and is legalized next to it.
+buffer_ports -inputs -outputs
+
+# The port buffers skip scan_en and test_mode, which are held by case analysis. Their
+# buffers are kept from repairs, which otherwise remove the one on test_mode.
+foreach port {scan_en test_mode} {
+  set box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports $port]] \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
+}
+
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {gpu_clk fabric_clk}} continue
+  set cells [$net getITerms]
+  if {[llength $cells] == 0} continue
+  set master_name [[[[lindex $cells 0] getInst] getMaster] getName]
+  if {[llength $cells] == 1 && [string match TIE* $master_name]} continue
+  if {[llength $cells] > 1 || ![string match BUF* $master_name]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "detail place: [llength $unbuffered] switching ports without a buffer of their own"
+if {[llength $unbuffered]} {
+  error "detail place: ports without a buffer: [lrange $unbuffered 0 9]"
+}
+
 # slew, capacitance and fanout, scan_en and the new scan nets included
 estimate_parasitics -placement
 repair_design

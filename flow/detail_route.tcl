@@ -30,6 +30,14 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 source [file dirname [info script]]/restrictions.tcl
 set_routing_layers -signal M2-M7 -clock $clock_trunk_min_layer-$clock_trunk_max_layer
+
+# trunk layers in detailed routing
+source [file dirname [info script]]/clock_trunk.tcl
+if {[info exists ::env(CLOCK_TRUNK_ROUTING)]} {
+  foreach net [clock_trunk_nets {gpu_clk fabric_clk}] {
+    {*}$::env(CLOCK_TRUNK_ROUTING) $clock_trunk_min_layer-$clock_trunk_max_layer [$net getName]
+  }
+}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 

@@ -31,7 +31,7 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/restrictions.tcl
 
 # cells kept out of repairs, as in synthesis
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG* DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -39,6 +39,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # layers
 # M8 and M9 belong to the chip grid. The trunk layers come from the rules.
 set_routing_layers -signal M2-M7 -clock $clock_trunk_min_layer-$clock_trunk_max_layer
+
+# trunk layers in detailed routing
+# set_routing_layers -clock binds the global route only. Where the router has a layer
+# range of its own for single nets, named by CLOCK_TRUNK_ROUTING, the trunk nets get it.
+source [file dirname [info script]]/clock_trunk.tcl
+if {[info exists ::env(CLOCK_TRUNK_ROUTING)]} {
+  foreach net [clock_trunk_nets {gpu_clk fabric_clk}] {
+    {*}$::env(CLOCK_TRUNK_ROUTING) $clock_trunk_min_layer-$clock_trunk_max_layer [$net getName]
+  }
+}
 
 # Every fourth M6 and M7 track is obstructed, and M6 is the only horizontal layer
 # over the macros, so it gets no further cut. M2 carries the rails and most pin access.

@@ -25,3 +25,7 @@ set_thread_count 4
 
 # cells the kit's flow leaves out, and flip-flops without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
+
+# Flip-flops stay LVT. Timing-driven global placement otherwise swaps most of them
+# to RVT while it recovers area on paths that meet.
+set_dont_use {SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFASRHQN*_ASAP7_75t_R DFFASRHQN*_ASAP7_75t_SL}

@@ -51,8 +51,114 @@ write_timing_model -library_name texture_cache_$process -cell_name texture_cache
   $views_dir/texture_cache_$process.lib
 
 # abstract and parasitics do not depend on the corner
-if {$corner eq "slow"} {
-  write_abstract_lef $views_dir/texture_cache.lef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views_dir/texture_cache.spef
+if {$corner ne "slow"} {
+  exit
 }
+
+# abstract
+# The written abstract closes M6 and M7 over the whole block, which would take the
+# reserved tracks from the GPU top. Those two layers are written again as obstructions
+# on the three free tracks of each four, clear of the reserved tracks by the layer's
+# spacing, and the sensor keep-out is added on M1 to M4.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set raw_lef $views_dir/texture_cache.raw.lef
+write_abstract_lef $raw_lef
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend pins [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+set obstruction_lines {}
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set reserved {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$obstruction getInstance] ne "NULL" || [$box getTechLayer] ne $layer} continue
+    lappend reserved [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {[llength $reserved] < 2} {
+    error "views: no reserved tracks on $layer_name in the routed database"
+  }
+  set reserved [lsort -integer $reserved]
+  if {$horizontal} {
+    set edges [list [$die yMin] [$die yMax]]
+  } else {
+    set edges [list [$die xMin] [$die xMax]]
+  }
+  set bounds [list [lindex $edges 0]]
+  foreach centre $reserved {
+    lappend bounds [expr {$centre - $clearance}] [expr {$centre + $clearance}]
+  }
+  lappend bounds [lindex $edges 1]
+  lappend obstruction_lines "    LAYER $layer_name ;"
+  set rects 0
+  foreach {low high} $bounds {
+    if {$high <= $low} continue
+    if {!$horizontal} {
+      set on_pin 0
+      foreach pin $pins {
+        if {[lindex $pin 0] < $high && [lindex $pin 1] > $low} {
+          set on_pin 1
+        }
+      }
+      if {$on_pin} continue
+    }
+    if {$horizontal} {
+      lappend obstruction_lines "     RECT  [um [$die xMin]] [um $low] [um [$die xMax]] [um $high] ;"
+    } else {
+      lappend obstruction_lines "     RECT  [um $low] [um [$die yMin]] [um $high] [um [$die yMax]] ;"
+    }
+    incr rects
+  }
+  puts "views: $layer_name obstructed on $rects runs of free tracks, [llength $reserved] reserved tracks open"
+}
+
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+foreach layer_name {M1 M2 M3 M4} {
+  lappend obstruction_lines "    LAYER $layer_name ;" \
+    "     RECT  [um [$keepout xMin]] [um [$keepout yMin]] [um [$keepout xMax]] [um [$keepout yMax]] ;"
+}
+
+set input [open $raw_lef]
+set text [read $input]
+close $input
+set output [open $views_dir/texture_cache.lef w]
+set in_obstructions 0
+set skip 0
+foreach line [split [string trimright $text "\n"] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+    set skip [expr {$layer_name in {M6 M7}}]
+  } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+    puts $output [join $obstruction_lines "\n"]
+    set in_obstructions 0
+    set skip 0
+  }
+  if {!$skip} {
+    puts $output $line
+  }
+}
+close $output
+file delete $raw_lef
+
+# parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/texture_cache.spef
