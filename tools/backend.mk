@@ -2,7 +2,10 @@ KLAYOUT_PYTHON ?= python3
 VIEWS_DIR ?= build/views
 ECO_PARASITICS ?= build/signoff/texture_cache/parasitics
 
-BACKEND_COMMON = $(LAYOUT_COMMON) flow/restrictions.tcl $(RULES_TCL)
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/restrictions.tcl flow/clock_trunk.tcl $(RULES_TCL)
+
+# the router's own layer range for single nets, which the flow gives the clock trunk
+export CLOCK_TRUNK_ROUTING = set_net_routing -layers
 ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -39,12 +42,13 @@ $(LAYOUT_DIR)/routed.png: flow/final.tcl $(LAYOUT_DIR)/final.def
 	  $(OPENROAD) -no_init -exit flow/final.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 
-# hand-off views, one corner a session
+# hand-off views, one corner a session, and the abstract read back against the rules
 $(VIEWS_DIR)/texture_cache_SS.lib $(VIEWS_DIR)/texture_cache.lef $(VIEWS_DIR)/texture_cache.spef &: \
-  flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb
+  flow/views.tcl flow/check_abstract.tcl $(LAYOUT_COMMON) $(RULES_TCL) $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEWS_DIR)
 	$(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_slow.log 2>&1 \
 	  || { tail -30 $(VIEWS_DIR)/views_slow.log; exit 1; }
+	$(MAKE) --no-print-directory check-abstract
 
 $(VIEWS_DIR)/texture_cache_FF.lib: flow/views.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEWS_DIR)
@@ -62,6 +66,14 @@ $(VIEWS_DIR)/texture_cache.v: $(LAYOUT_DIR)/final.v
 $(VIEWS_DIR)/texture_cache.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+ABSTRACT_LEF ?= $(VIEWS_DIR)/texture_cache.lef
+
+.PHONY: check-abstract
+check-abstract:
+	$(LAYOUT_ENV) ABSTRACT_LEF=$(ABSTRACT_LEF) $(PNR) -exit flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
+	  || { grep "abstract:" $(VIEWS_DIR)/check_abstract.log | tail -20; exit 1; }
+	grep "abstract:" $(VIEWS_DIR)/check_abstract.log
 
 .PHONY: cts global_route detail_route eco final views
 cts: $(LAYOUT_DIR)/8_cts.odb
