@@ -311,3 +311,27 @@ on each sorting array (enabled while it fills or drains) and on the decoder
 (enabled while it holds a block), with ``scan_en`` as test enable. Each gate is
 also enabled while its domain's reset is asserted, so that the synchronous reset
 reaches the registers behind it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the sizes above, with ``SORT_ENTRIES`` = 32. The outline was
+recomputed from the frozen netlist (11,227.1 um2 of standard cells with scan
+flip-flops counted, 6,530.8 um2 of macros) at 52% starting utilization and 1.5:1,
+and is now fixed in the floorplan script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 229.230 x 152.820 um (35,030.9 um2)
+   * - Core
+     - 227.070 x 150.660 um (34,210.4 um2), 558 rows of 4,205 sites
+   * - Starting utilization
+     - 51.91%
+   * - Keep-out
+     - a square of 6% of the die, centred at 65% of the width and 35% of the height
+
+Every later RTL change needs a reason from a report, a review or a failing test.

@@ -37,6 +37,13 @@ set margin [expr {4 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) * $um2 / $utilization}]
 set die_estimate [expr {(5.0 * $margin + sqrt(double($margin) * $margin + 6.0 * $core_target)) / 3.0}]
 set rows [expr {round(($die_estimate - 2 * $margin) / $row_height)}]
+
+# the outline is fixed at RTL freeze, from the frozen netlist at 52% and 1.5:1
+set frozen_rows 558
+if {$rows != $frozen_rows} {
+  puts "floorplan: this netlist would give $rows rows, the frozen outline keeps $frozen_rows"
+}
+set rows $frozen_rows
 set die_height [expr {2 * $margin + $rows * $row_height}]
 set die_width [expr {3 * $die_height / 2}]
 set sites [expr {($die_width - 2 * $margin) / $site_width}]
