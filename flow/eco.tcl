@@ -73,9 +73,12 @@ proc report_corners {stage} {
 }
 report_corners "eco before"
 
+# Sign-off read 30 ps less setup slack on the l1_rsp_valid input paths than this session did
+# on the same parasitics, so setup is repaired to a margin of 35 ps.
+set setup_margin 35
 set failing 0
 foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+  if {[worst_slack -max -corner $corner] < $setup_margin || [worst_slack -min -corner $corner] < 0} {
     set failing 1
   }
 }
@@ -96,7 +99,7 @@ remove_fillers
 global_route -start_incremental
 
 repair_timing -hold -hold_margin 5
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Ends that hold repair leaves get one delay buffer each, ahead of their pin.
 set buffered [dict create]
