@@ -35,7 +35,7 @@ early: $(LAYOUT_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # what every landing runs
-ci: test function place floorplan_check floorplan_check_test
+ci: test function place floorplan_check floorplan_check_test test-gpl-checks
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_detail_place.v
 	$(MAKE) early
 
