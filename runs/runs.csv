@@ -4,3 +4,6 @@ place64,930c08f,detail_place,64,77507,-22.3,-234,,0,,19292,first placement; netl
 place64b,855bc19,detail_place,64,77941,34.9,0,,,,19333,placed after the core's timing fixes
 synth48,930c08f,synthesis,48,68328,5,,,,,16812.3,slack by the synthesis layout estimate
 synth32,930c08f,synthesis,32,65923,2,,,,,16419.9,slack by the synthesis layout estimate
+full32,34a50a9,signoff,32,72341,met,0,met,0,0,,first full pass; ir 10.6%; crossings and structure lists incomplete; 79 unbuffered ports
+full_b2,1a0b0b0,signoff,32,77579,-2.07,-2.64,7.6,0,0,12206,ir 10.6% VDD and 9.5% VSS; TT clock slew 88 ps on 128 pins; 23 checks passed
+eco_b2,ebb6743,eco,32,,31.6,0,10.1,,0,,router's timer on sign-off parasitics after the 35 ps setup margin; 260 cells changed
