@@ -123,42 +123,18 @@ hold margin covers the change from estimated to extracted parasitics and the
 Power grid
 ----------
 
-The grid is built by ``flow/pdn.tcl``. Rails on M1 and M2 follow every row, M5
-carries vertical straps, and M6 and M7 carry straps made of minimum-width wires.
-Every fourth M6 and M7 track is reserved for the GPU top, and the free tracks
-between two reserved ones leave room for minimum-width wires only. Each M6 and M7
-strap is therefore three 0.032 um wires on the three free tracks between two
-reserved ones. The M7 straps are the block's supply pins, where the GPU top's
-M8 lands. The SRAMs have their supply pins on M4, and the M5 straps that cross
-them connect to them.
+The grid is built by ``flow/pdn.tcl``, and its sizes, estimate and measured drop
+stand in the Power grid section of the Floorplan document. Rails on M1 and M2 follow
+every row. M5 carries vertical straps in VDD and VSS pairs, and denser straps over
+the tag and payload macros. M6 and M7 carry straps of three minimum-width wires on
+the free tracks between two reserved ones. The M7 straps are the block's supply
+pins, where the GPU top's M8 lands, and the M6 straps and pieces tie them to M5 at
+every row of the top's feed points. The SRAMs have their supply pins on M4, and
+every M5 strap that crosses a pin connects to it.
 
-.. list-table:: Grid as built
-   :header-rows: 1
-
-   * - Layer
-     - Shapes
-     - Width
-     - Pitch of one net
-   * - M1, M2
-     - rails on every row
-     - 0.018 um
-     - 0.54 um
-   * - M5
-     - VDD and VSS straps, 0.288 um apart
-     - 0.216 um
-     - 10.8 um
-   * - M6
-     - groups of three wires, VSS 5.12 um from VDD
-     - 3 x 0.032 um
-     - 10.24 um
-   * - M7
-     - groups of three wires, VSS 2.56 um from VDD
-     - 3 x 0.032 um
-     - 5.12 um
-
-The build has 26 M5 straps, 16 M6 and 46 M7 strap groups for VDD, and 26, 15 and
-45 for VSS, with 10,595 vias on the M6 and M7 straps. Static IR drop was not
-measured in the layout flow, so the 3% limit rests on the sign-off run.
+The grid generator builds the rails, the regular M5 straps and their via stacks.
+The flow draws the rest, and the build has 1,696 V4 vias from the dense M5 straps
+to the SRAM pins, 17,331 V5 cuts and 14,084 V6 cuts.
 
 Open items
 ----------

@@ -161,11 +161,17 @@ Pins keep 1.08 um from the die corners.
 Power grid
 ----------
 
+The GPU top feeds the block from its M8 straps, which cross the block's M7 straps
+in rows every 20 um (y = 10, 30 and so on up to 150 um). Static IR drop is judged
+with ideal supplies on the middle wire of every M7 strap in each of these rows. The
+grid therefore takes the current straight down to M5 at each row, and M5 carries it
+at most 10 um up or down to the rails and the SRAM pins.
+
 Every fourth M6 and M7 track is reserved for the GPU top. With a 0.064 um track
-pitch, the three free tracks between two reserved ones take only minimum-width
-(0.032 um) wires, so each M6 and M7 strap is a group of three such wires. The
-reserved tracks are found from the obstructions that the manufacturability rules
-place on them.
+pitch, the three free tracks between two reserved ones (a set, every 0.256 um)
+take only minimum-width (0.032 um) wires, so each M6 and M7 strap is a group of
+three such wires on one set. The sets are found from the obstructions that the
+manufacturability rules place on the reserved tracks.
 
 .. list-table::
    :header-rows: 1
@@ -181,61 +187,153 @@ place on them.
      - 0.54
      - every row edge
    * - M5
-     - vertical straps, VDD and VSS 0.072 um apart
+     - straps under the middle wire of an M7 strap, VDD and VSS 0.512 um apart
      - 0.216
-     - 10.8
-     - 22, 22, and 4 short straps per net beside macro halos and the keep-out
-   * - M6
-     - horizontal strap groups of 3 wires
-     - 0.032
-     - 10.24
-     - 16, 15 groups
-   * - M7
-     - vertical strap groups of 3 wires, the supply pins
-     - 0.032
      - 5.12
-     - 46, 45 groups
+     - 45, 45
+   * - M5
+     - dense straps over the tag and payload macros
+     - 0.216
+     - 1.024
+     - 16, 16
+   * - M6
+     - full straps of 3 wires, one pair near each feed row and one halfway between
+       rows
+     - 0.032
+     - 10
+     - 15, 15
+   * - M6
+     - pieces of 3 wires, 0.4 um long, on the two sets nearest each feed row, one
+       above every M5 strap that lies under an M7 strap
+     - 0.032
+     - as M7
+     - 2 sets per row
+   * - M7
+     - straps of 3 wires, the supply pins
+     - 0.032
+     - 5.12 over the cells, 1.024 over the tag and payload macros
+     - 63, 64
 
-The M2 rails join M5 through via stacks at every crossing, and the macros' M4
-supply pins are joined by the M5 straps that cross them. Cuts on neighbouring
-minimum-width wires would stand 32 nm apart, under the 33 nm V5 and 45 nm V6
-spacing. So each M5 strap joins the outer wires of an M6 group with one cut
-0.078 um either side of its centre line and the middle wire with one cut on it,
-and M6 and M7 join only at the corners and the centre of each 3 x 3 crossing,
-where the diagonal gap is 45.3 nm. The grid generator neither makes V5 cuts to
-minimum-width M6 nor keeps two wires of one net on neighbouring tracks, so the
-flow draws the M6 and M7 groups and their cuts itself.
+At each feed row the M7 strap, the two M6 pieces and the M5 strap below form one
+stack, and the full M6 straps spread current sideways between stacks. The M2 rails
+join M5 through via stacks at every crossing. The VDD and VSS straps on M5 go in
+pairs, because the clock trunk cells keep 0.5 um from every strap and a BUFx24
+must still fit between two pairs.
 
-The counts and pitches follow from a static estimate at 125 mW, which the placed
-netlist reads at SS with an input activity of 0.1 before the clock tree is built.
-That is 0.198 A at 0.63 V over 35,815 um2 of core. Resistances are the kit's
-per-layer values for minimum width, scaled to the strap width. The estimate assumes
-that the top's M8 straps of each net cross the M7 straps at least every 20 um.
+Cuts on neighbouring minimum-width wires would stand 32 nm apart, under the 33 nm
+V5 and 45 nm V6 spacing. So two crossing M6 and M7 straps join by the four cuts that
+touch the middle wires, where the diagonal gap is 45.3 nm, and the fed middle M7
+wire lands on both outer M6 wires. An M5 strap joins the outer wires of an M6 piece
+with cuts on its centre line and 0.078 um either side, and the outer wires of a
+full M6 strap 0.078 um either side, with one cut on the middle wire. The narrow M5
+wires that the grid generator leaves beside the keep-out take only centre cuts. The
+grid generator neither makes V5 cuts to minimum-width M6 nor keeps two wires of one
+net on neighbouring tracks, so the flow draws M6, M7, the dense M5 straps and their
+cuts itself.
+
+SRAMs
+~~~~~
+
+The sign-off analysis puts each macro's current at the centres of its M4 supply
+pins. At the typical corner a tag macro (14.63 x 6 um) draws 4.0 mA and a payload
+macro (8.36 x 33.6 um) 8.0 mA, 14 and 8 times the cells' current per area. These
+macros therefore get dense M5 straps every 1.024 um per net, each joined to every
+M4 pin that it crosses by a two-cut V4, and the M7 straps above them are four times
+as dense as over the cells, which puts 14 VDD and 15 VSS feed points in every row
+across the tag column. The dense straps stop 0.6 um inside the macro edge to leave
+room for pin access, and run 1.62 um past the top and bottom, so that the straps of
+the four stacked tag macros and of the two payload macros join into one column
+each. A line store macro draws 4.2 mA over 16.72 x 84 um, about the cells' density,
+and takes only the regular straps.
+
+Estimate
+~~~~~~~~
+
+The estimate uses the sign-off's typical corner, 82.5 mW at 0.7 V (118 mA per rail,
+3.37 uA/um2 on average), and the kit's resistances: M5 2.14 ohm/um at 0.216 um,
+minimum-width M6 and M7 11.9 and 12.5 ohm/um, 11.8 ohm per V5 cut, 8.2 ohm per V6
+cut and 5.9 ohm per two-cut V4. A feed stack has up to 0.13 um of M7, four V6 cuts
+and twelve V5 cuts, about 4 ohm. The worst SRAM is tag macro 3, the top of the
+column, whose current runs 7.5 um on average down the dense straps to the row at
+y = 110 um. That row also carries macro 2 and half of macro 1, about 9.5 mA over
+14 feed points.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Largest drop (mV)
-   * - M1 and M2 rails between M5 straps
-     - 0.6
-   * - M2 to M5 via stack
-     - 0.3
-   * - M5 straps between M6 groups
-     - 1.7
-   * - V5 cuts, five per crossing
-     - 1.5
-   * - M6 groups between M7 groups
-     - 0.7
-   * - V6 cuts, five per crossing
+     - Cells at mean density (mV)
+     - Tag macro 3 (mV)
+     - Payload macro (mV)
+   * - Feed stack, M7 to M5
+     - 1.4 (0.35 mA a point)
+     - 2.7 (0.68 mA a point)
+     - 2.0 (0.5 mA a point)
+   * - V5 cuts of the row
+     - included above
+     - 1.0
      - 0.5
-   * - M7 groups between feed points 20 um apart
-     - 5.9
+   * - M5, with M7 between rows, over at most 10 um
+     - 1.6
+     - 4.9
+     - 4.3
+   * - V4 and M4 at the pin centres
+     - none
+     - 1.8
+     - 0.6
+   * - Rails and via stacks
+     - 0.2
+     - none
+     - none
    * - Sum, each rail
-     - 11.2 (1.8% of 0.63 V)
+     - 3.2 (0.5%)
+     - 10.4 (1.5%)
+     - 7.4 (1.1%)
 
-The M7 groups dominate, and their drop grows with the square of the top's feed
-spacing.
+The estimate is conservative, because it leaves out the current that the M7 straps
+and the full M6 straps carry between rows and the help that the stacks beside the
+tag column give.
+
+Measured
+~~~~~~~~
+
+The sign-off's static drop check ran on the routed block at the typical corner
+(83.4 mW at 0.7 V), fed at the points that ``scripts/power_sources.py`` writes from
+the routed DEF, 504 for VDD and 512 for VSS. The limit is 3% (21 mV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Worst drop, at tag macro 3
+     - 7.05 mV (1.01%)
+     - 6.60 mV (0.94%)
+   * - Mean drop over all supply pins
+     - 1.28 mV
+     - 1.28 mV
+   * - Worst standard cell
+     - 4.6 mV
+     - 5.9 mV
+   * - Payload macros
+     - 3.1 and 3.2 mV
+     - 3.0 and 3.1 mV
+   * - Line store macros
+     - 2.1 to 2.4 mV
+     - 2.1 to 2.4 mV
+
+The earlier grid had M5 straps every 10.8 um, M6 groups every 10.24 um and M6 to
+M7 cuts at the corners and centre of each crossing. It measured 10.6% (74.2 mV) on
+VDD and 9.5% (66.5 mV) on VSS, with a mean of 19.4 and 15.6 mV. Divided by layer
+(the power lost in each over the rail current), the VDD loss lay 34% in M7, 22% in
+M6, 18% in V5, 9% in M5, 6% in the macros' M4 pins and 5% in V6. The feed point
+on the middle M7 wire met only the middle M6 wire, by one cut at each M6 group, so
+its current ran up to 10 um along a single wire and then down single V5 cuts that
+carried up to 1.35 mA (16 mV). Each tag macro was crossed by one M5 strap of each
+net, 4.8 um from the centres of its pins. The same division on the present grid
+gives V5 25%, M5 17%, V6 16%, the macros' M4 pins 16%, M7 10% and V4 7% of a
+current-weighted mean of 3.4 mV.
 
 Scan
 ----
