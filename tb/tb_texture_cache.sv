@@ -650,7 +650,79 @@ module tb_texture_cache;
     end
   endtask
 
-  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3 and DR-4
+  // Line buffer reuse. A block is decoded into a free line buffer: one that is empty, or whose
+  // line has been written to the line store, so that quads still waiting on it can replay
+  // from the line store instead. A buffer that is decoding or holds an unwritten line is never
+  // free. Each round starts from a gpu reset and steers the four buffers, through the order of
+  // misses and the set's round-robin victims, into this case: three buffers decode or wait
+  // for their line store write behind all-hit traffic, the fourth holds a written line that a
+  // dozen waiting quads still read, and a fifth block arrives. Taking any buffer but the fourth
+  // loses a line that is being decoded or not yet written, and the scoreboard sees wrong texels
+  // or the stall watchdog a quad that never returns. The window depends on the L1 latency,
+  // so the rounds sweep it.
+  task automatic buffer_reuse_round(input int latency);
+    logic [30:0] set_blocks [$];
+    logic [30:0] hit_blocks [$];
+    logic [30:0] stream [$];
+    logic [30:0] waited;
+    quad_t batch [$];
+
+    gpu_reset(4);
+    wait_cycles(64);
+    l1.set_latency(latency, latency, 1'b0);
+
+    // four new blocks of set 40 take the four empty buffers
+    for (int i = 0; i < 4; i++) begin
+      set_blocks.push_back(fresh_block({4'(1 + i), 6'd40}));
+    end
+    push_blocks(set_blocks);
+    wait_drained();
+
+    // lines for the hits, in sets 0 to 15 under partial tags 1 and 15
+    for (int tag = 1; tag <= 15; tag += 14) begin
+      for (int i = 0; i < 16; i++) begin
+        hit_blocks.push_back(fresh_block({4'(tag), 6'(i)}));
+      end
+    end
+    push_blocks(hit_blocks);
+    wait_drained();
+
+    // five misses in an idle block, two of them in set 40, the last with twelve quads
+    stream.push_back(fresh_block({4'd0, 6'd50}));
+    stream.push_back(fresh_block({4'd0, 6'd51}));
+    stream.push_back(fresh_block({4'd5, 6'd40}));
+    stream.push_back(fresh_block({4'd6, 6'd40}));
+    waited = fresh_block({4'd7, 6'd52});
+    repeat (12) stream.push_back(waited);
+    push_blocks(stream);
+
+    // all-hit traffic with four more misses of set 40 sorted into it, whose victims are the
+    // lines of set 40 that the buffers hold
+    batch.delete();
+    for (int i = 0; i < 4; i++) begin
+      batch.push_back(make_quad(hit_blocks[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      batch.push_back(make_quad(fresh_block({4'(8 + i), 6'd40})));
+    end
+    for (int i = 0; i < 24; i++) begin
+      batch.push_back(make_quad(hit_blocks[16 + i % 16]));
+    end
+    batch[31].end_of_batch = 1'b1;
+    push_batch(batch);
+    for (int tile = 0; tile < 2; tile++) begin
+      batch.delete();
+      for (int i = 0; i < 32; i++) begin
+        batch.push_back(make_quad(hit_blocks[i]));
+      end
+      batch[31].end_of_batch = 1'b1;
+      push_batch(batch);
+    end
+    wait_drained();
+  endtask
+
+  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3, DR-4 and line
+  // buffer reuse
 
   task automatic test_directed();
     logic [30:0] blocks [$];
@@ -799,6 +871,12 @@ module tb_texture_cache;
       bench_fail($sformatf("%0d of 256 blocks, four in each set, were fetched again", l1.request_count - requests));
     end
     expect_counters(hits + 256, decodes, "256 blocks, four in each set");
+
+    step("a line buffer taken for a new block while the other three decode or wait to be written");
+    for (int latency = 10; latency <= 14; latency += 2) begin
+      buffer_reuse_round(latency);
+    end
+    l1.set_latency(24, 24, 1'b0);
   endtask
 
   // random traffic with backpressure on both outputs
