@@ -65,10 +65,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # tree
+# A leaf of 40 sinks spread over 74 um left 128 clock pins at 88 ps at TT, over the kit's
+# 60 ps, so leaf clusters are bounded to 30 sinks within 30 um and the sink slew to 60 ps.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 40
+  -max_skew 40 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 30 \
+  -max_sink_slew 60
 report_cts
 
 # SRAM clock pins back on the register tree
@@ -219,11 +224,15 @@ foreach row [$block getRows] {
   }
 }
 
+# The search reaches 200 rows up and down, because a leaf buffer of the flops in a
+# pin channel between two line store macros finds its nearest free site at the
+# channel's mouth. Searched over a few rows only, such buffers went 73 um sideways,
+# and their leaves broke the clock slew limit.
 proc nearest_site {x0 y0 width} {
   global rows blocked taken site_width row_height
   set best ""
   set best_cost 0
-  for {set step 0} {$step <= 24} {incr step} {
+  for {set step 0} {$step <= 400} {incr step} {
     set dy [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $row_height}]
     if {$best ne "" && abs($dy) >= $best_cost} break
     set y [expr {$y0 + $dy}]
