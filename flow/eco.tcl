@@ -22,7 +22,7 @@ foreach corner {slow fast} process {SS FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-set_thread_count 4
+set_thread_count 8
 
 read_db $layout_dir/10_detail_route.odb
 set ::clock_tree_built 1
