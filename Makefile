@@ -11,6 +11,8 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/texture_cache.toml
 SIGNOFF_JOBS ?= 8
+# a release run adds --record, which renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
 
 .DEFAULT_GOAL := all
@@ -41,7 +43,7 @@ ci: test function place floorplan_check floorplan_check_test test-gpl-checks
 
 # every level from a clean checkout, then the sign-off command and the project's own checks
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks test-checks
 
 model:
