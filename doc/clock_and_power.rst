@@ -8,7 +8,8 @@ Clock tree
 tree of LVT buffers: a BUFx24 at the root and BUFx4, BUFx8 and BUFx12 below it.
 ``fabric_clk`` enters on the west edge with the AHB-Lite port and gets a two-level
 tree of the same cells. Both trees are built by ``flow/cts.tcl`` with a skew bound
-of 40 ps. The port-skew window for ASAP7 is 5% of the period or 30 ps from the
+of 40 ps. A leaf drives at most 30 sinks within 30 um and aims at 37.5 ps of slew
+at the registers, well inside the kit's 60 ps at TT. The port-skew window for ASAP7 is 5% of the period or 30 ps from the
 mean arrival of the port registers. A spread of 40 ps that is centred on the mean
 keeps every port register within 20 ps of it, inside the tighter of the two.
 
@@ -33,8 +34,13 @@ two trunk cells side by side, whose inputs the router joined on M2. After the tr
 and the SRAM clock buffers are built, each trunk cell therefore moves to the nearest
 legal site whose edges stand at least 0.5 um from every M5 strap, 3.5 um from every
 macro and from the keep-out, and 1.5 um from any other trunk cell within one row.
-The cells are then fixed and kept from the repairs that follow (157 cells moved in
-this build, none further than a few rows). In the routing stages each trunk net
+The cells are then fixed and kept from the repairs that follow. The search for
+that site reaches 200 rows up and down, because the flops in the pin channels
+between line store macros have their leaf buffer in the channel, and its nearest
+free site is at the channel's mouth, up to 40 um away. A search of twelve rows had
+sent such buffers 73 um sideways, and their leaves reached 59.9 ps of slew. In this
+build 318 of 613 trunk cells moved, and no flip-flop stands more than 47 um from
+its leaf buffer. In the routing stages each trunk net
 also gets the router's own layer range of M5 to M7, which pin access alone may
 leave. The router command for it is named in the make include of the layout tools,
 so a router without such a command skips this step.
@@ -62,34 +68,42 @@ registers, and fed one level above the leaves the hold buffers doubled.
 Results
 ~~~~~~~
 
-The figures come from the routed block with parasitics extracted by the
-platform's rules. The SRAM arrivals and hold slacks rest on the macros' typical
-view, so they are estimates.
+The figures come from the sign-off run on the routed block, with parasitics
+extracted by the sign-off's own rules (the release run of commit 9acb06c in the
+run records). The SRAM arrivals and hold slacks rest on the macros' typical view, so
+they are estimates.
 
-.. list-table:: ``gpu_clk`` tree
+.. list-table:: ``gpu_clk`` at the port registers (4,837)
    :header-rows: 1
 
    * - Figure
      - SS
+     - TT
      - FF
-   * - Register latency
-     - 267 to 291 ps
-     - 139 to 155 ps
-   * - SRAM clock pin latency
-     - 244 to 250 ps
-     - 132 to 135 ps
-   * - Port registers (4,839), mean latency
-     - 277 ps
-     - 148 ps
-   * - Port registers, spread from the mean
-     - -5.1 to +12.9 ps
-     - -4.0 to +6.5 ps
-   * - Worst setup slack
-     - +26.5 ps
-     - +219.0 ps
-   * - Worst hold slack
-     - +26.0 ps
-     - +8.1 ps
+   * - Mean arrival
+     - 244 ps
+     - 185 ps
+     - 151 ps
+   * - Port skew, largest distance from the mean
+     - 22.0 ps
+     - 20.2 ps
+     - 19.2 ps
+
+.. list-table:: Sign-off figures of both trees
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Register skew, ``gpu_clk`` at SS
+     - 41 ps
+   * - Largest clock slew at a register, TT
+     - 42.8 ps (limit 60 ps)
+   * - Worst setup slack, ``func`` at SS
+     - +51.6 ps
+   * - Worst hold slack, FF
+     - +9.2 ps
+   * - ``fabric_clk`` port skew at SS
+     - 0.4 ps
 
 .. list-table:: Tree size
    :header-rows: 1
@@ -101,19 +115,14 @@ view, so they are estimates.
      - Skew at the tree stage
    * - ``gpu_clk``
      - 15,818
-     - 479 and 10 for the SRAMs
+     - 593 and 10 for the SRAMs
      - 6
-     - 13.2 ps
+     - 14.4 ps
    * - ``fabric_clk``
      - 130
-     - 12
+     - 7
      - 2
-     - 0.7 ps
-
-The slack rows and the tree size are those of the current build. The latency rows
-come from the build before the trunk cells were moved and the flip-flops were held
-to LVT, and were not measured again. The extracted register latency at SS now
-reaches 336 ps, against 291 ps before.
+     - 0.9 ps
 
 Latencies include the 5% derate (late at SS, early at FF). Timing repair after the
 tree aims at 10 ps of setup margin and 10 ps of hold margin at both corners. The

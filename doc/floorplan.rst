@@ -297,8 +297,8 @@ tag column give.
 Measured
 ~~~~~~~~
 
-The sign-off's static drop check ran on the routed block at the typical corner
-(83.4 mW at 0.7 V), fed at the points that ``scripts/power_sources.py`` writes from
+The sign-off's static drop check ran on the routed block of the release run of
+commit 9acb06c at the typical corner (83.9 mW at 0.7 V), fed at the points that ``scripts/power_sources.py`` writes from
 the routed DEF, 504 for VDD and 512 for VSS. The limit is 3% (21 mV).
 
 .. list-table::
@@ -308,32 +308,28 @@ the routed DEF, 504 for VDD and 512 for VSS. The limit is 3% (21 mV).
      - VDD
      - VSS
    * - Worst drop, at tag macro 3
-     - 7.05 mV (1.01%)
-     - 6.60 mV (0.94%)
+     - 7.06 mV (1.01%)
+     - 6.61 mV (0.94%)
    * - Mean drop over all supply pins
-     - 1.28 mV
-     - 1.28 mV
+     - 1.36 mV
+     - 1.37 mV
    * - Worst standard cell
-     - 4.6 mV
-     - 5.9 mV
+     - 4.7 mV
+     - 4.5 mV
    * - Payload macros
-     - 3.1 and 3.2 mV
+     - 3.1 and 3.3 mV
      - 3.0 and 3.1 mV
    * - Line store macros
      - 2.1 to 2.4 mV
      - 2.1 to 2.4 mV
 
-The earlier grid had M5 straps every 10.8 um, M6 groups every 10.24 um and M6 to
-M7 cuts at the corners and centre of each crossing. It measured 10.6% (74.2 mV) on
-VDD and 9.5% (66.5 mV) on VSS, with a mean of 19.4 and 15.6 mV. Divided by layer
-(the power lost in each over the rail current), the VDD loss lay 34% in M7, 22% in
-M6, 18% in V5, 9% in M5, 6% in the macros' M4 pins and 5% in V6. The feed point
-on the middle M7 wire met only the middle M6 wire, by one cut at each M6 group, so
-its current ran up to 10 um along a single wire and then down single V5 cuts that
-carried up to 1.35 mA (16 mV). Each tag macro was crossed by one M5 strap of each
-net, 4.8 um from the centres of its pins. The same division on the present grid
-gives V5 25%, M5 17%, V6 16%, the macros' M4 pins 16%, M7 10% and V4 7% of a
-current-weighted mean of 3.4 mV.
+The grid of the first full pass had M5 straps every 10.8 um, M6 groups every
+10.24 um and M6 to M7 cuts at the corners and centre of each crossing. It measured
+10.6% (74.2 mV) on VDD and 9.5% (66.5 mV) on VSS. The feed point on the middle M7
+wire met only the middle M6 wire, by one cut at each M6 group, so its current ran
+up to 10 um along a single minimum-width wire and then down single V5 cuts. Each
+tag macro was crossed by one M5 strap of each net, 4.8 um from the centres of its
+pins.
 
 Scan
 ----

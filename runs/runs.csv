@@ -7,3 +7,6 @@ synth32,930c08f,synthesis,32,65923,2,,,,,16419.9,slack by the synthesis layout e
 full32,34a50a9,signoff,32,72341,met,0,met,0,0,,first full pass; ir 10.6%; crossings and structure lists incomplete; 79 unbuffered ports
 full_b2,1a0b0b0,signoff,32,77579,-2.07,-2.64,7.6,0,0,12206,ir 10.6% VDD and 9.5% VSS; TT clock slew 88 ps on 128 pins; 23 checks passed
 eco_b2,ebb6743,eco,32,,31.6,0,10.1,,0,,router's timer on sign-off parasitics after the 35 ps setup margin; 260 cells changed
+grid_1f69f48,1f69f48,signoff,32,75904,42.8,0,10.1,1,0,12126.7,partial sign-off (slack electrical clocks power ir) routed on eight threads; ir 1.01% VDD and 0.94% VSS; TT clock slew 59.9 ps
+leaves_e4ee9e6,e4ee9e6,signoff,32,75904,51.6,0,9.2,1,0,12126.7,partial sign-off (slack electrical clocks); TT clock slew 42.8 ps; skew 41 ps
+release_9acb06c,9acb06c,signoff,32,75904,51.6,0,9.2,1,0,12126.7,release run from a clean checkout; SIGNOFF OPEN with 27 passed; open: workload 887 quads per 1000 cycles
