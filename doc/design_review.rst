@@ -115,3 +115,31 @@ R-1 to R-6 come from a second review of the plan.
      - serious
      - A retry entry is woken whenever its set has a usable way and the queues have room.
      - pipeline model; bench run ``test=one_set``
+
+Known weaknesses of the verification
+------------------------------------
+
+These were found by reasoning or by the mutant runs and are not closed by a test.
+
+- The line buffer reuse rounds of ``test=directed`` reach their case (three buffers
+  decoding or waiting to be written, the fourth written but still read) only
+  through the present order of buffer choice and the L1 latency. They reached it
+  at latencies of 9 to 15 and 18 to 19 cycles when they were written. No port
+  shows that the case was reached, so an RTL change of that order could leave the
+  rounds passing without testing it.
+- Four mutants survive. A lost reset of a set's round-robin pointer is unobservable,
+  because the pointer is written whenever a way of its set becomes valid, before it
+  is read. Inverting the flag of quads still waiting on buffer 2, and waking a
+  retry while its set's ways are locked, change only which buffer is reused or when
+  a retry runs, and no bound of the specification separates the outcomes. A
+  mutant of buffer 3's state in reset differs only on a ``gpu_rst_n`` pulse of one
+  edge in test mode.
+- The line fill's assertion that decoder results arrive at the decoder latency
+  looks back across a reset. A test-mode reset of fewer edges than that latency,
+  with a block in the decoder, fails the assertion.
+  The bench holds every reset for at least ten edges.
+- Synthesis warns that the reads of the 7-entry queues in the L1 request queue
+  and the texel replay can pass the end of the array. Their read pointers reset
+  to 0 and wrap after 6, so index 7 is reached only by a scan load, but the RTL
+  gives x there and the equivalence proof accepts any netlist value at those
+  reads.
