@@ -10,7 +10,7 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 <img src="doc/images/routed.png" alt="routed block" width="560">
 
 **Not signed off.** The release run of commit 9acb06c (`make signoff` from a
-clean checkout, recorded in [runs/release.rst](runs/release.rst)) ended in SIGNOFF
+clean checkout, recorded as [Release run](runs/release.rst) in the run records) ended in SIGNOFF
 OPEN with 27 checks passed. The one open item is the workload throughput, listed
 in `signoff/pending`. Every figure below comes from that run.
 
@@ -63,8 +63,8 @@ range relies on a router command for single nets that is named in the tool make
 include; the Clock tree and power grid document says what a router without it
 would need.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 9acb06c
-with an empty HOME in 22 minutes.
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 9acb06c,
+the last commit that changed what it runs, with an empty HOME in 22 minutes.
 
 ## Building and testing
 
