@@ -78,7 +78,7 @@ with their versions in [tools/README.rst](tools/README.rst). Python packages are
 | `make ci` | the test command: model tests, the bench, mutants and coverage through the sign-off command, placement with its checks, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off run |
 | `make` | every stage to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
 | `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` |
-| `make checks` | the project's own checks on the routed block (below) |
+| `make checks` | the project's own checks on the routed block, and `make test-checks` their bad-input cases |
 | `make model` | the Murphi models of the cache protocol (needs the Debian package rumur; not run in CI) |
 
 The test command is `make ci`.
