@@ -57,12 +57,14 @@ Power
 -----
 
 The block's supply pins are groups of three minimum-width wires on M7, vertical,
-5.12 um apart for each net. The top's M8 straps must cross them, with vias to
+5.12 um apart for each net over the logic and 1.024 um apart over the tag and
+payload macros. The top's M8 straps must cross them, with vias to
 every group they cross. The block's grid estimate assumes that the M8 straps of each
 net cross at least every 20 um, and the block is signed off for static IR drop with
 its feed points where M8 would cross. The block's own limit is 3% of the supply,
 measured from those points, so the drop of the top's grid down to M8 adds to it
-and must fit what remains of the chip's budget. The SRAM power used at sign-off is
+and must fit what remains of the chip's budget. The release run measured 1.01% on
+VDD and 0.94% on VSS inside the block. The SRAM power used at sign-off is
 1.6 mW for each 256x128 macro, 0.9 mW for each 128x64 register file and 0.3 mW for
 each 64x28 macro, which are estimates.
 
@@ -72,7 +74,9 @@ Clocks and resets
 ``gpu_clk`` (1.0 GHz) and ``fabric_clk`` (400 MHz) are asynchronous to each other.
 The block builds its own clock trees from the pins, so the top should balance its
 ``gpu_clk`` arrival at the pin against the insertion delay in the block's Liberty
-view. Port budgets count from the mean clock arrival at the port registers.
+view. Port budgets count from the mean clock arrival at the port registers, which
+the release run measured at 244 ps (SS), 185 ps (TT) and 151 ps (FF) for
+``gpu_clk`` and 69, 51 and 41 ps for ``fabric_clk``.
 
 ``gpu_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously. Each is released
 inside the block through a two-stage synchronizer. The L1 must drop the block's
