@@ -284,12 +284,19 @@ only one-quad new blocks, "mixed" has new blocks of one to four quads, and
      - 996
      - 993
      - 888
+   * - 32
+     - 64
+     - 996
+     - 993
+     - 888
 
 At exactly one new block per two quads the decoder, the line store port and the
 replay slots are all fully loaded, so every slot that finds no ready waiter is
 lost for good and must be paid back by a drain hold. No size in the table reaches
-1,000, which the specification requires, and the design keeps four line buffers and
-32 wait entries until the rate is mended. This miss is listed as open.
+1,000, which the specification requires, and past 16 line buffers more of them
+change nothing, so the loss is not one of buffer size alone. The design keeps four
+line buffers and 32 wait entries until the rate is mended. This miss is listed as
+open.
 
 Control
 -------
