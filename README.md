@@ -63,8 +63,9 @@ range relies on a router command for single nets that is named in the tool make
 include; the Clock tree and power grid document says what a router without it
 would need.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 9acb06c,
-the last commit that changed what it runs, with an empty HOME in 22 minutes.
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of
+commit 9acb06c, the last commit that changed what it runs (22 minutes), and of
+commit bc4a1a2 (18 minutes). Later commits change documents only.
 
 ## Building and testing
 
