@@ -29,8 +29,10 @@ Clocks and resets
      - reset, active low
      - asserted asynchronously, released through a two-stage synchronizer
 
-Every interface except AHB-Lite is in the ``gpu_clk`` domain. The block leaves
-reset two or three ``gpu_clk`` cycles after ``gpu_rst_n`` rises. A transfer
+Every interface except AHB-Lite is in the ``gpu_clk`` domain. Each reset pin
+must be held low for at least one cycle of its own clock, so that it spans one
+rising edge. The block leaves reset two or three ``gpu_clk`` cycles after
+``gpu_rst_n`` rises. A transfer
 offered in the first cycle after the reset pin rises is held by the source until
 the port is ready, as for any valid/ready transfer.
 

@@ -93,13 +93,13 @@ Units
      - eight-entry queue of misses
    * - wait list
      - ``wait_list``
-     - 32 quads whose line is in flight, matched on line index by each fill
+     - 64 quads whose line is in flight or not yet replayed, matched on line index by each fill
    * - decoder
      - ``etc2_decoder``
      - ETC2 RGB8 in all five modes, eight texels per cycle
    * - line fill
      - ``line_fill``
-     - response intake, four 512-bit line buffers, line store write, replay of waiting quads from the buffers
+     - response intake, 16 line buffers of sixteen 24-bit texels, line store write, replay of waiting quads from the buffers
    * - line store
      - ``line_store``
      - four 256x128 macros, one line read or write per cycle
@@ -184,18 +184,30 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   queue have room. The drain is then held for one cycle and the retry takes cycle
   1 of that slot.
 - Fill: the decoder writes texels 0 to 7, then 8 to 15, into a free line buffer.
-  The line is written to the line store in one cycle of a free slot and becomes
-  resident in that cycle. Waiting quads replay from the line buffer while it holds
-  the line, and from the line store after that.
+  A buffer keeps red, green and blue of each texel, since the alpha byte of an
+  RGB8 texel is always 0xFF. The line is written to the line store in one cycle of
+  a free slot and becomes resident in that cycle. Waiting quads replay from the
+  line buffer while it holds the line, and from the line store after that. A new
+  block takes an empty buffer, else a written buffer that no waiting quad reads,
+  else the next written buffer in turn. Its waiting quads then replay from the
+  line store. A quad chosen to replay from a buffer that is taken back in the same
+  cycle still replays from it, because the decoder writes the buffer three cycles
+  later.
 - A quad that enters the wait list compares its line with the line buffers and
   with the line store writes of the current and previous cycles, so a quad that
   saw its line in flight just before the write is still replayed.
-- A free slot is one that a missing or waiting quad leaves. When a decoded line or
-  a ready wait-list entry has waited 16 cycles for one, or every line buffer is
-  full, the drain is held for one cycle to make one. Behind traffic that leaves no
-  free slot, a ready waiter is therefore replayed within 17 cycles for each ready
-  waiter ahead of it, so a full wait list empties within 32 x 17 = 544 cycles of
-  its last fill.
+- A free slot is one that a missing or waiting quad leaves. It carries one line
+  store write and one replay. The write is of the line of the next replay from a
+  buffer when that line is unwritten, else of another complete line. Among the
+  quads that can replay from a buffer, those whose line is already written go
+  first, because their buffers are the ones a new block takes back. A quad whose
+  line is only in the line store takes the port ahead of the write when no quad
+  can replay from a buffer, unless every buffer holds an unwritten line.
+- When a decoded line or a ready wait-list entry has gone 48 cycles without a
+  served slot, or every line buffer holds an unwritten line, the drain is held for
+  one cycle to make a free slot. Behind traffic that leaves no free slot, a ready
+  waiter is therefore replayed within 49 cycles for each ready waiter ahead of it,
+  so a full wait list empties within 64 x 49 = 3,136 cycles of its last fill.
 - Tag reads and writes share the single port of each tag macro. A lookup reads
   only the ways whose partial tag matches. Buffered writes drain in cycles when
   their way is not read, and every lookup compares the write buffers as well as
@@ -224,9 +236,9 @@ open. Each has a counterexample when it is left out or changed.
   of the set, else the tag read from the macro.
 - A line written to the line store in cycle 2 of a lookup is still in flight for
   that lookup's victim choice.
-- A free slot carries one line store write (the oldest full line buffer) and one
-  replay (the oldest ready waiter), which may read the buffer being written. A
-  waiter whose line is only in the line store needs a slot with no write.
+- A free slot carries one line store write and one replay, which may read the
+  buffer being written. A waiter whose line is only in the line store needs a
+  slot with no write.
 - An L1 response is accepted only while a line buffer is free and the decoder can
   take a block.
 - A hit keeps its line locked until its line store read in cycle 3.
@@ -245,58 +257,148 @@ Each quad takes exactly one replay slot. A hit uses the line store port in its
 slot, and a quad that misses or waits leaves its slot's port free for a line write
 and its replay slot free for a waiting quad. With at most one new block per two
 quads, writes never exceed the free slots, and the decoder at two cycles a block
-keeps pace. The block therefore sustains one quad per cycle in and out on average,
-provided that the L1 accepts a request every cycle and returns each block within
-24 cycles. Beyond that the wait list fills and the block slows down but stays
+keeps pace. The block therefore sustains one quad per cycle in and out, provided
+that the L1 accepts a request every cycle and returns each block within 24
+cycles. Beyond that the wait list fills and the block slows down but stays
 correct.
 
-Both the decoder and the free slots run at full load at that bound, so the order
-of new blocks matters. Orders in which the hits of a batch cluster need more line
-buffers than four: a batch that ends in 32 hits followed by one that starts with
-32 hits needs 32. The rate of such a clustered order is measured by the cycle
-model and by the bench, and stands as an open limit of the design.
-
-The cycle model (``python3 model/cycle_model.py``, L1 latency 24, 8,192
-steady-state cycles) gives these rates in quads per 1,000 cycles. "Single" has
-only one-quad new blocks, "mixed" has new blocks of one to four quads, and
-"stress" is the clustered order.
+At exactly one new block per two quads the decoder, the line store port and the
+replay slots all run at full load, so every slot that finds no quad to replay is
+lost for good. The orders that need the most buffering set the sizes below. Each
+is the worst case of one resource at ``SORT_ENTRIES`` = 32, where every batch of
+the lookup is 32 quads.
 
 .. list-table::
    :header-rows: 1
 
+   * - Size
+     - Value
+     - Order that sets it
    * - Line buffers
-     - Wait entries
-     - Single
-     - Mixed
-     - Stress
-   * - 4
-     - 32
-     - 892
-     - 901
-     - 780
-   * - 8
+     - 16
+     - The clustered order: 16 hits end one batch and 16 start the next, so no slot
+       is free for 32 cycles while the decoder completes 16 lines
+   * - Drain-hold age
+     - 48 cycles
+     - The same 32-cycle run of hits, which must not trigger a hold, with 16 cycles
+       of margin for the first free slot after it
+   * - Wait entries
      - 64
-     - 980
-     - 989
-     - 833
-   * - 16
-     - 64
-     - 996
-     - 993
-     - 888
-   * - 32
-     - 64
-     - 996
-     - 993
-     - 888
+     - The workload: the quads of new blocks wait about 30 cycles for their L1
+       round trip and decode, and the model peaks at 42 entries, the tile-shuffled
+       order at 56
+   * - Buffer width
+     - 384 bits
+     - Sixteen texels of red, green and blue, because alpha is constant
+   * - Retry buffer
+     - 4 entries
+     - Unchanged. New blocks of the workload and the clustered order fall in
+       consecutive sets, and no retry occurred in the model or the bench windows.
+       A retry costs one input cycle (a drain hold).
 
-At exactly one new block per two quads the decoder, the line store port and the
-replay slots are all fully loaded, so every slot that finds no ready waiter is
-lost for good and must be paid back by a drain hold. No size in the table reaches
-1,000, which the specification requires, and past 16 line buffers more of them
-change nothing, so the loss is not one of buffer size alone. The design keeps four
-line buffers and 32 wait entries until the rate is mended. This miss is listed as
-open.
+The bench builds three orders at exactly the bound. The workload is made of
+32-quad windows, each one batch of the lookup. A window holds 16 new blocks in
+consecutive sets, each with a group of one to four quads (one with 60%
+probability, two with 20%, three and four with 10% each), and its other quads hit
+blocks that were new four to seven windows earlier. The window is shuffled. The
+unequal tiles use the same windows with end-of-batch flags at the boundaries of
+tiles of 64, 10, 64, 10, 37, 1, 64, 23, 5, 48, 64 and 10 quads. At full rate
+every batch closes full, so its figure matches the workload's. The clustered
+order alternates between batches whose 16 one-quad new blocks sort ahead of 16
+hits and batches in which they sort behind. A fourth order, the tile-shuffled
+one, draws 32 new blocks for each 64-quad tile and shuffles the tile, so about
+half of its 32-quad batches are over the bound. Its rate is reported without a
+goal. Each rate is the lower of the input and output rates over 8,192 cycles
+after 4,096 cycles of warm-up, rounded to the nearest whole quad per 1,000
+cycles, with the L1 at 24 cycles and ``texel_ready`` high.
+
+The cycle model (``python3 model/cycle_model.py``) runs the same orders through
+the lookup, fill and replay, cycle by cycle, with the rules above. It counts
+every cycle in which the drain pops no key by its cause, and every free slot
+that replays no quad. These are its figures for the sizes of the release run of
+the previous design and for the sizes above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sizes (buffers, wait entries, hold age)
+     - Order
+     - Rate
+     - Holds (starving, buffers full)
+     - Pops refused (wait list)
+     - Free slots without a replay
+     - Decoder cycles blocked
+   * - 4, 32, 16
+     - workload
+     - 933.6
+     - 0, 11
+     - 533
+     - 544
+     - 253
+   * - 4, 32, 16
+     - clustered
+     - 727.4
+     - 0, 279
+     - 1,953
+     - 2,235
+     - 2,232
+   * - 16, 64, 16
+     - clustered
+     - 969.7
+     - 249, 0
+     - 0
+     - 248
+     - 248
+   * - 16, 64, 48
+     - workload
+     - 999.9
+     - 0, 0
+     - 0
+     - 1
+     - 0
+   * - 16, 64, 48
+     - clustered
+     - 1000.0
+     - 0, 0
+     - 0
+     - 0
+     - 0
+   * - 16, 64, 48
+     - unequal tiles
+     - 999.9
+     - 0, 0
+     - 0
+     - 1
+     - 0
+   * - 16, 64, 48
+     - tile-shuffled
+     - 999.0
+     - 0, 0
+     - 0
+     - 8
+     - 0
+
+No pop was refused by the L1 request queue, the retry buffer or the output queue,
+and no retry occurred, in any row. An L1 response waits only while the decoder is
+blocked, so the last column also counts the responses held back. The decoder is
+never idle with a block waiting at the final sizes. With only the sizes changed
+(second clustered row), the 16-cycle hold fires inside every 32-cycle run of hits,
+and each hold costs an input cycle. Free slots without a replay at the final
+sizes fall in the warm-up of the wait list: every such slot leaves one more
+quad waiting, and once a few are waiting every free slot finds one.
+
+Three rules of the free slot came from the bench, where the first RTL at these
+sizes gave 995 on the workload and 989 on the clustered order. A slot that wrote
+a line while the only ready quads read the line store replayed nothing. The next
+quad to replay from a buffer lost its slot when a new block took that buffer
+back in the same cycle. And the round-robin choice among ready quads left written
+buffers with waiting quads, which new blocks then took back. These slots were
+lost, about 45 in 8,192 cycles, and the wait list grew until it refused pops. The
+store-first rule, the replay from a buffer in the cycle it is taken back, and the
+order of written lines first removed them.
+
+The bench's figures are in the README. Bench and model use different random
+streams, so they agree to within a few quads per 1,000 rather than exactly.
 
 Control
 -------

@@ -8,17 +8,18 @@ L1_QUEUE_ENTRIES = 8
 RETRY_ENTRIES = 4
 OUTPUT_PLACES = 8
 TAG_BUFFER_ENTRIES = 2
-HOLD_AGE = 16
+HOLD_AGE = 48
 PIPELINE_STAGES = 7
 
 
 @dataclass
 class Config:
-    line_buffers: int = 4
-    wait_entries: int = 32
+    line_buffers: int = 16
+    wait_entries: int = 64
     l1_latency: int = 24
     decode_latency: int = 3
-    sort_entries: int = 64
+    sort_entries: int = 32
+    hold_age: int = HOLD_AGE
 
 
 @dataclass
@@ -58,10 +59,20 @@ class Counters:
     retries: int = 0
     wait_peak: int = 0
     buffer_peak: int = 0
+    hold_retry: int = 0
+    hold_starving: int = 0
+    hold_buffers_full: int = 0
+    refused_wait: int = 0
+    refused_l1: int = 0
+    refused_retry: int = 0
+    refused_output: int = 0
+    drain_empty: int = 0
+    intake_refused: int = 0
+    decoder_blocked: int = 0
 
 
 class CycleModel:
-    def __init__(self, config, workload, hold_age=HOLD_AGE):
+    def __init__(self, config, workload):
         self.config = config
         self.workload = workload
         self.front = FrontEnd(config.sort_entries)
@@ -81,7 +92,11 @@ class CycleModel:
         self.l1_inflight = []
         self.buffers = []
         self.decoder_busy = False
-        self.hold_age = hold_age
+        self.hold_age = config.hold_age
+        self.drain_reason = None
+        self.wait_age = 0
+        self.served = False
+        self.served_previous = False
 
         self.drain_allow = True
         self.inject_retry = None
@@ -150,12 +165,19 @@ class CycleModel:
         self.offered = None if accepted is not None else offered
         if accepted is not None:
             self.counters.accepted += 1
+        else:
+            self.counters.intake_refused += 1
 
         if self.inject_retry is not None:
             quad = self.inject_retry
             self.inject_retry = None
             return Slot("retry", quad)
         if popped is None:
+            if self.drain_allow:
+                self.counters.drain_empty += 1
+            else:
+                reason = self.drain_reason
+                setattr(self.counters, reason, getattr(self.counters, reason) + 1)
             return Slot("empty" if self.drain_allow else "hold", free=True)
         return Slot("lookup", popped)
 
@@ -175,8 +197,10 @@ class CycleModel:
         from_store = [waiter for waiter in ready if self.buffer_for(waiter.line) is None]
         unwritten = [b for b in self.buffers if not b.written and b.complete <= self.cycle]
 
-        # a starving line store replay takes the port ahead of the write
-        if from_store and (self.cycle - from_store[0].ready >= self.hold_age or not from_buffer and not unwritten):
+        # a line store replay takes the port ahead of the write when it starves or when no
+        # quad can replay from a buffer, unless every buffer holds a line to write
+        blocked = len(unwritten) >= self.config.line_buffers
+        if from_store and not blocked and (self.cycle - from_store[0].ready >= self.hold_age or not from_buffer):
             replay = from_store[0]
             port_busy = True
         elif from_buffer:
@@ -188,6 +212,7 @@ class CycleModel:
             self.state[buffer.line] = "resident"
             buffer.written = True
             port_busy = True
+            self.served = True
         if replay is None and from_store and not port_busy:
             replay = from_store[0]
 
@@ -199,6 +224,7 @@ class CycleModel:
         assert data == replay.quad.address, f"cycle {self.cycle}: line {replay.line} holds the wrong block"
         self.waiters.remove(replay)
         slot.replay = replay
+        self.served = True
         self.release_buffers()
 
     def release_buffers(self):
@@ -278,6 +304,7 @@ class CycleModel:
         if len(self.buffers) >= self.config.line_buffers:
             written = [b for b in self.buffers if b.written]
             if not written:
+                self.counters.decoder_blocked += 1
                 return
             # waiters of a released line replay from the line store instead
             self.buffers.remove(written[0])
@@ -299,12 +326,13 @@ class CycleModel:
 
     def plan_drain(self):
         reserve = 1 + sum(1 for slot in self.pipeline[:2] if slot is not None and slot.quad is not None)
-        room = (len(self.waiters) + reserve <= self.config.wait_entries
-                and len(self.l1_queue) + reserve <= L1_QUEUE_ENTRIES)
+        wait_room = len(self.waiters) + reserve <= self.config.wait_entries
+        l1_room = len(self.l1_queue) + reserve <= L1_QUEUE_ENTRIES
 
         # texel_ready is held high, so the output queue itself stays empty
         in_flight = sum(1 for slot in self.pipeline[:6] if slot is not None and slot.kind != "empty")
-        room &= in_flight + 1 <= OUTPUT_PLACES
+        output_room = in_flight + 1 <= OUTPUT_PLACES
+        room = wait_room and l1_room and output_room
 
         # a retry frees its own entry, so only a pop needs room in the retry buffer
         if room and self.retry:
@@ -314,21 +342,39 @@ class CycleModel:
                     self.retry.remove(quad)
                     self.inject_retry = quad
                     self.drain_allow = False
+                    self.drain_reason = "hold_retry"
                     self.counters.holds += 1
                     return
 
-        complete = [b.complete for b in self.buffers if not b.written and b.complete <= self.cycle]
-        ready = [w.ready for w in self.waiters if w.ready is not None]
-        starving = any(self.cycle - time >= self.hold_age for time in complete + ready)
-        full = complete and len(self.buffers) >= self.config.line_buffers and not any(b.written for b in self.buffers)
+        # the age counts cycles without a served slot while a line or a quad is ready
+        complete = [b for b in self.buffers if not b.written and b.complete <= self.cycle]
+        ready = [w for w in self.waiters if w.ready is not None]
+        if not (complete or ready) or self.served_previous:
+            self.wait_age = 0
+        else:
+            self.wait_age = min(self.wait_age + 1, 2 * self.hold_age)
+        self.served_previous = self.served
+        self.served = False
+        starving = self.wait_age >= self.hold_age
+        full = len(self.buffers) >= self.config.line_buffers and len(complete) == len(self.buffers)
 
         # one hold already on its way makes the slot that is needed
         coming = any(slot is not None and slot.kind in ("empty", "hold") for slot in self.pipeline[:3])
         if (starving or full) and not coming:
             self.drain_allow = False
+            self.drain_reason = "hold_starving" if starving else "hold_buffers_full"
             self.counters.holds += 1
             return
-        self.drain_allow = room and len(self.retry) + reserve <= RETRY_ENTRIES
+        retry_room = len(self.retry) + reserve <= RETRY_ENTRIES
+        self.drain_allow = room and retry_room
+        if not wait_room:
+            self.drain_reason = "refused_wait"
+        elif not l1_room:
+            self.drain_reason = "refused_l1"
+        elif not output_room:
+            self.drain_reason = "refused_output"
+        else:
+            self.drain_reason = "refused_retry"
 
     def step(self):
         self.pipeline = [self.pop()] + self.pipeline[:-1]
@@ -344,20 +390,22 @@ class CycleModel:
 
 
 class Workload:
-    # resident blocks sit in 16 sets that never take a new block, so an eviction
-    # never turns an intended hit into an extra miss
-    HOT_SETS = 16
+    # quad streams built as the bench builds them; every window of sort_entries quads
+    # is one batch of the lookup at full rate
+    TILE_SIZES = (64, 10, 64, 10, 37, 1, 64, 23, 5, 48, 64, 10)
+    HISTORY = 8
 
-    def __init__(self, kind, seed=1, batch=64):
+    def __init__(self, kind, seed=1, batch=32):
         self.kind = kind
         self.random = random.Random(seed)
         self.batch = batch
         self.queue = []
-        self.started = False
+        self.history = []
+        self.set_cursor = 0
+        self.count = 0
         self.used = set()
-        self.hot_sets = list(range(0, SETS, SETS // self.HOT_SETS))
-        self.cold_sets = [s for s in range(SETS) if s not in self.hot_sets]
-        self.hot = [self.address(self.random.randrange(16) << 6 | s) for s in self.hot_sets for _ in range(WAYS)]
+        self.tile_left = self.TILE_SIZES[0]
+        self.tile_number = 0
 
     def address(self, hash_value):
         while True:
@@ -368,89 +416,134 @@ class Workload:
                 self.used.add(address)
                 return address
 
-    def new_block(self, high_half=None):
-        partial = self.random.randrange(16) if high_half is None else self.random.randrange(8) + 8 * high_half
-        return self.address(partial << 6 | self.random.choice(self.cold_sets))
+    def next_set_block(self, partial):
+        address = self.address(partial << 6 | self.set_cursor % SETS)
+        self.set_cursor += 1
+        return address
 
-    def hot_block(self, high_half=None):
-        while True:
-            address = self.random.choice(self.hot)
-            if high_half is None or (block_hash(address) >> 9) == high_half:
-                return address
+    def group_size(self):
+        draw = self.random.randrange(100)
+        return 1 if draw < 60 else 2 if draw < 80 else 3 if draw < 90 else 4
 
-    def make_batch(self):
-        if self.kind == "stress":
-            new = [self.new_block(0) for _ in range(self.batch // 2)]
-            addresses = new + [self.hot_block(1) for _ in range(self.batch // 2)]
+    def exact_window(self, quads):
+        # half as many new blocks as quads, in groups of one to four quads; the other
+        # quads hit blocks that were new four to seven windows earlier
+        blocks = quads // 2
+        fresh = []
+        addresses = []
+        remaining = quads
+        for j in range(blocks):
+            count = min(self.group_size(), remaining - (blocks - 1 - j))
+            address = self.next_set_block(self.random.randrange(16))
+            fresh.append(address)
+            addresses += [address] * count
+            remaining -= count
+        if len(self.history) >= 7:
+            pool = [a for window in self.history[-7:-3] for a in window]
         else:
-            counts = [1] * (self.batch // 2)
-            if self.kind == "mixed":
-                counts = [1 if self.random.random() < 0.5 else self.random.randint(2, 4) for _ in counts]
-                while sum(counts) > self.batch:
-                    index = self.random.randrange(len(counts))
-                    counts[index] = max(1, counts[index] - 1)
-            addresses = []
-            for count in counts:
-                addresses += [self.new_block()] * count
-            addresses += [self.hot_block() for _ in range(self.batch - len(addresses))]
+            pool = fresh
+        addresses += [self.random.choice(pool) for _ in range(remaining)]
         self.random.shuffle(addresses)
+        self.history = (self.history + [fresh])[-self.HISTORY:]
         return addresses
+
+    def clustered_window(self):
+        # new blocks of one quad sort ahead of the hits in one batch and behind them in the next
+        hits_last = self.count % 2 == 0
+        if len(self.history) >= 3:
+            pool = self.history[-3]
+        else:
+            pool = None
+        fresh = []
+        addresses = []
+        for j in range(self.batch // 2):
+            partial = self.random.randrange(8) if hits_last else 8 + self.random.randrange(8)
+            fresh.append(self.next_set_block(partial))
+            addresses.append(fresh[-1])
+            addresses.append(pool[j] if pool else fresh[-1])
+        self.random.shuffle(addresses)
+        self.history = (self.history + [fresh])[-self.HISTORY:]
+        return addresses
+
+    def tile_window(self):
+        # the over-bound case: a 64-quad tile holds 32 new blocks in any order
+        addresses = self.exact_window(64)
+        return addresses
+
+    def make_window(self):
+        if self.kind == "clustered":
+            addresses = self.clustered_window()
+        elif self.kind == "tiles":
+            addresses = self.tile_window()
+        else:
+            addresses = self.exact_window(self.batch)
+        quads = [Quad(address, 0) for address in addresses]
+        if self.kind == "unequal":
+            for quad in quads:
+                self.tile_left -= 1
+                if self.tile_left == 0:
+                    quad.end_of_batch = True
+                    self.tile_number += 1
+                    self.tile_left = self.TILE_SIZES[self.tile_number % len(self.TILE_SIZES)]
+        else:
+            quads[-1].end_of_batch = True
+        self.count += 1
+        return quads
 
     def next_quad(self):
         if not self.queue:
-            if self.started:
-                addresses = self.make_batch()
-            else:
-                addresses = list(self.hot)
-                self.started = True
-            self.queue = [Quad(address, 0) for address in addresses]
-            self.queue[-1].end_of_batch = True
+            self.queue = self.make_window()
         return self.queue.pop(0)
 
 
-def measure(config, kind, warm_cycles=4096, cycles=8192, seed=1, hold_age=HOLD_AGE):
-    model = CycleModel(config, Workload(kind, seed), hold_age)
+KINDS = ("workload", "clustered", "unequal", "tiles")
+LOSSES = ("hold_retry", "hold_starving", "hold_buffers_full", "refused_wait", "refused_l1",
+          "refused_retry", "refused_output", "drain_empty", "intake_refused", "idle_slots",
+          "decoder_blocked")
+
+
+def measure(config, kind, warm_cycles=4096, cycles=8192, seed=1):
+    model = CycleModel(config, Workload(kind, seed, config.sort_entries))
     for _ in range(warm_cycles):
         model.step()
     start = Counters(**vars(model.counters))
     for _ in range(cycles):
         model.step()
     end = model.counters
-    accepted = end.accepted - start.accepted
-    output = end.output - start.output
-    quads = end.hits + end.misses + end.pending - start.hits - start.misses - start.pending
-    return {
-        "rate": 1000.0 * min(accepted, output) / cycles,
-        "accepted": accepted,
-        "output": output,
-        "holds": end.holds - start.holds,
-        "idle_slots": end.idle_slots - start.idle_slots,
-        "new_per_quad": (end.misses - start.misses) / max(1, quads),
-        "retries": end.retries - start.retries,
-        "wait_peak": end.wait_peak,
-        "buffer_peak": end.buffer_peak,
-    }
+    result = {name: getattr(end, name) - getattr(start, name) for name in vars(end)}
+    result["rate"] = 1000.0 * min(result["accepted"], result["output"]) / cycles
+    result["wait_peak"] = end.wait_peak
+    result["buffer_peak"] = end.buffer_peak
+    return result
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cycles", type=int, default=8192)
+    parser.add_argument("--warm", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sort-entries", type=int, default=Config.sort_entries)
     parser.add_argument("--decode-latency", type=int, default=Config.decode_latency)
     parser.add_argument("--hold-age", type=int, default=HOLD_AGE)
+    parser.add_argument("--line-buffers", type=int, nargs="+", default=[4, 8, 16, 24])
+    parser.add_argument("--wait-entries", type=int, nargs="+", default=[32, 64])
+    parser.add_argument("--losses", action="store_true")
     arguments = parser.parse_args()
 
-    kinds = ("single", "mixed", "stress")
-    print(f"quads per 1,000 cycles, lower of in and out, over {arguments.cycles} cycles after 4096")
-    print(f"L1 latency 24, decode latency {arguments.decode_latency}, drain hold after {arguments.hold_age} cycles")
+    print(f"quads per 1,000 cycles, lower of in and out, over {arguments.cycles} cycles after {arguments.warm}")
+    print(f"{arguments.sort_entries} sort entries, L1 latency 24, decode latency {arguments.decode_latency}, "
+          f"drain hold after {arguments.hold_age} cycles")
     print()
-    print(f"{'line buffers':>12} {'wait entries':>12} " + " ".join(f"{kind:>8}" for kind in kinds))
-    for wait_entries in (32, 64):
-        for line_buffers in (2, 4, 8, 16, 32):
-            config = Config(line_buffers, wait_entries, decode_latency=arguments.decode_latency)
-            rates = [measure(config, kind, cycles=arguments.cycles, seed=arguments.seed,
-                             hold_age=arguments.hold_age)["rate"] for kind in kinds]
-            print(f"{line_buffers:>12} {wait_entries:>12} " + " ".join(f"{rate:8.1f}" for rate in rates))
+    print(f"{'line buffers':>12} {'wait entries':>12} " + " ".join(f"{kind:>10}" for kind in KINDS))
+    for wait_entries in arguments.wait_entries:
+        for line_buffers in arguments.line_buffers:
+            config = Config(line_buffers, wait_entries, decode_latency=arguments.decode_latency,
+                            sort_entries=arguments.sort_entries, hold_age=arguments.hold_age)
+            results = [measure(config, kind, arguments.warm, arguments.cycles, arguments.seed) for kind in KINDS]
+            print(f"{line_buffers:>12} {wait_entries:>12} " + " ".join(f"{r['rate']:10.1f}" for r in results))
+            if arguments.losses:
+                for name in LOSSES + ("retries", "wait_peak", "buffer_peak"):
+                    print(f"{name:>25} " + " ".join(f"{r[name]:10d}" for r in results))
 
 
 if __name__ == "__main__":

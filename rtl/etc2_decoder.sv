@@ -364,9 +364,10 @@ module etc2_decoder (
     end
   end
 
-  // latency check
+  // latency check, for blocks accepted since the last reset
   half_latency : assert property (@(posedge clk) disable iff (!reset_n)
-    $past(accept, DECODE_LATENCY) |-> (texels_valid && !texels_half))
+    $past(accept, DECODE_LATENCY) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
+    && $past(reset_n, DECODE_LATENCY) |-> (texels_valid && !texels_half))
   else $error("decoder half 0 not at DECODE_LATENCY");
 
 endmodule

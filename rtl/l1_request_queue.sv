@@ -18,8 +18,10 @@ module l1_request_queue (
 
   logic [30:0] queue_address [DEPTH];
   logic [7:0]  queue_line [DEPTH];
-  logic [2:0]  read_pointer;
-  logic [2:0]  write_pointer;
+  logic [DEPTH-1:0] read_pointer;
+  logic [DEPTH-1:0] write_pointer;
+  logic [30:0]      head_address;
+  logic [7:0]       head_line;
   logic [2:0]  queue_count;
 
   logic head_leaves;
@@ -43,10 +45,21 @@ module l1_request_queue (
     end
   end
 
+  always_comb begin
+    head_address = '0;
+    head_line = '0;
+    for (int place = 0; place < DEPTH; place++) begin
+      if (read_pointer[place]) begin
+        head_address = head_address | queue_address[place];
+        head_line = head_line | queue_line[place];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      l1_req_address <= queue_address[read_pointer];
-      l1_req_tag <= queue_line[read_pointer];
+      l1_req_address <= head_address;
+      l1_req_tag <= head_line;
     end else if (into_head) begin
       l1_req_address <= push_address;
       l1_req_tag <= push_line;
@@ -54,23 +67,26 @@ module l1_request_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (into_queue) begin
-      queue_address[write_pointer] <= push_address;
-      queue_line[write_pointer] <= push_line;
+    for (int place = 0; place < DEPTH; place++) begin
+      if (into_queue && write_pointer[place]) begin
+        queue_address[place] <= push_address;
+        queue_line[place] <= push_line;
+      end
     end
   end
 
+  // one-hot pointers, so that no pointer value can index past the last place
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
+      read_pointer <= DEPTH'(1);
+      write_pointer <= DEPTH'(1);
       queue_count <= '0;
     end else begin
       if (queue_pop) begin
-        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
       if (into_queue) begin
-        write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       queue_count <= queue_count + 3'(into_queue) - 3'(queue_pop);
     end

@@ -1,5 +1,5 @@
 module line_fill #(
-  parameter int LINE_BUFFERS = 4,
+  parameter int LINE_BUFFERS = 16,
   // cycles from the block handshake edge to the edge that takes half 0 from the decoder
   parameter int DECODE_LATENCY = 3
 ) (
@@ -28,6 +28,8 @@ module line_fill #(
   output logic [7:0]                           write_line,
   output logic                                 buffers_blocked,
   input  logic                                 write_go,
+  input  logic                                 candidate_ready,
+  input  logic [$clog2(LINE_BUFFERS)-1:0]      candidate_buffer,
   output logic [511:0]                         store_write_data,
 
   output logic                                 fill_done,
@@ -35,6 +37,7 @@ module line_fill #(
   output logic [$clog2(LINE_BUFFERS)-1:0]      fill_done_buffer,
   output logic [LINE_BUFFERS-1:0][7:0]         buffer_line,
   output logic [LINE_BUFFERS-1:0]              buffer_holds,
+  output logic [LINE_BUFFERS-1:0]              buffer_written,
   input  logic [LINE_BUFFERS-1:0]              buffer_wanted,
   output logic                                 reclaim,
   output logic [$clog2(LINE_BUFFERS)-1:0]      reclaim_buffer,
@@ -129,7 +132,7 @@ module line_fill #(
 
   // line buffers; a written line stays held for replays until the buffer is needed again
   buffer_state_t            state [LINE_BUFFERS];
-  logic [511:0]             line_data [LINE_BUFFERS];
+  logic [383:0]             line_data [LINE_BUFFERS];
   logic [LINE_BUFFERS-1:0]  buffer_empty;
   logic [LINE_BUFFERS-1:0]  buffer_complete;
   logic [LINE_BUFFERS-1:0]  buffer_held;
@@ -140,6 +143,10 @@ module line_fill #(
   logic [BUFFER_BITS-1:0]   reclaim_pointer;
   logic [LINE_BUFFERS-1:0]  texel_match;
   logic                     empty_found;
+  logic [BUFFER_BITS-1:0]   free_choice;
+  logic                     empty_choice;
+  logic [BUFFER_BITS-1:0]   half0_buffer;
+  logic [BUFFER_BITS-1:0]   half1_buffer;
   logic                     block_taken;
 
   always_comb begin
@@ -151,7 +158,8 @@ module line_fill #(
       buffer_complete[buffer] = state[buffer] == BUFFER_COMPLETE;
       buffer_held[buffer] = state[buffer] == BUFFER_HELD;
       buffer_holds[buffer] = buffer_complete[buffer] || buffer_held[buffer];
-      texel_match[buffer] = texels_valid && buffer_line[buffer] == texels_line
+      buffer_written[buffer] = buffer_held[buffer];
+      texel_match[buffer] = texels_valid && (texels_half ? half1_buffer : half0_buffer) == BUFFER_BITS'(buffer)
                             && (state[buffer] == BUFFER_RESERVED || state[buffer] == BUFFER_HALF);
       free_count = free_count + (BUFFER_BITS+1)'(buffer_empty[buffer] || buffer_held[buffer]);
       if (texel_match[buffer] && texels_half) begin
@@ -161,29 +169,37 @@ module line_fill #(
     end
   end
 
-  // an empty buffer first, else a held one that no waiting quad reads, else the next held one
+  // an empty buffer first, else a held one that no waiting quad reads, else the next held one.
+  // The choice is registered, because the decoder takes a block at most every second cycle and
+  // no buffer leaves the empty or held state in between
   always_comb begin
-    empty_found = 1'b0;
-    free_buffer = '0;
+    empty_choice = 1'b0;
+    free_choice = '0;
     for (int step = LINE_BUFFERS - 1; step >= 0; step--) begin
       if (buffer_held[reclaim_pointer + BUFFER_BITS'(step)]) begin
-        free_buffer = reclaim_pointer + BUFFER_BITS'(step);
+        free_choice = reclaim_pointer + BUFFER_BITS'(step);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
       if (buffer_held[buffer] && !buffer_wanted[buffer]) begin
-        free_buffer = BUFFER_BITS'(buffer);
+        free_choice = BUFFER_BITS'(buffer);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
       if (buffer_empty[buffer]) begin
-        empty_found = 1'b1;
-        free_buffer = BUFFER_BITS'(buffer);
+        empty_choice = 1'b1;
+        free_choice = BUFFER_BITS'(buffer);
       end
     end
   end
 
-  // a complete line goes first, else the line whose half 1 arrives now
+  always_ff @(posedge clk) begin
+    free_buffer <= free_choice;
+    empty_found <= empty_choice;
+  end
+
+  // the line of the next quad to replay from a buffer goes first, so that its buffer is
+  // released with the replay; else a complete line, else the line whose half 1 arrives now
   always_comb begin
     write_pending = fill_done;
     write_buffer = fill_done_buffer;
@@ -192,6 +208,9 @@ module line_fill #(
         write_pending = 1'b1;
         write_buffer = BUFFER_BITS'(buffer);
       end
+    end
+    if (candidate_ready && buffer_complete[candidate_buffer]) begin
+      write_buffer = candidate_buffer;
     end
   end
 
@@ -247,19 +266,41 @@ module line_fill #(
     end
   end
 
+  // an RGB8 texel's alpha byte is always 0xFF, so the buffers keep only red, green and blue
+  logic [191:0] texels_colour;
+
+  always_comb begin
+    for (int texel = 0; texel < 8; texel++) begin
+      texels_colour[24*texel +: 24] = texels_data[32*texel +: 24];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
       if (block_taken && free_buffer == BUFFER_BITS'(buffer)) begin
         buffer_line[buffer] <= block_line;
       end
       if (texel_match[buffer] && !texels_half) begin
-        line_data[buffer][255:0] <= texels_data;
+        line_data[buffer][191:0] <= texels_colour;
       end
       if (texel_match[buffer] && texels_half) begin
-        line_data[buffer][511:256] <= texels_data;
+        line_data[buffer][383:192] <= texels_colour;
       end
     end
   end
+
+  // the buffer reserved for each block, delayed to the decoder's fixed latency
+  logic [BUFFER_BITS-1:0] taken_buffer [DECODE_LATENCY+1];
+
+  always_ff @(posedge clk) begin
+    taken_buffer[0] <= free_buffer;
+    for (int stage = 1; stage <= DECODE_LATENCY; stage++) begin
+      taken_buffer[stage] <= taken_buffer[stage-1];
+    end
+  end
+
+  assign half0_buffer = taken_buffer[DECODE_LATENCY-1];
+  assign half1_buffer = taken_buffer[DECODE_LATENCY];
 
   // block to the decoder, sent only with a line buffer reserved
   always_ff @(posedge clk) begin
@@ -295,22 +336,39 @@ module line_fill #(
     write_previous_line <= write_now_line;
   end
 
-  assign store_write_data = line_data[write_now_buffer];
-  assign replay_buffer_data = line_data[replay_buffer];
+  logic [383:0] store_write_colour;
+  logic [383:0] replay_buffer_colour;
 
-  // the decoder returns half 0, then half 1 in the next cycle, at a fixed latency
+  assign store_write_colour = line_data[write_now_buffer];
+  assign replay_buffer_colour = line_data[replay_buffer];
+
+  always_comb begin
+    for (int texel = 0; texel < 16; texel++) begin
+      store_write_data[32*texel +: 32] = {8'hFF, store_write_colour[24*texel +: 24]};
+      replay_buffer_data[32*texel +: 32] = {8'hFF, replay_buffer_colour[24*texel +: 24]};
+    end
+  end
+
+  // the decoder returns half 0, then half 1 in the next cycle, at a fixed latency; a block
+  // taken before a reset is not followed, because the reset empties the decoder
   assert property (@(posedge clk) disable iff (!reset_n)
-    $past(block_taken, DECODE_LATENCY) |-> texels_valid && !texels_half
-                                          && texels_line == $past(block_line, DECODE_LATENCY))
+    $past(block_taken, DECODE_LATENCY) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
+    && $past(reset_n, DECODE_LATENCY)
+    |-> texels_valid && !texels_half && texels_line == $past(block_line, DECODE_LATENCY))
     else $error("line_fill: half 0 off the decoder latency");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    $past(block_taken, DECODE_LATENCY + 1) |-> texels_valid && texels_half
-                                              && texels_line == $past(block_line, DECODE_LATENCY + 1))
+    $past(block_taken, DECODE_LATENCY + 1) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
+    && $past(reset_n, DECODE_LATENCY) && $past(reset_n, DECODE_LATENCY + 1)
+    |-> texels_valid && texels_half && texels_line == $past(block_line, DECODE_LATENCY + 1))
     else $error("line_fill: half 1 off the decoder latency");
 
   assert property (@(posedge clk) disable iff (!reset_n) $past(write_go) |-> !(texels_valid && texel_match[write_now_buffer]))
     else $error("line_fill: buffer refilled during its line store write");
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    block_taken |-> (state[free_buffer] == BUFFER_EMPTY || state[free_buffer] == BUFFER_HELD) && !$past(block_taken))
+    else $error("line_fill: block taken into a buffer that is not free");
 
   assert property (@(posedge clk) disable iff (!reset_n) texels_valid |-> |texel_match)
     else $error("line_fill: decoded half for a line without a reserved buffer");

@@ -1,5 +1,5 @@
 module tag_lookup #(
-  parameter int LINE_BUFFERS = 4
+  parameter int LINE_BUFFERS = 16
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
@@ -21,7 +21,7 @@ module tag_lookup #(
   output logic [1:0]                      wait_push_way,
   output logic [11:0]                     wait_push_quad_tag,
   output logic [63:0]                     wait_push_texel_index,
-  input  logic [5:0]                      wait_count,
+  input  logic [6:0]                      wait_count,
   input  logic                            wait_any_ready,
   output logic [5:0]                      lock_set,
   input  logic [3:0]                      lock_ways,
@@ -64,7 +64,8 @@ module tag_lookup #(
 );
 
   localparam int RETRY_ENTRIES = 4;
-  localparam int WAIT_ENTRIES = 32;
+  localparam int WAIT_ENTRIES = 64;
+  localparam int HOLD_AGE = 48;
   localparam int REQUEST_ENTRIES = 8;
   localparam int OUTPUT_PLACES = 8;
 
@@ -101,7 +102,7 @@ module tag_lookup #(
   logic       hold_slot1;
   logic       hold_slot2;
   logic       store_priority;
-  logic [4:0] wait_age;
+  logic [5:0] wait_age;
   logic       invalidate_pending;
   logic       invalidate_clear;
 
@@ -308,8 +309,11 @@ module tag_lookup #(
   assign line_way = allocate ? victim_way : match_way;
   assign cycle2_line = {cycle2_set, line_way};
 
-  // a slot that no resident hit uses can take one line store write and one waiting quad
-  assign store_turn = store_priority && waiter_store_ready && cycle2_claim;
+  // a slot that no resident hit uses can take one line store write and one waiting quad. A quad
+  // that must read the line store takes the port ahead of the write when no quad can replay from
+  // a buffer, because a slot without a replay is lost to the output for good
+  assign store_turn = (store_priority || !waiter_buffer_ready) && waiter_store_ready && cycle2_claim
+                      && !buffers_blocked;
   assign plan_write = write_pending && !store_turn;
   assign waiter_from_buffer = plan_write || !waiter_store_ready;
   assign waiter_valid = waiter_from_buffer ? waiter_buffer_ready : waiter_store_ready;
@@ -475,14 +479,14 @@ module tag_lookup #(
   assign quads_ahead = 2'(drain_allow || retry_issue) + 2'(cycle1_valid) + 2'(cycle2_valid);
   assign claims = 5'(slot_claim0) + 5'(slot_claim1) + 5'(cycle2_claim) + 5'(replay_valid) + 5'(replay_places);
   assign slot_open = claims <= 5'(OUTPUT_PLACES - 1);
-  assign room = 7'(wait_count) + 7'(quads_ahead) < 7'(WAIT_ENTRIES)
+  assign room = 8'(wait_count) + 8'(quads_ahead) < 8'(WAIT_ENTRIES)
                 && 5'(request_count) + 5'(quads_ahead) < 5'(REQUEST_ENTRIES);
 
   // a retried quad keeps its own entry, so it needs no new one
   assign retry_room = 4'(retry_count) + 4'(quads_ahead) <= 4'(RETRY_ENTRIES);
   assign pop_room = 4'(retry_count) + 4'(quads_ahead) < 4'(RETRY_ENTRIES);
   assign retry_go = retry_ready && slot_open && room && retry_room;
-  assign free_hold = (wait_age >= 5'd16 || buffers_blocked) && slot_open
+  assign free_hold = (wait_age >= 6'(HOLD_AGE) || buffers_blocked) && slot_open
                      && !(hold_slot0 || hold_slot1 || hold_slot2);
   assign invalidate_hold = (invalidate_pending || invalidate_request) && !invalidate_clear;
   assign pop_allow = slot_open && room && pop_room && !invalidate_hold && !retry_go && !free_hold;
@@ -511,7 +515,8 @@ module tag_lookup #(
     retry_cycle1_entry <= retry_issue_entry;
   end
 
-  // waiting lines and quads hold the drain for a free slot after 16 cycles without one
+  // waiting lines and quads hold the drain for a free slot after 48 cycles without one, longer
+  // than the 32 hits that two batches can put together at their boundary
   logic slot_served;
 
   always_ff @(posedge clk) begin
@@ -525,8 +530,8 @@ module tag_lookup #(
   always_ff @(posedge clk) begin
     if (!reset_n || !(wait_any_ready || write_pending) || slot_served) begin
       wait_age <= '0;
-    end else if (wait_age != 5'd31) begin
-      wait_age <= wait_age + 5'd1;
+    end else if (wait_age != 6'd63) begin
+      wait_age <= wait_age + 6'd1;
     end
   end
 
@@ -543,7 +548,7 @@ module tag_lookup #(
 
   // invalidate
   assign invalidate_clear = invalidate_pending && !drain_allow && !retry_issue && !cycle1_valid && !cycle2_valid
-                            && in_flight_count == 9'd0 && wait_count == 6'd0 && retry_valid == '0;
+                            && in_flight_count == 9'd0 && wait_count == 7'd0 && retry_valid == '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -594,7 +599,7 @@ module tag_lookup #(
       core_busy <= 1'b0;
     end else begin
       core_busy <= cycle1_valid || cycle2_valid || replay_valid || replay_busy
-                   || wait_count != 6'd0 || retry_valid != '0;
+                   || wait_count != 7'd0 || retry_valid != '0;
     end
   end
 

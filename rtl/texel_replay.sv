@@ -1,5 +1,5 @@
 module texel_replay #(
-  parameter int LINE_BUFFERS = 4
+  parameter int LINE_BUFFERS = 16
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
@@ -86,8 +86,10 @@ module texel_replay #(
   // output queue: the head register drives the port, seven places behind it
   logic [11:0]  queue_quad_tag [DEPTH];
   logic [511:0] queue_data [DEPTH];
-  logic [2:0]   read_pointer;
-  logic [2:0]   write_pointer;
+  logic [DEPTH-1:0] read_pointer;
+  logic [DEPTH-1:0] write_pointer;
+  logic [11:0]      head_quad_tag;
+  logic [511:0]     head_data;
   logic [2:0]   queue_count;
 
   logic head_leaves;
@@ -102,6 +104,17 @@ module texel_replay #(
   assign into_head = stage5_valid && ahead_empty;
   assign into_queue = stage5_valid && !ahead_empty;
 
+  always_comb begin
+    head_quad_tag = '0;
+    head_data = '0;
+    for (int place = 0; place < DEPTH; place++) begin
+      if (read_pointer[place]) begin
+        head_quad_tag = head_quad_tag | queue_quad_tag[place];
+        head_data = head_data | queue_data[place];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       texel_valid <= 1'b0;
@@ -114,8 +127,8 @@ module texel_replay #(
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      texel_quad_tag <= queue_quad_tag[read_pointer];
-      texel_data <= queue_data[read_pointer];
+      texel_quad_tag <= head_quad_tag;
+      texel_data <= head_data;
     end else if (into_head) begin
       texel_quad_tag <= stage5_quad_tag;
       texel_data <= selected;
@@ -123,23 +136,26 @@ module texel_replay #(
   end
 
   always_ff @(posedge clk) begin
-    if (into_queue) begin
-      queue_quad_tag[write_pointer] <= stage5_quad_tag;
-      queue_data[write_pointer] <= selected;
+    for (int place = 0; place < DEPTH; place++) begin
+      if (into_queue && write_pointer[place]) begin
+        queue_quad_tag[place] <= stage5_quad_tag;
+        queue_data[place] <= selected;
+      end
     end
   end
 
+  // one-hot pointers, so that no pointer value can index past the last place
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
+      read_pointer <= DEPTH'(1);
+      write_pointer <= DEPTH'(1);
       queue_count <= '0;
     end else begin
       if (queue_pop) begin
-        read_pointer <= read_pointer == 3'(DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
       if (into_queue) begin
-        write_pointer <= write_pointer == 3'(DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       queue_count <= queue_count + 3'(into_queue) - 3'(queue_pop);
     end

@@ -209,7 +209,7 @@ module texture_cache #(
   );
 
   // core cluster
-  localparam int LINE_BUFFERS = 4;
+  localparam int LINE_BUFFERS = 16;
   localparam int BUFFER_BITS = $clog2(LINE_BUFFERS);
 
   logic                          wait_push;
@@ -218,7 +218,7 @@ module texture_cache #(
   logic [1:0]                    wait_push_way;
   logic [11:0]                   wait_push_quad_tag;
   logic [63:0]                   wait_push_texel_index;
-  logic [5:0]                    wait_count;
+  logic [6:0]                    wait_count;
   logic                          wait_any_ready;
   logic [5:0]                    lock_set;
   logic [3:0]                    lock_ways;
@@ -229,6 +229,8 @@ module texture_cache #(
   logic                          waiter_store_ready;
   logic [7:0]                    waiter_line;
   logic [BUFFER_BITS-1:0]        waiter_buffer;
+  logic                          buffer_candidate_valid;
+  logic [BUFFER_BITS-1:0]        buffer_candidate;
   logic [11:0]                   waiter_quad_tag;
   logic [63:0]                   waiter_texel_index;
   logic                          waiter_take;
@@ -250,6 +252,7 @@ module texture_cache #(
   logic [BUFFER_BITS-1:0]        fill_done_buffer;
   logic [LINE_BUFFERS-1:0][7:0]  buffer_line;
   logic [LINE_BUFFERS-1:0]       buffer_holds;
+  logic [LINE_BUFFERS-1:0]       buffer_written;
   logic [LINE_BUFFERS-1:0]       buffer_wanted;
   logic                          reclaim;
   logic [BUFFER_BITS-1:0]        reclaim_buffer;
@@ -354,6 +357,7 @@ module texture_cache #(
     .fill_done_buffer      (fill_done_buffer),
     .buffer_line           (buffer_line),
     .buffer_holds          (buffer_holds),
+    .buffer_written        (buffer_written),
     .buffer_wanted         (buffer_wanted),
     .reclaim               (reclaim),
     .reclaim_buffer        (reclaim_buffer),
@@ -365,6 +369,8 @@ module texture_cache #(
     .buffer_ready          (waiter_buffer_ready),
     .candidate_line        (waiter_line),
     .candidate_buffer      (waiter_buffer),
+    .buffer_candidate_valid (buffer_candidate_valid),
+    .buffer_candidate      (buffer_candidate),
     .candidate_quad_tag    (waiter_quad_tag),
     .candidate_texel_index (waiter_texel_index),
     .take                  (waiter_take)
@@ -408,12 +414,15 @@ module texture_cache #(
     .write_line         (write_line),
     .buffers_blocked    (buffers_blocked),
     .write_go           (write_go),
+    .candidate_ready    (buffer_candidate_valid),
+    .candidate_buffer   (buffer_candidate),
     .store_write_data   (store_write_data),
     .fill_done          (fill_done),
     .fill_done_line     (fill_done_line),
     .fill_done_buffer   (fill_done_buffer),
     .buffer_line        (buffer_line),
     .buffer_holds       (buffer_holds),
+    .buffer_written     (buffer_written),
     .buffer_wanted      (buffer_wanted),
     .reclaim            (reclaim),
     .reclaim_buffer     (reclaim_buffer),

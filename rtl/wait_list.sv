@@ -1,5 +1,5 @@
 module wait_list #(
-  parameter int LINE_BUFFERS = 4
+  parameter int LINE_BUFFERS = 16
 ) (
   input  logic                                 clk,
   input  logic                                 reset_n,
@@ -10,7 +10,7 @@ module wait_list #(
   input  logic [1:0]                           push_way,
   input  logic [11:0]                          push_quad_tag,
   input  logic [63:0]                          push_texel_index,
-  output logic [5:0]                           count,
+  output logic [6:0]                           count,
   output logic                                 any_ready,
   output logic                                 store_ready,
 
@@ -24,6 +24,7 @@ module wait_list #(
   input  logic [$clog2(LINE_BUFFERS)-1:0]      fill_done_buffer,
   input  logic [LINE_BUFFERS-1:0][7:0]         buffer_line,
   input  logic [LINE_BUFFERS-1:0]              buffer_holds,
+  input  logic [LINE_BUFFERS-1:0]              buffer_written,
   output logic [LINE_BUFFERS-1:0]              buffer_wanted,
   input  logic                                 reclaim,
   input  logic [$clog2(LINE_BUFFERS)-1:0]      reclaim_buffer,
@@ -34,6 +35,8 @@ module wait_list #(
 
   input  logic                                 from_buffer,
   output logic                                 buffer_ready,
+  output logic                                 buffer_candidate_valid,
+  output logic [$clog2(LINE_BUFFERS)-1:0]      buffer_candidate,
   output logic [7:0]                           candidate_line,
   output logic [$clog2(LINE_BUFFERS)-1:0]      candidate_buffer,
   output logic [11:0]                          candidate_quad_tag,
@@ -41,25 +44,26 @@ module wait_list #(
   input  logic                                 take
 );
 
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 64;
   localparam int BUFFER_BITS = $clog2(LINE_BUFFERS);
 
+  // lowest set bit, through a prefix OR of log depth
+  function automatic logic [ENTRIES-1:0] lowest(logic [ENTRIES-1:0] request);
+    logic [ENTRIES-1:0] below;
+    below = request << 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return request & ~below;
+  endfunction
+
   // lowest request at or above the pointer, else the lowest request
-  function automatic logic [ENTRIES-1:0] first_from(logic [ENTRIES-1:0] request, logic [4:0] pointer);
+  function automatic logic [ENTRIES-1:0] first_from(logic [ENTRIES-1:0] request, logic [5:0] pointer);
     logic [ENTRIES-1:0] upper;
-    logic [ENTRIES-1:0] pick;
-    upper = '0;
-    pick = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      upper[entry] = request[entry] && 5'(entry) >= pointer;
+      upper[entry] = request[entry] && 6'(entry) >= pointer;
     end
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (|upper ? upper[entry] : request[entry]) begin
-        pick = '0;
-        pick[entry] = 1'b1;
-      end
-    end
-    return pick;
+    return |upper ? lowest(upper) : lowest(request);
   endfunction
 
   logic [ENTRIES-1:0]     entry_valid;
@@ -71,31 +75,24 @@ module wait_list #(
   logic [63:0]            entry_texel_index [ENTRIES];
 
   // line locks for the lookup set and the retry candidate set
+  logic [3:0][ENTRIES-1:0] lock_match;
+  logic [3:0][ENTRIES-1:0] retry_lock_match;
+
   always_comb begin
-    lock_ways = '0;
-    retry_lock_ways = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_valid[entry] && entry_line[entry][7:2] == lock_set) begin
-        lock_ways[entry_line[entry][1:0]] = 1'b1;
+    for (int way = 0; way < 4; way++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        lock_match[way][entry] = entry_valid[entry] && entry_line[entry] == {lock_set, 2'(way)};
+        retry_lock_match[way][entry] = entry_valid[entry] && entry_line[entry] == {retry_lock_set, 2'(way)};
       end
-      if (entry_valid[entry] && entry_line[entry][7:2] == retry_lock_set) begin
-        retry_lock_ways[entry_line[entry][1:0]] = 1'b1;
-      end
+      lock_ways[way] = |lock_match[way];
+      retry_lock_ways[way] = |retry_lock_match[way];
     end
   end
 
   // free entry for a push
   logic [ENTRIES-1:0] free_select;
 
-  always_comb begin
-    free_select = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!entry_valid[entry]) begin
-        free_select = '0;
-        free_select[entry] = 1'b1;
-      end
-    end
-  end
+  assign free_select = lowest(~entry_valid);
 
   // an entering quad that saw its line in flight may already have missed the fill
   logic [7:0]             push_line;
@@ -130,14 +127,16 @@ module wait_list #(
   logic [ENTRIES-1:0] arriving;
   logic [ENTRIES-1:0] in_buffer_next;
   logic [ENTRIES-1:0] ready_next;
+  logic [ENTRIES-1:0] written_now;
+  logic [ENTRIES-1:0] buffer_request;
   logic [ENTRIES-1:0] buffer_choice;
   logic [ENTRIES-1:0] store_choice;
   logic [ENTRIES-1:0] buffer_pick;
   logic [ENTRIES-1:0] store_pick;
   logic [ENTRIES-1:0] chosen;
   logic [ENTRIES-1:0] taken;
-  logic [4:0]         buffer_pointer;
-  logic [4:0]         store_pointer;
+  logic [5:0]         buffer_pointer;
+  logic [5:0]         store_pointer;
   logic               buffer_keep;
   logic               store_keep;
 
@@ -147,27 +146,52 @@ module wait_list #(
       arriving[entry] = fill_done && entry_line[entry] == fill_done_line;
       in_buffer_next[entry] = arriving[entry] || in_buffer_now[entry];
       ready_next[entry] = entry_valid[entry] && (arriving[entry] || entry_ready[entry]);
+      written_now[entry] = in_buffer_now[entry] && buffer_written[entry_buffer[entry]];
     end
   end
 
-  assign buffer_ready = |(buffer_choice & in_buffer_now);
+  // a buffer taken back for a new block still holds its line for three cycles, so the quad
+  // chosen for it can replay in the cycle of the take
+  assign buffer_ready = |(buffer_choice & entry_in_buffer);
+  assign buffer_candidate_valid = buffer_ready;
   assign store_ready = |store_choice;
   assign any_ready = |(entry_valid & entry_ready);
   assign chosen = from_buffer ? buffer_choice : store_choice;
   assign taken = take ? chosen : '0;
 
+  // fields of the chosen entries, as AND-OR trees over the entries
+  logic [BUFFER_BITS-1:0][ENTRIES-1:0] buffer_bits;
+  logic [7:0][ENTRIES-1:0]             line_bits;
+  logic [11:0][ENTRIES-1:0]            quad_tag_bits;
+  logic [63:0][ENTRIES-1:0]            texel_index_bits;
+
   always_comb begin
-    candidate_line = '0;
-    candidate_buffer = '0;
-    candidate_quad_tag = '0;
-    candidate_texel_index = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (chosen[entry]) begin
-        candidate_line = candidate_line | entry_line[entry];
-        candidate_buffer = candidate_buffer | entry_buffer[entry];
-        candidate_quad_tag = candidate_quad_tag | entry_quad_tag[entry];
-        candidate_texel_index = candidate_texel_index | entry_texel_index[entry];
+      for (int bit_index = 0; bit_index < BUFFER_BITS; bit_index++) begin
+        buffer_bits[bit_index][entry] = entry_buffer[entry][bit_index];
       end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        line_bits[bit_index][entry] = entry_line[entry][bit_index];
+      end
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        quad_tag_bits[bit_index][entry] = entry_quad_tag[entry][bit_index];
+      end
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        texel_index_bits[bit_index][entry] = entry_texel_index[entry][bit_index];
+      end
+    end
+    for (int bit_index = 0; bit_index < BUFFER_BITS; bit_index++) begin
+      buffer_candidate[bit_index] = |(buffer_choice & buffer_bits[bit_index]);
+      candidate_buffer[bit_index] = |(chosen & buffer_bits[bit_index]);
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      candidate_line[bit_index] = |(chosen & line_bits[bit_index]);
+    end
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      candidate_quad_tag[bit_index] = |(chosen & quad_tag_bits[bit_index]);
+    end
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      candidate_texel_index[bit_index] = |(chosen & texel_index_bits[bit_index]);
     end
   end
 
@@ -175,7 +199,11 @@ module wait_list #(
   assign buffer_keep = |(buffer_choice & ready_next & in_buffer_next) && !(take && from_buffer);
   assign store_keep = |(store_choice & ready_next & ~in_buffer_next) && !(take && !from_buffer);
 
-  assign buffer_pick = first_from(ready_next & in_buffer_next & ~buffer_choice & ~store_choice, buffer_pointer);
+  // quads of lines already written go first, because their held buffers are the ones that a
+  // new block takes back
+  assign buffer_request = ready_next & in_buffer_next & ~buffer_choice & ~store_choice;
+  assign buffer_pick = |(buffer_request & written_now) ? first_from(buffer_request & written_now, buffer_pointer)
+                                                       : first_from(buffer_request, buffer_pointer);
   assign store_pick = first_from(ready_next & ~in_buffer_next & ~buffer_choice & ~store_choice, store_pointer);
 
   always_ff @(posedge clk) begin
@@ -187,22 +215,25 @@ module wait_list #(
     end else begin
       if (!buffer_keep) begin
         buffer_choice <= buffer_pick;
-        buffer_pointer <= buffer_pointer + 5'd1;
+        buffer_pointer <= buffer_pointer + 6'd1;
       end
       if (!store_keep) begin
         store_choice <= store_pick;
-        store_pointer <= store_pointer + 5'd1;
+        store_pointer <= store_pointer + 6'd1;
       end
     end
   end
 
   // held buffers that waiting quads still read
+  logic [LINE_BUFFERS-1:0][ENTRIES-1:0] reads_buffer;
+
   always_comb begin
-    buffer_wanted = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_valid[entry] && entry_in_buffer[entry]) begin
-        buffer_wanted[entry_buffer[entry]] = 1'b1;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        reads_buffer[buffer][entry] = entry_valid[entry] && entry_in_buffer[entry]
+                                      && entry_buffer[entry] == BUFFER_BITS'(buffer);
       end
+      buffer_wanted[buffer] = |reads_buffer[buffer];
     end
   end
 
@@ -213,7 +244,7 @@ module wait_list #(
       count <= '0;
     end else begin
       entry_valid <= (entry_valid & ~taken) | (push ? free_select : '0);
-      count <= count + 6'(push) - 6'(take);
+      count <= count + 7'(push) - 7'(take);
     end
   end
 
