@@ -93,12 +93,24 @@ set_keep_registers
 
 set_thread_count 4
 
+# a side run for the cell count of each unit keeps the module boundaries
+set keep_units [expr {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)}]
+if {$keep_units} {
+  set_keep_hierarchy -all
+}
+
 read_rtl -top $top -parameter SORT_ENTRIES=$sort_entries $sources
 read_sdc -read_dir /opt/signoff [file join $root constraints/texture_cache.sdc]
 
 # clock gates that the rtl instantiates stay, even one whose enable synthesis finds constant
 set_dont_touch [get_cells *.u_cell]
 synthesize -stages $output/stages
+
+if {$keep_units} {
+  report_cell_usage > $output/$top.units.rpt
+  report_results > $output/$top.results.rpt
+  exit
+}
 
 # results
 write_netlist $output/$top.synth.v

@@ -22,8 +22,16 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/$(TOP).sdc $(wildcard design.json)
 	SYNTH_OUT=$(SYNTH_DIR) SORT_ENTRIES=$(SORT_ENTRIES) $(SYNTH) tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
-.PHONY: synth equiv
+.PHONY: synth equiv units
 synth: $(SYNTH_NETLIST)
+
+# cells of each unit, from a side run that keeps the module boundaries
+UNITS_DIR = build/synth_units
+units: tools/synth.tcl $(RTL_FILES)
+	mkdir -p $(UNITS_DIR)
+	SYNTH_OUT=$(UNITS_DIR) SORT_ENTRIES=$(SORT_ENTRIES) SYNTH_KEEP_UNITS=1 $(SYNTH) tools/synth.tcl $(RTL_FILES) \
+	  > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	grep -A2 "^=== " $(UNITS_DIR)/$(TOP).units.rpt
 
 # equivalence of the last placed netlist with the rtl
 # The flow sets EQUIV_NETLIST. The checker refuses paths through the build link and
