@@ -424,23 +424,72 @@ reaches the registers behind it.
 RTL freeze
 ----------
 
-The RTL is frozen at the sizes above, with ``SORT_ENTRIES`` = 32. The outline was
-recomputed from the frozen netlist (11,227.1 um2 of standard cells with scan
-flip-flops counted, 6,530.8 um2 of macros) at 52% starting utilization and 1.5:1,
-and is now fixed in the floorplan script:
+The RTL was first frozen with ``SORT_ENTRIES`` = 32, four line buffers and 32
+wait entries, at an outline of 229.230 x 152.820 um. The freeze moved once,
+because those sizes left the workload at 887 and the clustered order at 725
+quads per 1,000 cycles, below the one quad per cycle that the requirements ask
+for in every order at the bound. The sizes and rules of Throughput replaced
+them, and the outline was computed again from the changed netlist at 52%
+starting utilization and 1.5:1. It is fixed in the floorplan script:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - Standard cells, scan flip-flops counted
+     - 16,625.5 um2
+   * - Macros
+     - 6,530.8 um2
    * - Die
-     - 229.230 x 152.820 um (35,030.9 um2)
+     - 261.225 x 174.150 um (45,492.3 um2)
    * - Core
-     - 227.070 x 150.660 um (34,210.4 um2), 558 rows of 4,205 sites
+     - 259.038 x 171.990 um (44,551.9 um2), 637 rows of 4,797 sites
    * - Starting utilization
-     - 51.91%
+     - 51.98%
    * - Keep-out
      - a square of 6% of the die, centred at 65% of the width and 35% of the height
+
+The planned size of about 48,000 cells was an estimate. The frozen netlist has
+101,056 cells, 23,265 of them flip-flops, and this is the corrected planned size.
+A synthesis run that keeps the module boundaries (``make units``) counts them by
+unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Main contents
+   * - wait list
+     - 28,957
+     - 64 entries of 89 bits, replay choice trees
+   * - line fill
+     - 28,347
+     - 16 line buffers of 384 bits, their write and replay selects, response queue
+   * - replay
+     - 18,427
+     - sixteen 16:1 texel selects of 32 bits, output register and queue of 512 bits
+   * - lookup
+     - 11,356
+     - line state, partial tags, tag write buffers, retry buffer, drain control
+   * - sorting arrays
+     - 5,287
+     - two arrays of 32 keys
+   * - decoder
+     - 4,759
+     - ETC2 RGB8, eight texels per cycle
+   * - intake
+     - 1,581
+     - input buffer, hash, key and payload write
+   * - L1 request queue
+     - 1,212
+     - eight requests
+   * - control and crossings
+     - 929
+     - registers, counters and their crossings
+   * - rest
+     - 261
+     - batch control, the ten macros and their wrappers, clock gates, synchronizers, top level
 
 Every later RTL change needs a reason from a report, a review or a failing test.
