@@ -59,10 +59,15 @@ $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/7_detail_place.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
+# macros, keep-out, regions and the main units' registers, drawn by KLayout for the README
+$(LAYOUT_DIR)/floorplan.png: scripts/layout_picture.py $(LAYOUT_DIR)/7_detail_place.odb
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/7_detail_place.def $(PLATFORM_DIR)/lef $@ \
+	  > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+
 .PHONY: floorplan global_place place floorplan_check floorplan_check_test test-gpl-checks
 floorplan: $(LAYOUT_DIR)/4_pdn.odb
 global_place: $(LAYOUT_DIR)/5_global_place.odb $(LAYOUT_DIR)/5_global_place_checks.rpt
-place: $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/placed.png
+place: $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/floorplan.png
 
 floorplan_check: $(LAYOUT_DIR)/7_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/7_detail_place.def \
