@@ -39,7 +39,7 @@ set die_estimate [expr {(5.0 * $margin + sqrt(double($margin) * $margin + 6.0 * 
 set rows [expr {round(($die_estimate - 2 * $margin) / $row_height)}]
 
 # the outline is fixed at RTL freeze, from the frozen netlist at 52% and 1.5:1
-set frozen_rows 637
+set frozen_rows 653
 if {$rows != $frozen_rows} {
   puts "floorplan: this netlist would give $rows rows, the frozen outline keeps $frozen_rows"
 }

@@ -8,13 +8,14 @@ L1_QUEUE_ENTRIES = 8
 RETRY_ENTRIES = 4
 OUTPUT_PLACES = 8
 TAG_BUFFER_ENTRIES = 2
-HOLD_AGE = 48
+HOLD_AGE = 128
+STORE_WAIT = 32
 PIPELINE_STAGES = 7
 
 
 @dataclass
 class Config:
-    line_buffers: int = 16
+    line_buffers: int = 20
     wait_entries: int = 64
     l1_latency: int = 24
     decode_latency: int = 3
@@ -92,11 +93,13 @@ class CycleModel:
         self.l1_inflight = []
         self.buffers = []
         self.decoder_busy = False
+        self.staged = None
         self.hold_age = config.hold_age
         self.drain_reason = None
         self.wait_age = 0
         self.served = False
         self.served_previous = False
+        self.store_wait = 0
 
         self.drain_allow = True
         self.inject_retry = None
@@ -197,10 +200,11 @@ class CycleModel:
         from_store = [waiter for waiter in ready if self.buffer_for(waiter.line) is None]
         unwritten = [b for b in self.buffers if not b.written and b.complete <= self.cycle]
 
-        # a line store replay takes the port ahead of the write when it starves or when no
-        # quad can replay from a buffer, unless every buffer holds a line to write
+        # a line store replay takes the port ahead of the write when it has waited STORE_WAIT
+        # cycles or when no quad can replay from a buffer, unless every buffer holds a line to write
         blocked = len(unwritten) >= self.config.line_buffers
-        if from_store and not blocked and (self.cycle - from_store[0].ready >= self.hold_age or not from_buffer):
+        natural = slot.kind not in ("empty", "hold")
+        if from_store and not blocked and (self.store_wait >= STORE_WAIT or not from_buffer):
             replay = from_store[0]
             port_busy = True
         elif from_buffer:
@@ -212,19 +216,21 @@ class CycleModel:
             self.state[buffer.line] = "resident"
             buffer.written = True
             port_busy = True
-            self.served = True
+            self.served |= natural
         if replay is None and from_store and not port_busy:
             replay = from_store[0]
 
         if replay is None:
             self.counters.idle_slots += 1
             return
+        if replay in from_store:
+            self.store_wait = 0
         source = self.buffer_for(replay.line)
         data = source.address if source is not None else self.store[replay.line]
         assert data == replay.quad.address, f"cycle {self.cycle}: line {replay.line} holds the wrong block"
         self.waiters.remove(replay)
         slot.replay = replay
-        self.served = True
+        self.served |= natural
         self.release_buffers()
 
     def release_buffers(self):
@@ -232,6 +238,8 @@ class CycleModel:
         self.buffers = [b for b in self.buffers if not (b.written and b.line not in named)]
 
     def stage3(self):
+        ready_store = any(w.ready is not None and self.buffer_for(w.line) is None for w in self.waiters)
+        self.store_wait = self.store_wait + 1 if ready_store else 0
         slot = self.pipeline[3]
         if slot is None:
             return
@@ -296,10 +304,16 @@ class CycleModel:
             self.l1_inflight.append((self.cycle + self.config.l1_latency, line, address))
 
     def decoder(self):
+        # a block waits in the block register with its line buffer already reserved, as in
+        # the RTL, and the decoder takes one block every two cycles
         if self.decoder_busy:
             self.decoder_busy = False
-            return
-        if not self.l1_inflight or self.l1_inflight[0][0] > self.cycle:
+        elif self.staged is not None:
+            line, address = self.staged
+            self.staged = None
+            self.buffers.append(LineBuffer(line, address, self.cycle + self.config.decode_latency + 2))
+            self.decoder_busy = True
+        if self.staged is not None or not self.l1_inflight or self.l1_inflight[0][0] > self.cycle:
             return
         if len(self.buffers) >= self.config.line_buffers:
             written = [b for b in self.buffers if b.written]
@@ -311,9 +325,8 @@ class CycleModel:
         _, line, address = self.l1_inflight.pop(0)
         if self.state[line] != "flight" or self.line_address[line] != address:
             return
-        self.buffers.append(LineBuffer(line, address, self.cycle + self.config.decode_latency + 2))
-        self.counters.buffer_peak = max(self.counters.buffer_peak, len(self.buffers))
-        self.decoder_busy = True
+        self.staged = (line, address)
+        self.counters.buffer_peak = max(self.counters.buffer_peak, len(self.buffers) + 1)
 
     def output(self):
         slot = self.pipeline[6]
@@ -393,7 +406,7 @@ class Workload:
     # quad streams built as the bench builds them; every window of sort_entries quads
     # is one batch of the lookup at full rate
     TILE_SIZES = (64, 10, 64, 10, 37, 1, 64, 23, 5, 48, 64, 10)
-    HISTORY = 8
+    HISTORY = 12
 
     def __init__(self, kind, seed=1, batch=32):
         self.kind = kind
@@ -425,7 +438,7 @@ class Workload:
         draw = self.random.randrange(100)
         return 1 if draw < 60 else 2 if draw < 80 else 3 if draw < 90 else 4
 
-    def exact_window(self, quads):
+    def exact_window(self, quads, first=-7, last=-3):
         # half as many new blocks as quads, in groups of one to four quads; the other
         # quads hit blocks that were new four to seven windows earlier
         blocks = quads // 2
@@ -438,8 +451,8 @@ class Workload:
             fresh.append(address)
             addresses += [address] * count
             remaining -= count
-        if len(self.history) >= 7:
-            pool = [a for window in self.history[-7:-3] for a in window]
+        if len(self.history) >= -first:
+            pool = [a for window in self.history[first:last] for a in window]
         else:
             pool = fresh
         addresses += [self.random.choice(pool) for _ in range(remaining)]
@@ -450,8 +463,8 @@ class Workload:
     def clustered_window(self):
         # new blocks of one quad sort ahead of the hits in one batch and behind them in the next
         hits_last = self.count % 2 == 0
-        if len(self.history) >= 3:
-            pool = self.history[-3]
+        if len(self.history) >= 5:
+            pool = self.history[-5]
         else:
             pool = None
         fresh = []
@@ -465,14 +478,31 @@ class Workload:
         self.history = (self.history + [fresh])[-self.HISTORY:]
         return addresses
 
+    def gap_window(self):
+        # a batch whose 16 one-quad new blocks sort ahead of 16 hits, then two all-hit batches
+        fresh = []
+        if self.count % 3 == 0:
+            fresh = [self.next_set_block(self.random.randrange(8)) for _ in range(self.batch // 2)]
+            hits = self.batch // 2
+        else:
+            hits = self.batch
+        window = [a for w in self.history[-12:-6] for a in w]
+        pool = window if window else fresh or [self.next_set_block(8)]
+        addresses = fresh + [self.random.choice(pool) for _ in range(hits)]
+        self.history = (self.history + [fresh])[-self.HISTORY:]
+        return addresses
+
     def tile_window(self):
-        # the over-bound case: a 64-quad tile holds 32 new blocks in any order
-        addresses = self.exact_window(64)
+        # the over-bound case: a 64-quad tile holds 32 new blocks in any order, and its hits
+        # go to blocks of the tiles two and three before
+        addresses = self.exact_window(64, -3, -1)
         return addresses
 
     def make_window(self):
         if self.kind == "clustered":
             addresses = self.clustered_window()
+        elif self.kind == "gaps":
+            addresses = self.gap_window()
         elif self.kind == "tiles":
             addresses = self.tile_window()
         else:
@@ -496,7 +526,7 @@ class Workload:
         return self.queue.pop(0)
 
 
-KINDS = ("workload", "clustered", "unequal", "tiles")
+KINDS = ("workload", "clustered", "unequal", "gaps", "tiles")
 LOSSES = ("hold_retry", "hold_starving", "hold_buffers_full", "refused_wait", "refused_l1",
           "refused_retry", "refused_output", "drain_empty", "intake_refused", "idle_slots",
           "decoder_blocked")

@@ -1,5 +1,5 @@
 module line_fill #(
-  parameter int LINE_BUFFERS = 16,
+  parameter int LINE_BUFFERS = 20,
   // cycles from the block handshake edge to the edge that takes half 0 from the decoder
   parameter int DECODE_LATENCY = 3
 ) (
@@ -54,6 +54,17 @@ module line_fill #(
 
   localparam int BUFFER_BITS = $clog2(LINE_BUFFERS);
   localparam int FIFO_DEPTH = 4;
+
+  // buffer numbers are decoded by compare, so that no number selects past the last buffer
+  function automatic logic [LINE_BUFFERS-1:0] one_hot(logic [BUFFER_BITS-1:0] number);
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      one_hot[buffer] = number == BUFFER_BITS'(buffer);
+    end
+  endfunction
+
+  function automatic logic [BUFFER_BITS-1:0] next_number(logic [BUFFER_BITS-1:0] number);
+    return number >= BUFFER_BITS'(LINE_BUFFERS - 1) ? '0 : number + BUFFER_BITS'(1);
+  endfunction
 
   typedef enum logic [2:0] {
     BUFFER_EMPTY,
@@ -175,9 +186,14 @@ module line_fill #(
   always_comb begin
     empty_choice = 1'b0;
     free_choice = '0;
-    for (int step = LINE_BUFFERS - 1; step >= 0; step--) begin
-      if (buffer_held[reclaim_pointer + BUFFER_BITS'(step)]) begin
-        free_choice = reclaim_pointer + BUFFER_BITS'(step);
+    for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
+      if (buffer_held[buffer]) begin
+        free_choice = BUFFER_BITS'(buffer);
+      end
+    end
+    for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
+      if (buffer_held[buffer] && BUFFER_BITS'(buffer) >= reclaim_pointer) begin
+        free_choice = BUFFER_BITS'(buffer);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
@@ -209,13 +225,20 @@ module line_fill #(
         write_buffer = BUFFER_BITS'(buffer);
       end
     end
-    if (candidate_ready && buffer_complete[candidate_buffer]) begin
+    if (candidate_ready && |(buffer_complete & one_hot(candidate_buffer))) begin
       write_buffer = candidate_buffer;
     end
   end
 
   assign fill_done_line = texels_line;
-  assign write_line = buffer_line[write_buffer];
+  always_comb begin
+    write_line = '0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (write_buffer == BUFFER_BITS'(buffer)) begin
+        write_line = write_line | buffer_line[buffer];
+      end
+    end
+  end
   assign buffers_blocked = &buffer_complete;
 
   // a block in the block register holds one free buffer, taken when the decoder accepts it
@@ -229,7 +252,7 @@ module line_fill #(
     if (!reset_n) begin
       reclaim_pointer <= '0;
     end else if (reclaim) begin
-      reclaim_pointer <= free_buffer + BUFFER_BITS'(1);
+      reclaim_pointer <= next_number(free_buffer);
     end
   end
 
@@ -339,8 +362,18 @@ module line_fill #(
   logic [383:0] store_write_colour;
   logic [383:0] replay_buffer_colour;
 
-  assign store_write_colour = line_data[write_now_buffer];
-  assign replay_buffer_colour = line_data[replay_buffer];
+  always_comb begin
+    store_write_colour = '0;
+    replay_buffer_colour = '0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (write_now_buffer == BUFFER_BITS'(buffer)) begin
+        store_write_colour = store_write_colour | line_data[buffer];
+      end
+      if (replay_buffer == BUFFER_BITS'(buffer)) begin
+        replay_buffer_colour = replay_buffer_colour | line_data[buffer];
+      end
+    end
+  end
 
   always_comb begin
     for (int texel = 0; texel < 16; texel++) begin
@@ -363,11 +396,11 @@ module line_fill #(
     |-> texels_valid && texels_half && texels_line == $past(block_line, DECODE_LATENCY + 1))
     else $error("line_fill: half 1 off the decoder latency");
 
-  assert property (@(posedge clk) disable iff (!reset_n) $past(write_go) |-> !(texels_valid && texel_match[write_now_buffer]))
+  assert property (@(posedge clk) disable iff (!reset_n) $past(write_go) |-> !(texels_valid && |(texel_match & one_hot(write_now_buffer))))
     else $error("line_fill: buffer refilled during its line store write");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    block_taken |-> (state[free_buffer] == BUFFER_EMPTY || state[free_buffer] == BUFFER_HELD) && !$past(block_taken))
+    block_taken |-> |((buffer_empty | buffer_held) & one_hot(free_buffer)) && !$past(block_taken))
     else $error("line_fill: block taken into a buffer that is not free");
 
   assert property (@(posedge clk) disable iff (!reset_n) texels_valid |-> |texel_match)

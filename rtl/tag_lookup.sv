@@ -1,5 +1,5 @@
 module tag_lookup #(
-  parameter int LINE_BUFFERS = 16
+  parameter int LINE_BUFFERS = 20
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
@@ -65,7 +65,8 @@ module tag_lookup #(
 
   localparam int RETRY_ENTRIES = 4;
   localparam int WAIT_ENTRIES = 64;
-  localparam int HOLD_AGE = 48;
+  localparam int HOLD_AGE = 128;
+  localparam int STORE_WAIT = 32;
   localparam int REQUEST_ENTRIES = 8;
   localparam int OUTPUT_PLACES = 8;
 
@@ -102,7 +103,8 @@ module tag_lookup #(
   logic       hold_slot1;
   logic       hold_slot2;
   logic       store_priority;
-  logic [5:0] wait_age;
+  logic [7:0] wait_age;
+  logic [5:0] store_wait;
   logic       invalidate_pending;
   logic       invalidate_clear;
 
@@ -312,8 +314,8 @@ module tag_lookup #(
   // a slot that no resident hit uses can take one line store write and one waiting quad. A quad
   // that must read the line store takes the port ahead of the write when no quad can replay from
   // a buffer, because a slot without a replay is lost to the output for good
-  assign store_turn = (store_priority || !waiter_buffer_ready) && waiter_store_ready && cycle2_claim
-                      && !buffers_blocked;
+  assign store_turn = (store_priority || store_wait >= 6'(STORE_WAIT) || !waiter_buffer_ready)
+                      && waiter_store_ready && cycle2_claim && !buffers_blocked;
   assign plan_write = write_pending && !store_turn;
   assign waiter_from_buffer = plan_write || !waiter_store_ready;
   assign waiter_valid = waiter_from_buffer ? waiter_buffer_ready : waiter_store_ready;
@@ -486,7 +488,7 @@ module tag_lookup #(
   assign retry_room = 4'(retry_count) + 4'(quads_ahead) <= 4'(RETRY_ENTRIES);
   assign pop_room = 4'(retry_count) + 4'(quads_ahead) < 4'(RETRY_ENTRIES);
   assign retry_go = retry_ready && slot_open && room && retry_room;
-  assign free_hold = (wait_age >= 6'(HOLD_AGE) || buffers_blocked) && slot_open
+  assign free_hold = (wait_age >= 8'(HOLD_AGE) || buffers_blocked) && slot_open
                      && !(hold_slot0 || hold_slot1 || hold_slot2);
   assign invalidate_hold = (invalidate_pending || invalidate_request) && !invalidate_clear;
   assign pop_allow = slot_open && room && pop_room && !invalidate_hold && !retry_go && !free_hold;
@@ -515,23 +517,33 @@ module tag_lookup #(
     retry_cycle1_entry <= retry_issue_entry;
   end
 
-  // waiting lines and quads hold the drain for a free slot after 48 cycles without one, longer
-  // than the 32 hits that two batches can put together at their boundary
+  // waiting lines and quads hold the drain for a free slot after 128 cycles in which no popped
+  // quad left one. That is longer than two all-hit batches behind a batch of misses, and the
+  // slots that holds make do not reset the age, so the holds go on until nothing is ready.
   logic slot_served;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_served <= 1'b0;
     end else begin
-      slot_served <= waiter_take || write_go;
+      slot_served <= (waiter_take || write_go) && cycle2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n || !(wait_any_ready || write_pending) || slot_served) begin
       wait_age <= '0;
-    end else if (wait_age != 6'd63) begin
-      wait_age <= wait_age + 6'd1;
+    end else if (wait_age != 8'd255) begin
+      wait_age <= wait_age + 8'd1;
+    end
+  end
+
+  // a quad that must read the line store gets the next slot after 32 cycles without one
+  always_ff @(posedge clk) begin
+    if (!reset_n || !waiter_store_ready || (waiter_take && !waiter_from_buffer)) begin
+      store_wait <= '0;
+    end else if (store_wait != 6'd63) begin
+      store_wait <= store_wait + 6'd1;
     end
   end
 

@@ -1,5 +1,5 @@
 module texel_replay #(
-  parameter int LINE_BUFFERS = 16
+  parameter int LINE_BUFFERS = 20
 ) (
   input  logic                            clk,
   input  logic                            reset_n,

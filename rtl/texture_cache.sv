@@ -209,7 +209,7 @@ module texture_cache #(
   );
 
   // core cluster
-  localparam int LINE_BUFFERS = 16;
+  localparam int LINE_BUFFERS = 20;
   localparam int BUFFER_BITS = $clog2(LINE_BUFFERS);
 
   logic                          wait_push;

@@ -1,5 +1,5 @@
 module wait_list #(
-  parameter int LINE_BUFFERS = 16
+  parameter int LINE_BUFFERS = 20
 ) (
   input  logic                                 clk,
   input  logic                                 reset_n,
@@ -146,7 +146,12 @@ module wait_list #(
       arriving[entry] = fill_done && entry_line[entry] == fill_done_line;
       in_buffer_next[entry] = arriving[entry] || in_buffer_now[entry];
       ready_next[entry] = entry_valid[entry] && (arriving[entry] || entry_ready[entry]);
-      written_now[entry] = in_buffer_now[entry] && buffer_written[entry_buffer[entry]];
+      written_now[entry] = 1'b0;
+      for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+        if (entry_buffer[entry] == BUFFER_BITS'(buffer) && buffer_written[buffer]) begin
+          written_now[entry] = in_buffer_now[entry];
+        end
+      end
     end
   end
 
