@@ -80,6 +80,6 @@ cts: $(LAYOUT_DIR)/8_cts.odb
 global_route: $(LAYOUT_DIR)/9_global_route.odb
 detail_route: $(LAYOUT_DIR)/10_detail_route.odb
 eco: $(LAYOUT_DIR)/eco.odb
-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/routed.png
+final: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/routed.png $(LAYOUT_DIR)/floorplan.png
 views: $(VIEWS_DIR)/texture_cache_SS.lib $(VIEWS_DIR)/texture_cache_FF.lib $(VIEWS_DIR)/texture_cache.lef \
   $(VIEWS_DIR)/texture_cache.spef $(VIEWS_DIR)/texture_cache.sdc $(VIEWS_DIR)/texture_cache.v $(VIEWS_DIR)/texture_cache.gds
