@@ -10,7 +10,8 @@ include tools/backend.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG = signoff/texture_cache.toml
-SIGNOFF_JOBS ?= 8
+# four jobs, because the full run of about 125,000 placed cells needs most of 48 GB at that
+SIGNOFF_JOBS ?= 4
 # a release run adds --record, which renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
