@@ -11,12 +11,16 @@ module tb_filter_model (
   int burst_low = 0;
   int burst_period = 0;
   int unsigned cycle = 0;
+  int low_left = 0;
 
   initial texel_ready = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (burst_period > 0) begin
+    if (low_left > 0) begin
+      texel_ready <= 1'b0;
+      low_left = low_left - 1;
+    end else if (burst_period > 0) begin
       texel_ready <= (int'(cycle % burst_period) >= burst_low);
     end else begin
       texel_ready <= ($urandom_range(99) < ready_percent);
@@ -31,6 +35,11 @@ module tb_filter_model (
   task automatic set_bursts(input int low, input int period);
     burst_low = low;
     burst_period = period;
+  endtask
+
+  // ready low for a number of edges from the next one, then the pattern again
+  task automatic stall(input int cycles);
+    low_left = cycles;
   endtask
 
 endmodule

@@ -45,6 +45,7 @@ module tb_l1_model (
   int unsigned response_count = 0;
   int unsigned dropped_count = 0;
   int request_count_by_address [logic [30:0]];
+  logic [7:0] request_lines [$];
 
   initial begin
     req_ready = 1'b0;
@@ -62,6 +63,19 @@ module tb_l1_model (
       return request_count_by_address[address];
     end
     return 0;
+  endfunction
+
+  // line tags of the requests that no response has answered yet
+  function automatic void open_lines(output logic [7:0] lines [$]);
+    lines.delete();
+    foreach (pending[i]) begin
+      if (!pending[i].spurious) begin
+        lines.push_back(pending[i].tag);
+      end
+    end
+    if (current_valid && !current.spurious) begin
+      lines.push_back(current.tag);
+    end
   endfunction
 
   // a response to a line that has no fill in flight, only legal while the block is idle
@@ -127,6 +141,7 @@ module tb_l1_model (
         entry.due = cycle + $urandom_range(latency_max, latency_min);
         entry.spurious = 1'b0;
         pending.push_back(entry);
+        request_lines.push_back(req_tag);
         request_count = request_count + 1;
         if (request_count_by_address.exists(req_address)) begin
           request_count_by_address[req_address] = request_count_by_address[req_address] + 1;

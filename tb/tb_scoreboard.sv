@@ -58,6 +58,11 @@ module tb_scoreboard (
   bit in_reset = 1'b1;
   bit reset_at_edge = 1'b1;
 
+  // the quad on the texel output while the filter stalls it
+  bit           output_stalled = 1'b0;
+  logic [11:0]  stalled_tag;
+  logic [511:0] stalled_data;
+
   bit recording = 1'b0;
   record_t accept_records [$];
   record_t return_records [$];
@@ -178,8 +183,15 @@ module tb_scoreboard (
       outstanding = 0;
       accepted = 0;
       in_reset = 1'b1;
+      output_stalled = 1'b0;
     end else begin
       in_reset = 1'b0;
+      if (output_stalled && (texel_valid !== 1'b1 || texel_quad_tag !== stalled_tag || texel_data !== stalled_data)) begin
+        bench_fail($sformatf("texel output with tag %0d dropped or changed before the filter took it", stalled_tag));
+      end
+      output_stalled = texel_valid && !texel_ready;
+      stalled_tag = texel_quad_tag;
+      stalled_data = texel_data;
       if (texel_valid && texel_ready) begin
         check_return(texel_quad_tag, texel_data);
       end

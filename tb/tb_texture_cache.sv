@@ -15,19 +15,42 @@ module tb_texture_cache;
   localparam logic [2:0] STATUS_BATCH = 3'b010;
   localparam logic [2:0] STATUS_FILL = 3'b100;
 
+  // entries per sorting array at the design's sizing; a longer tile spans two batches
+  localparam int BATCH_QUADS = 32;
+  localparam int NEW_BLOCKS = BATCH_QUADS / 2;
+
+  // sizes of the design
+  localparam int WAIT_ENTRIES = 64;
+  localparam int HOLD_AGE = 128;
+  localparam int OUTPUT_PLACES = 8;
+  localparam int L1_LATENCY = 24;
+
   // bounds stated by the bench
   localparam int INVALIDATE_BOUND = 600;
   localparam int INTAKE_OFF_BOUND = 10;
-  // 29 waiters at 17 cycles each behind all-hit traffic, plus up to 200 cycles of
-  // sorting, lookup, fill and replay, from the specification's starvation rule
-  localparam int WAITING_BOUND = 700;
   localparam int HIT_LATENCY_LIMIT = 7;
-  localparam int WORKLOAD_RATE_GOAL = 1000;
+
+  // A full wait list empties within HOLD_AGE + 4 x WAIT_ENTRIES cycles of the last popped quad
+  // that left a free slot. Counted from acceptance, a waiting quad also spends up to three
+  // batches of pops before that pop, the request, L1 round trip and decode of the line before
+  // the age counts, and the replay pipeline to the texel port.
+  localparam int DRAIN_BOUND = HOLD_AGE + 4 * WAIT_ENTRIES;
+  localparam int FILL_CYCLES = 6;
+  localparam int WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + L1_LATENCY + FILL_CYCLES) + DRAIN_BOUND
+                                 + HIT_LATENCY_LIMIT;
+
+  // quads that the block can hold while the filter stalls: intake, both sorting arrays,
+  // lookup and replay stages, output queue, wait list and retry buffer
+  localparam int INSIDE_LIMIT = 2 + 2 * BATCH_QUADS + 7 + OUTPUT_PLACES + WAIT_ENTRIES + 4;
+
+  localparam int RATE_GOAL = 1000;
+  localparam int WARM_CYCLES = 4096;
+  localparam int TILE_WARM_CYCLES = 256;
   localparam int STEADY_WINDOW = 8192;
   localparam int STALL_LIMIT = 4000;
-
-  // entries per sorting array at the design's sizing; a longer tile spans two batches
-  localparam int BATCH_QUADS = 32;
+  // cycles from a gpu reset release to the transfer of the quad held on the port; the
+  // domain itself leaves reset two or three cycles after the pin rises
+  localparam int RESET_ACCEPT_BOUND = 10;
 
   // clocks and resets
   real period_ns = 1.0;
@@ -41,8 +64,10 @@ module tb_texture_cache;
     forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
   end
 
+  localparam real FABRIC_PERIOD_NS = 2.5;
+
   initial begin
-    forever #1.25 fabric_clk = ~fabric_clk;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
   // design ports
@@ -307,16 +332,21 @@ module tb_texture_cache;
 
   typedef enum int {
     STYLE_WORKLOAD,
+    STYLE_UNEQUAL,
+    STYLE_TILE_SHUFFLED,
     STYLE_HITS,
-    STYLE_TILES,
     STYLE_RANDOM,
     STYLE_SLOW,
     STYLE_ONE_SET,
-    STYLE_CLUSTERED
+    STYLE_CLUSTERED,
+    STYLE_GAPS,
+    STYLE_SHARED
   } style_t;
 
   int batch_number = 0;
   int tile_sizes [12] = '{64, 10, 64, 10, 37, 1, 64, 23, 5, 48, 64, 10};
+  int tile_number = 0;
+  int tile_left = 0;
   int random_fresh_percent = 30;
   logic [5:0] one_set_index = 6'd33;
 
@@ -335,9 +365,67 @@ module tb_texture_cache;
     return 4;
   endfunction
 
-  // exactly 32 new blocks in every 64 quads, in groups of one to four quads; the other
-  // quads hit blocks that were new two and three tiles earlier, which are resident
-  task automatic make_workload_batch(output quad_t batch [$]);
+  function automatic void remember_window(input logic [30:0] fresh [$]);
+    history.push_back(fresh);
+    if (history.size() > 12) begin
+      void'(history.pop_front());
+    end
+  endfunction
+
+  // one lookup batch at exactly one new block per two quads: 16 new blocks in groups of
+  // one to four quads, and hits on blocks that were new four to seven windows earlier
+  task automatic make_exact_window(output quad_t batch [$]);
+    logic [30:0] fresh [$];
+    logic [30:0] pool [$];
+    logic [30:0] address;
+    int remaining;
+    int quads;
+
+    batch.delete();
+    remaining = BATCH_QUADS;
+    for (int j = 0; j < NEW_BLOCKS; j++) begin
+      quads = group_size();
+      if (quads > remaining - (NEW_BLOCKS - 1 - j)) begin
+        quads = remaining - (NEW_BLOCKS - 1 - j);
+      end
+      address = next_set_block(4'($urandom));
+      fresh.push_back(address);
+      repeat (quads) begin
+        batch.push_back(make_quad(address));
+      end
+      remaining = remaining - quads;
+    end
+
+    if (history.size() >= 7) begin
+      for (int n = history.size() - 7; n <= history.size() - 4; n++) begin
+        pool = {pool, history[n]};
+      end
+    end else begin
+      pool = fresh;
+    end
+    repeat (remaining) begin
+      batch.push_back(make_quad(pick(pool)));
+    end
+    batch.shuffle();
+    batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+    remember_window(fresh);
+  endtask
+
+  // flags at the ends of unequal tiles, counted along the quad stream
+  task automatic mark_unequal_tiles(ref quad_t batch [$]);
+    foreach (batch[i]) begin
+      tile_left = tile_left - 1;
+      batch[i].end_of_batch = (tile_left == 0);
+      if (tile_left == 0) begin
+        tile_number = tile_number + 1;
+        tile_left = tile_sizes[tile_number % 12];
+      end
+    end
+  endtask
+
+  // 32 new blocks in every 64-quad tile in any order, so that about half of the
+  // 32-quad batches run over the bound; hits go to blocks new two and three tiles earlier
+  task automatic make_tile_shuffled_batch(output quad_t batch [$]);
     logic [30:0] fresh [$];
     logic [30:0] pool [$];
     logic [30:0] address;
@@ -369,16 +457,13 @@ module tb_texture_cache;
     end
     batch.shuffle();
     batch[63].end_of_batch = 1'b1;
-
-    history.push_back(fresh);
-    if (history.size() > 8) begin
-      void'(history.pop_front());
-    end
+    remember_window(fresh);
   endtask
 
   // alternating orders: new blocks of one quad sort ahead of the hits in one batch and
   // behind them in the next, so that the hits of two batches meet at every second boundary.
-  // A tile is one full batch, because a split tile would mix the two halves.
+  // A tile is one full batch, because a split tile would mix the two halves. The hits go to
+  // the new blocks of the batch five before, whose partial tags are in the other half.
   task automatic make_clustered_batch(output quad_t batch [$]);
     logic [30:0] fresh [$];
     logic [30:0] pool [$];
@@ -386,7 +471,7 @@ module tb_texture_cache;
 
     batch.delete();
     hits_last = (batch_number % 2 == 0);
-    pool = history[history.size() - 3];
+    pool = history[history.size() - 5];
     for (int j = 0; j < BATCH_QUADS / 2; j++) begin
       fresh.push_back(next_set_block(hits_last ? 4'($urandom_range(7)) : 4'($urandom_range(15, 8))));
       batch.push_back(make_quad(fresh[j]));
@@ -394,10 +479,31 @@ module tb_texture_cache;
     end
     batch.shuffle();
     batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
-    history.push_back(fresh);
-    if (history.size() > 8) begin
-      void'(history.pop_front());
+    remember_window(fresh);
+  endtask
+
+  // every third batch has 16 new blocks of one quad under partial tags 0 to 7, and the rest
+  // of each batch hits blocks that were new six to eleven batches earlier
+  task automatic make_gaps_batch(output quad_t batch [$]);
+    logic [30:0] fresh [$];
+    logic [30:0] pool [$];
+
+    batch.delete();
+    if (batch_number % 3 == 0) begin
+      for (int j = 0; j < NEW_BLOCKS; j++) begin
+        fresh.push_back(next_set_block(4'($urandom_range(7))));
+        batch.push_back(make_quad(fresh[j]));
+      end
     end
+    for (int n = history.size() - 11; n <= history.size() - 6; n++) begin
+      pool = {pool, history[n]};
+    end
+    while (batch.size() < BATCH_QUADS) begin
+      batch.push_back(make_quad(pick(pool)));
+    end
+    batch.shuffle();
+    batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+    remember_window(fresh);
   endtask
 
   task automatic make_random_batch(output quad_t batch [$]);
@@ -435,24 +541,42 @@ module tb_texture_cache;
 
   task automatic make_batch(input style_t style, output quad_t batch [$]);
     int length;
+    logic [30:0] address;
 
     batch.delete();
     case (style)
       STYLE_WORKLOAD: begin
-        make_workload_batch(batch);
+        make_exact_window(batch);
+      end
+      STYLE_UNEQUAL: begin
+        make_exact_window(batch);
+        mark_unequal_tiles(batch);
+      end
+      STYLE_TILE_SHUFFLED: begin
+        make_tile_shuffled_batch(batch);
       end
       STYLE_CLUSTERED: begin
         make_clustered_batch(batch);
       end
+      STYLE_GAPS: begin
+        make_gaps_batch(batch);
+      end
+      STYLE_SHARED: begin
+        for (int i = 0; i < 8; i++) begin
+          address = next_set_block(4'($urandom));
+          repeat (4) batch.push_back(make_quad(address));
+        end
+        batch.shuffle();
+        batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+      end
       STYLE_RANDOM: begin
         make_random_batch(batch);
       end
-      STYLE_HITS, STYLE_TILES: begin
-        length = (style == STYLE_TILES) ? tile_sizes[batch_number % 12] : 64;
-        for (int i = 0; i < length; i++) begin
+      STYLE_HITS: begin
+        for (int i = 0; i < 64; i++) begin
           batch.push_back(make_quad(pick(warm_pool)));
         end
-        batch[length - 1].end_of_batch = 1'b1;
+        batch[63].end_of_batch = 1'b1;
       end
       STYLE_SLOW: begin
         for (int i = 0; i < 4; i++) begin
@@ -505,20 +629,44 @@ module tb_texture_cache;
   endtask
 
   // rates over a window of rising edges, per 1,000 cycles
-  task automatic measure_rates(input int window, output int input_rate, output int output_rate);
+  string rate_failures [$];
+
+  // Each rate is rounded to the nearest whole quad per 1,000 cycles, because the wait list
+  // and pipeline hold a few quads more or fewer at one end of the window than at the other.
+  function automatic int per_kcycle(input int unsigned count, input int window);
+    return int'((64'(count) * 1000 + 64'(window / 2)) / 64'(window));
+  endfunction
+
+  task automatic measure_rate(input string name, input int window, output int rate);
     int unsigned accepted_start;
     int unsigned returned_start;
     int unsigned requests_start;
+    int unsigned accepted;
+    int unsigned returned;
+    int input_rate;
+    int output_rate;
+
     @(negedge gpu_clk);
     accepted_start = scoreboard.accepted_total;
     returned_start = scoreboard.returned_total;
     requests_start = l1.request_count;
     repeat (window) @(negedge gpu_clk);
-    input_rate = int'(64'(scoreboard.accepted_total - accepted_start) * 1000 / 64'(window));
-    output_rate = int'(64'(scoreboard.returned_total - returned_start) * 1000 / 64'(window));
-    $display("%0d quads in, %0d out and %0d L1 requests in %0d cycles", scoreboard.accepted_total - accepted_start,
-             scoreboard.returned_total - returned_start, l1.request_count - requests_start, window);
+    accepted = scoreboard.accepted_total - accepted_start;
+    returned = scoreboard.returned_total - returned_start;
+    input_rate = per_kcycle(accepted, window);
+    output_rate = per_kcycle(returned, window);
+    rate = (input_rate < output_rate) ? input_rate : output_rate;
+    $display("%0d quads in, %0d out and %0d L1 requests in %0d cycles", accepted, returned,
+             l1.request_count - requests_start, window);
+    $display("%s: input %0d, output %0d quads per 1000 cycles", name, input_rate, output_rate);
   endtask
+
+  // a rate below the goal fails the run at its end, after every functional check has run
+  function automatic void check_rate(input string name, input int rate);
+    if (rate < RATE_GOAL) begin
+      rate_failures.push_back($sformatf("%s ran at %0d quads per 1000 cycles, below %0d", name, rate, RATE_GOAL));
+    end
+  endfunction
 
   // registers
 
@@ -587,6 +735,23 @@ module tb_texture_cache;
     repeat (cycles) @(posedge gpu_clk);
     #(period_ns * real'($urandom_range(90, 10)) / 100.0);
     gpu_rst_n = 1'b1;
+  endtask
+
+  // the shortest legal pulse, low for one cycle across exactly one rising edge
+  task automatic gpu_reset_pulse(input int phase_percent);
+    @(posedge gpu_clk);
+    #(period_ns * real'(phase_percent) / 100.0);
+    gpu_rst_n = 1'b0;
+    #(period_ns);
+    gpu_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(input int phase_percent);
+    @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * real'(phase_percent) / 100.0);
+    fabric_rst_n = 1'b0;
+    #(FABRIC_PERIOD_NS);
+    fabric_rst_n = 1'b1;
   endtask
 
   task automatic initial_reset();
@@ -721,8 +886,53 @@ module tb_texture_cache;
     wait_drained();
   endtask
 
-  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3, DR-4 and line
-  // buffer reuse
+  // A fifth new block of one set takes a way whose line was written a few fills earlier and
+  // still sits in a written line buffer under the same line index, since fewer fills than
+  // buffers have passed since the reset. The new block's quads, waiting or hitting, must never
+  // replay the old line. Its second lookups sweep across its fill.
+  task automatic way_reuse_round(input int count, input int others);
+    logic [30:0] set_blocks [$];
+    logic [30:0] filler [$];
+    logic [30:0] batch [$];
+    logic [30:0] fifth;
+
+    gpu_reset(4);
+    wait_cycles(16);
+    l1.set_latency(10, 10, 1'b0);
+
+    // set 60 filled, the first block alone; the others sort below the fifth block
+    for (int i = 0; i < 4; i++) begin
+      set_blocks.push_back(fresh_block({4'(1 + i), 6'd60}));
+    end
+    batch = {set_blocks[0], set_blocks[0], set_blocks[0]};
+    push_blocks(batch);
+    wait_drained();
+    filler = set_blocks[1:3];
+    for (int i = 0; i < others; i++) begin
+      filler.push_back(fresh_block({4'(i % 5), 6'(i)}));
+    end
+    push_blocks(filler);
+    wait_drained();
+
+    fifth = fresh_block({4'd5, 6'd60});
+    push_one(fifth);
+    batch.delete();
+    for (int i = 0; i < count; i++) begin
+      batch.push_back(pick(filler));
+    end
+    batch = {batch, fifth, fifth};
+    push_blocks(batch);
+    wait_drained();
+    batch = {fifth, fifth, fifth, fifth};
+    push_blocks(batch);
+    wait_drained();
+    if (l1.requests_for(fifth) != 1) begin
+      bench_fail($sformatf("fifth block of set 60 fetched %0d times", l1.requests_for(fifth)));
+    end
+  endtask
+
+  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3, DR-4, and the
+  // reuse of line buffers and ways
 
   task automatic test_directed();
     logic [30:0] blocks [$];
@@ -876,6 +1086,11 @@ module tb_texture_cache;
     for (int latency = 10; latency <= 14; latency += 2) begin
       buffer_reuse_round(latency);
     end
+
+    step("a fifth block of one set reuses a way whose old line sits in a written line buffer");
+    for (int round = 0; round <= 10; round++) begin
+      way_reuse_round(3 * round, round);
+    end
     l1.set_latency(24, 24, 1'b0);
   endtask
 
@@ -906,26 +1121,21 @@ module tb_texture_cache;
     l1.set_ready_random(100);
   endtask
 
-  // DR-1: tiles of unequal length, all hits
+  // DR-1: tiles of unequal length at exactly one new block per two quads
 
   task automatic test_batches();
-    int input_rate;
-    int output_rate;
     int rate;
-    warm_up(2);
-    batch_number = 0;
-    start_feeder(STYLE_TILES);
-    wait_cycles(400);
-    measure_rates(STEADY_WINDOW, input_rate, output_rate);
+    l1.set_latency(24, 24, 1'b0);
+    filter.set_random(100);
+    history.delete();
+    tile_number = 0;
+    tile_left = tile_sizes[0];
+    start_feeder(STYLE_UNEQUAL);
+    wait_cycles(WARM_CYCLES);
+    measure_rate("unequal tiles", STEADY_WINDOW, rate);
     stop_feeder();
-    wait_drained();
-    rate = (input_rate < output_rate) ? input_rate : output_rate;
-    $display("unequal tiles: input %0d, output %0d quads per 1000 cycles", input_rate, output_rate);
     $display("FIGURE unequal_tiles_quads_per_kcycle %0d", rate);
-    if (rate < WORKLOAD_RATE_GOAL) begin
-      bench_fail($sformatf("unequal tiles of hits ran at %0d quads per 1000 cycles, below %0d",
-                           rate, WORKLOAD_RATE_GOAL));
-    end
+    check_rate("unequal tiles", rate);
   endtask
 
   // DR-2 and the invalidate race
@@ -1010,12 +1220,65 @@ module tb_texture_cache;
     ahb.write(CONTROL, 32'h3);
     wait_drained();
     read_register(CONTROL, value);
+
+    // Every way of four sets is filled under the old memory contents, and the invalidate is
+    // written once the last response is in, while those lines still sit in the line buffers.
+    // The same blocks then miss into the same lines and must return the new contents.
+    step("new memory contents after an invalidate, for the lines filled just before it");
+    for (int round = 0; round < 3; round++) begin
+      logic [30:0] blocks [$];
+      logic [30:0] batch [$];
+      logic [7:0] lines_before [$];
+      logic [7:0] lines_after [$];
+      int first;
+      int unsigned requests;
+
+      l1.set_latency(24 - 6 * round, 24 - 6 * round, 1'b0);
+      for (int set = 0; set < 4; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          blocks.push_back(fresh_block({4'(4 * round + way), 6'(20 + 4 * round + set)}));
+        end
+      end
+      batch = {blocks, blocks};
+      batch.shuffle();
+      first = l1.request_lines.size();
+      requests = l1.request_count;
+      push_blocks(batch);
+      while (l1.request_count < requests + 16 || l1.busy_count() > 0) begin
+        @(negedge gpu_clk);
+      end
+      wait_cycles(6 * round);
+      lines_before = l1.request_lines[first:first + 15];
+      invalidate(INVALIDATE_BOUND, cycles);
+      wait_drained();
+
+      first = l1.request_lines.size();
+      requests = l1.request_count;
+      push_blocks(batch);
+      wait_drained();
+      foreach (blocks[i]) begin
+        if (l1.requests_for(blocks[i]) != 2) begin
+          bench_fail($sformatf("block %h, filled just before an invalidate, fetched %0d times",
+                               blocks[i], l1.requests_for(blocks[i])));
+        end
+      end
+      lines_after = l1.request_lines[first:l1.request_lines.size() - 1];
+      lines_before.sort();
+      lines_after.sort();
+      if (lines_after != lines_before) begin
+        bench_fail("misses after the invalidate went to other lines than those filled before it");
+      end
+    end
+    l1.set_latency(24, 24, 1'b0);
   endtask
 
   // DR-10: a miss burst, then a long run of hits
 
   task automatic test_starvation();
     quad_t batch [$];
+    logic [30:0] address;
+    int cycles;
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
     warm_up(2);
     for (int i = 0; i < 35; i++) begin
       batch.push_back(make_quad(warm_pool[i]));
@@ -1028,7 +1291,7 @@ module tb_texture_cache;
     scoreboard.longest_latency = 0;
     push_batch(batch);
     start_feeder(STYLE_HITS);
-    wait_cycles(3000);
+    wait_cycles(2 * WAITING_BOUND);
     stop_feeder();
     wait_drained();
     $display("longest quad latency behind the miss burst: %0d cycles", scoreboard.longest_latency);
@@ -1053,6 +1316,106 @@ module tb_texture_cache;
       batch[batch.size() - 1].end_of_batch = 1'b1;
       push_batch(batch);
       wait_drained();
+    end
+
+    // One resident block in every set, and new blocks in sets of their own, so that no hit
+    // behind them misses. The stall starts a few cycles after the first miss, so that the fills
+    // complete and their quads become ready while no quad can leave. Pops must stop once the
+    // output has no place for them, which bounds the quads inside the block.
+    step("texel_ready low for 200 cycles across the fills of a miss burst");
+    invalidate(INVALIDATE_BOUND, cycles);
+    warm_up(1);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned requests;
+      batch.delete();
+      for (int i = 0; i < 12; i++) begin
+        address = next_set_block(4'($urandom));
+        repeat (2) batch.push_back(make_quad(address));
+      end
+      while (batch.size() < 64) begin
+        batch.push_back(make_quad(pick(warm_pool)));
+      end
+      batch.shuffle();
+      batch[63].end_of_batch = 1'b1;
+      requests = l1.request_count;
+      push_batch(batch);
+      start_feeder(STYLE_HITS);
+      wait (l1.request_count > requests);
+      wait_cycles(8 * round);
+      scoreboard.most_outstanding = scoreboard.outstanding;
+      filter.stall(200);
+      wait_cycles(202);
+      $display("texel_ready low for 200 cycles: %0d quads inside at most", scoreboard.most_outstanding);
+      if (scoreboard.most_outstanding > INSIDE_LIMIT) begin
+        bench_fail($sformatf("%0d quads inside the block with the texel output stalled, more than %0d",
+                             scoreboard.most_outstanding, INSIDE_LIMIT));
+      end
+      wait_cycles(100);
+      stop_feeder();
+      wait_drained();
+    end
+
+    // The L1 holds its responses until the burst has popped, so that no free slot is left when
+    // the lines arrive, more lines than buffers, each with two quads that wait. Buffers that
+    // quads still want are then taken back, and those quads must replay from the line store
+    // while the others keep replaying from the buffers. The age counts from the first line, so
+    // every quad of the burst returns within the drain bound of the release. In the second
+    // round the hits give way to new blocks of four quads each once buffers have been taken
+    // back, so that quads ready in a buffer wait in every free slot.
+    step("quads sent to the line store behind replays from the line buffers");
+    for (int round = 0; round < 3; round++) begin
+      bit burst [logic [30:0]];
+      int blocks;
+      int unsigned requests;
+      int unsigned release_cycle;
+      int unsigned last_return;
+
+      blocks = 28 - 2 * round;
+      invalidate(INVALIDATE_BOUND, cycles);
+      warm_up(1);
+      batch.delete();
+      for (int i = 0; i < blocks; i++) begin
+        address = next_set_block(4'($urandom));
+        burst[address] = 1'b1;
+        repeat (2) batch.push_back(make_quad(address));
+      end
+      while (batch.size() < 64) begin
+        batch.push_back(make_quad(pick(warm_pool)));
+      end
+      batch.shuffle();
+      batch[63].end_of_batch = 1'b1;
+
+      scoreboard.clear_records();
+      scoreboard.recording = 1'b1;
+      l1.hold = 1'b1;
+      requests = l1.request_count;
+      push_batch(batch);
+      start_feeder(STYLE_HITS);
+      wait (l1.request_count >= requests + blocks);
+      wait_cycles(2 * BATCH_QUADS);
+      release_cycle = scoreboard.cycle;
+      l1.hold = 1'b0;
+      if (round == 1) begin
+        wait_cycles(2 * BATCH_QUADS);
+        start_feeder(STYLE_SHARED);
+      end
+      wait_cycles(DRAIN_BOUND + 2 * BATCH_QUADS);
+      stop_feeder();
+      wait_drained();
+      scoreboard.recording = 1'b0;
+
+      last_return = release_cycle;
+      foreach (scoreboard.return_records[i]) begin
+        if (burst.exists(scoreboard.return_records[i].address) && scoreboard.return_records[i].return_cycle > last_return) begin
+          last_return = scoreboard.return_records[i].return_cycle;
+        end
+      end
+      $display("%0d new blocks of two quads: last returned %0d cycles after the release", blocks,
+               last_return - release_cycle);
+      if (last_return - release_cycle > FILL_CYCLES + DRAIN_BOUND + HIT_LATENCY_LIMIT) begin
+        bench_fail($sformatf("a quad of the burst returned %0d cycles after the L1 released its lines, more than %0d",
+                             last_return - release_cycle, FILL_CYCLES + DRAIN_BOUND + HIT_LATENCY_LIMIT));
+      end
     end
   endtask
 
@@ -1156,10 +1519,32 @@ module tb_texture_cache;
 
   // DR-5: each reset alone in mid-traffic, with an access in the first cycle after it
 
+  // reads from the first cycle after a fabric reset give 0 until the domain leaves reset,
+  // then the reset value
+  function automatic void check_control_after_reset(input logic [31:0] reads [$], input string what);
+    int first_good;
+    first_good = -1;
+    foreach (reads[i]) begin
+      if (reads[i] != 32'h0 && reads[i] != 32'h3) begin
+        bench_fail($sformatf("CONTROL read %0d after %s returned 0x%08h", i, what, reads[i]));
+      end
+      if (first_good < 0 && reads[i] == 32'h3) begin
+        first_good = i;
+      end
+      if (first_good >= 0 && reads[i] != 32'h3) begin
+        bench_fail($sformatf("CONTROL returned to 0 after reading its reset value, after %s", what));
+      end
+    end
+    if (first_good < 0 || first_good > 3) begin
+      bench_fail($sformatf("CONTROL not readable within four transfers of the release of %s", what));
+    end
+  endfunction
+
   task automatic test_resets();
     logic [31:0] reads [$];
     int unsigned accepted;
-    int first_good;
+    int unsigned returned;
+    int unsigned start;
     int cycles;
 
     filter.set_random(50);
@@ -1221,6 +1606,114 @@ module tb_texture_cache;
       expect_status(STATUS_IDLE, "STATUS after a gpu reset with fills in the line buffers");
       invalidate(INVALIDATE_BOUND, cycles);
     end
+
+    // The same miss burst under a one-cycle pulse at four phases of the clock, with the
+    // filter stalling now and then. The quad on the port across the release must be the
+    // first that the new domain takes.
+    step("gpu reset of one cycle with misses in flight, a quad offered as it rises");
+    filter.set_bursts(2, 13);
+    for (int round = 0; round < 4; round++) begin
+      int unsigned responses;
+      warm_up(1);
+      responses = l1.response_count;
+      for (int i = 0; i < 24; i++) begin
+        push_one(random_block());
+      end
+      start_feeder(STYLE_HITS);
+      wait (l1.response_count >= responses + 2 + 3 * round);
+      wait_cycles(round % 3);
+      if (l1.busy_count() == 0 || scoreboard.outstanding == 0) begin
+        bench_fail($sformatf("one-cycle gpu reset due with %0d L1 requests open and %0d quads outstanding",
+                             l1.busy_count(), scoreboard.outstanding));
+      end
+      $display("one-cycle gpu reset with %0d L1 requests open and %0d quads outstanding",
+               l1.busy_count(), scoreboard.outstanding);
+      gpu_reset_pulse(15 + 23 * round);
+      if (quad_valid !== 1'b1) begin
+        bench_fail("no quad offered in the first cycle after a one-cycle gpu reset");
+      end
+      start = scoreboard.cycle;
+      while (scoreboard.accepted == 0) begin
+        @(negedge gpu_clk);
+        if (scoreboard.cycle - start > RESET_ACCEPT_BOUND) begin
+          bench_fail($sformatf("quad offered at the release of a one-cycle gpu reset not taken within %0d cycles",
+                               RESET_ACCEPT_BOUND));
+        end
+      end
+      $display("quad offered at the release taken %0d cycles later", scoreboard.cycle - start);
+      wait_cycles(200);
+      stop_feeder();
+      wait_drained(8000);
+      expect_status(STATUS_IDLE, "STATUS after a one-cycle gpu reset");
+      invalidate(INVALIDATE_BOUND, cycles);
+    end
+    filter.set_random(100);
+
+    // Two sets of four new blocks leave eight requests with the L1 when the gpu domain resets,
+    // held back or with the first response on the port, and the same blocks are offered from
+    // the first cycle after the reset. They miss into the same eight lines, and no response
+    // from before the reset may fill them. The last rounds reset with the first responses
+    // already taken and on their way to the decoder.
+    step("gpu reset with eight L1 requests open, then misses to the same lines");
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    for (int round = 0; round < 6; round++) begin
+      logic [30:0] blocks [$];
+      logic [7:0] open [$];
+      logic [7:0] lines_before [$];
+      logic [7:0] lines_after [$];
+      int first;
+      int unsigned requests;
+
+      gpu_reset(4);
+      wait_cycles(16);
+      for (int set = 0; set < 2; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          blocks.push_back(fresh_block({4'(way), 6'(24 + 2 * round + set)}));
+        end
+      end
+      l1.hold = (round < 2);
+      requests = l1.request_count;
+      push_blocks(blocks);
+      wait (l1.request_count >= requests + 8);
+      if (round < 2) begin
+        wait_cycles(4);
+      end else begin
+        wait (l1_rsp_valid);
+        wait_cycles((round < 4) ? 0 : 3 * (round - 3));
+      end
+
+      @(negedge gpu_clk);
+      gpu_rst_n = 1'b0;
+      l1.open_lines(open);
+      if ((round < 4) ? open.size() != 8 : open.size() == 8 || open.size() == 0) begin
+        bench_fail($sformatf("%0d L1 requests open at the gpu reset in round %0d", open.size(), round));
+      end
+      push_blocks(blocks);
+      first = l1.request_lines.size();
+      if (round % 2 == 0) begin
+        #(period_ns);
+      end else begin
+        repeat (4) @(posedge gpu_clk);
+        @(negedge gpu_clk);
+      end
+      gpu_rst_n = 1'b1;
+      l1.hold = 1'b0;
+      wait_drained();
+
+      foreach (blocks[i]) begin
+        if (l1.requests_for(blocks[i]) != 2) begin
+          bench_fail($sformatf("block %h, requested before the gpu reset, fetched %0d times in all",
+                               blocks[i], l1.requests_for(blocks[i])));
+        end
+      end
+      lines_before = l1.request_lines[requests:requests + 7];
+      lines_after = l1.request_lines[first:l1.request_lines.size() - 1];
+      lines_before.sort();
+      lines_after.sort();
+      if (lines_after != lines_before) begin
+        bench_fail("misses after the gpu reset went to other lines than those requested before it");
+      end
+    end
     l1.set_latency(10, 40, 1'b1);
 
     // in test mode the pin drives the gpu reset directly, as in a capture cycle; the reset
@@ -1256,20 +1749,31 @@ module tb_texture_cache;
     @(negedge fabric_clk);
     fabric_rst_n = 1'b1;
     ahb.burst(CONTROL, 1'b0, 32'h0, 6, reads);
-    first_good = -1;
-    foreach (reads[i]) begin
-      if (reads[i] != 32'h0 && reads[i] != 32'h3) begin
-        bench_fail($sformatf("CONTROL read %0d after fabric reset returned 0x%08h", i, reads[i]));
+    check_control_after_reset(reads, "fabric reset");
+
+    // CONTROL holds 0x1 before each pulse, so a pulse that the domain misses reads back 0x1
+    step("fabric reset of one cycle, traffic running, a read in the first cycle after it");
+    for (int round = 0; round < 2; round++) begin
+      int phase;
+      phase = (round == 0) ? 30 : 70;
+      ahb.write(CONTROL, 32'h1);
+      expect_register(CONTROL, 32'h1, "counter enable cleared");
+      accepted = scoreboard.accepted_total;
+      returned = scoreboard.returned_total;
+      fabric_reset_pulse(phase);
+
+      // the first address phase meets the first rising edge after the release
+      if (phase < 50) begin
+        @(negedge fabric_clk);
       end
-      if (first_good < 0 && reads[i] == 32'h3) begin
-        first_good = i;
+      ahb.burst(CONTROL, 1'b0, 32'h0, 6, reads);
+      $display("CONTROL after a one-cycle fabric reset at %0d%% of the cycle: %p", phase, reads);
+      check_control_after_reset(reads, "one-cycle fabric reset");
+      wait_cycles(40);
+      if (scoreboard.accepted_total == accepted || scoreboard.returned_total == returned) begin
+        bench_fail($sformatf("traffic stopped across a one-cycle fabric reset: %0d quads accepted, %0d returned",
+                             scoreboard.accepted_total - accepted, scoreboard.returned_total - returned));
       end
-      if (first_good >= 0 && reads[i] != 32'h3) begin
-        bench_fail("CONTROL returned to 0 after reading its reset value");
-      end
-    end
-    if (first_good < 0 || first_good > 3) begin
-      bench_fail("CONTROL not readable within four transfers of the fabric reset release");
     end
 
     step("fabric reset with an invalidate pending, then a write in the first cycle");
@@ -1452,16 +1956,17 @@ module tb_texture_cache;
     invalidate(INVALIDATE_BOUND, cycles);
   endtask
 
-  // DR-8: clustered order, a stated limit
+  // DR-8: clustered order
 
   task automatic test_clustered();
-    int input_rate;
-    int output_rate;
+    int rate;
     logic [30:0] warm [$];
+
+    // batch 0 hits the first list, so the lists alternate from the upper half of the tags
     history.delete();
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 5; k++) begin
       logic [30:0] list [$];
-      for (int j = 0; j < BATCH_QUADS / 2; j++) begin
+      for (int j = 0; j < NEW_BLOCKS; j++) begin
         list.push_back(next_set_block((k % 2 == 0) ? 4'($urandom_range(15, 8)) : 4'($urandom_range(7))));
       end
       history.push_back(list);
@@ -1471,32 +1976,65 @@ module tb_texture_cache;
     wait_drained();
     batch_number = 0;
     start_feeder(STYLE_CLUSTERED);
-    wait_cycles(1000);
-    measure_rates(4096, input_rate, output_rate);
+    wait_cycles(WARM_CYCLES);
+    measure_rate("clustered order", STEADY_WINDOW, rate);
     stop_feeder();
-    wait_drained();
-    $display("clustered order: input %0d, output %0d quads per 1000 cycles", input_rate, output_rate);
-    $display("FIGURE clustered_quads_per_kcycle %0d", (input_rate < output_rate) ? input_rate : output_rate);
+    $display("FIGURE clustered_quads_per_kcycle %0d", rate);
+    check_rate("clustered order", rate);
   endtask
 
-  // the workload
+  // gaps order: 16 free slots, then a run of hits two and a half batches long
+
+  task automatic test_gaps();
+    int rate;
+    logic [30:0] warm [$];
+
+    // eleven earlier batches, the new ones at the same places in the cycle of three
+    step("gaps order");
+    wait_drained();
+    history.delete();
+    for (int k = 0; k < 11; k++) begin
+      logic [30:0] list [$];
+      if (k % 3 == 2) begin
+        for (int j = 0; j < NEW_BLOCKS; j++) begin
+          list.push_back(next_set_block(4'($urandom_range(7))));
+        end
+      end
+      history.push_back(list);
+      warm = {warm, list};
+    end
+    push_blocks(warm);
+    wait_drained();
+    batch_number = 0;
+    start_feeder(STYLE_GAPS);
+    wait_cycles(WARM_CYCLES);
+    measure_rate("gaps order", STEADY_WINDOW, rate);
+    stop_feeder();
+    $display("FIGURE gaps_quads_per_kcycle %0d", rate);
+    check_rate("gaps order", rate);
+  endtask
+
+  // the workload, then the tile-shuffled order, which runs over the bound and has no goal
 
   task automatic test_workload();
-    int input_rate;
-    int output_rate;
     int rate;
+    int tile_rate;
     logic [30:0] recent [$];
 
     l1.set_latency(24, 24, 1'b0);
     filter.set_random(100);
     history.delete();
     start_feeder(STYLE_WORKLOAD);
-    wait_cycles(1024);
-    measure_rates(STEADY_WINDOW, input_rate, output_rate);
+    wait_cycles(WARM_CYCLES);
+    measure_rate("workload", STEADY_WINDOW, rate);
     stop_feeder();
-    rate = (input_rate < output_rate) ? input_rate : output_rate;
-    $display("workload: input %0d, output %0d quads per 1000 cycles", input_rate, output_rate);
-    recent = {history[history.size() - 2], history[history.size() - 3]};
+    $display("FIGURE quads_per_kcycle %0d", rate);
+    check_rate("workload", rate);
+
+    // the newest four windows hold one new block of every set
+    for (int n = history.size() - 4; n < history.size(); n++) begin
+      recent = {recent, history[n]};
+    end
 
     // each batch must fit one sorting array, or it is split and the pop edges move
     step("isolated all-hit batches of 1, 8, 24 and 32 quads");
@@ -1504,18 +2042,19 @@ module tb_texture_cache;
     isolated_hit_batch(recent[1:8]);
     isolated_hit_batch(recent[9:32]);
     isolated_hit_batch(recent[64 - BATCH_QUADS:63]);
-
-    // the rate is held to its bar of 1,000 by the sign-off goal on this figure, so that
-    // a rate miss leaves the run's functional checks usable for mutants and gate runs
-    $display("FIGURE quads_per_kcycle %0d", rate);
     $display("FIGURE hit_latency_cycles %0d", longest_hit_latency);
-    if (rate < WORKLOAD_RATE_GOAL) begin
-      $display("workload rate %0d is below the goal of %0d quads per 1000 cycles", rate, WORKLOAD_RATE_GOAL);
-    end
     if (longest_hit_latency > HIT_LATENCY_LIMIT) begin
       bench_fail($sformatf("a hit took %0d cycles from its pop to the texel port, more than %0d",
                            longest_hit_latency, HIT_LATENCY_LIMIT));
     end
+
+    step("tile-shuffled order");
+    history.delete();
+    start_feeder(STYLE_TILE_SHUFFLED);
+    wait_cycles(TILE_WARM_CYCLES);
+    measure_rate("tile-shuffled order", STEADY_WINDOW, tile_rate);
+    stop_feeder();
+    $display("FIGURE tile_shuffled_quads_per_kcycle %0d", tile_rate);
   endtask
 
   // run selection
@@ -1544,7 +2083,10 @@ module tb_texture_cache;
       "slow_l1": test_slow_l1();
       "resets": test_resets();
       "registers": test_registers();
-      "clustered": test_clustered();
+      "clustered": begin
+        test_clustered();
+        test_gaps();
+      end
       "workload": test_workload();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
@@ -1553,6 +2095,14 @@ module tb_texture_cache;
     wait_drained(8000);
     $display("%s: %0d quads checked in %0d gpu cycles, %0d L1 requests", test,
              scoreboard.accepted_total, scoreboard.cycle, l1.request_count);
+    if (rate_failures.size() > 0) begin
+      string text;
+      text = rate_failures[0];
+      for (int i = 1; i < rate_failures.size(); i++) begin
+        text = {text, "; ", rate_failures[i]};
+      end
+      bench_fail(text);
+    end
     $display("BENCH PASS");
     $finish;
   end
