@@ -61,9 +61,18 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# one quad per cycle in and out, from the workload's FIGURE quads_per_kcycle
+# one quad per cycle in and out in every order that keeps to one new block per two
+# quads: the workload, the clustered order and the tiles of unequal size
 [[goal]]
 figure = "bench_quads_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_clustered_quads_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_unequal_tiles_quads_per_kcycle"
 min = 1000
 
 # a hit on a resident line reaches the texel output within 7 cycles of its sort-buffer read
