@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through
 it. Each fault below has its failing case, the fix now in the specification, and
 the test or run that covers it. A row stays open until that test or run passes.
-R-1 to R-6 come from a second review of the plan.
+R-1 to R-6 come from a second review of the plan, and R-7 to R-15 from a review of
+the changed throughput plan (line buffers, wait list, hold age and the rules of the
+free slot), which had only the requirements and the changed sections.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +110,58 @@ R-1 to R-6 come from a second review of the plan.
    * - R-5
      - Each batch has 32 quads on one resident block and 32 on new blocks; the sort groups the hits, and the batch needs at least 76 cycles (842 per 1,000).
      - serious
-     - None yet: four line buffers cover hashed orders, and the worst order needs 32 (about 16,000 flip-flops). The clustered rate is reported as an open limit.
+     - With 32 sort entries the worst run of hits is 32 cycles, and 20 line buffers and a 128-cycle hold age cover it (R-7, R-8).
      - cycle model; bench run ``test=clustered``
    * - R-6
      - Nine sets hold four unlocked lines of one partial tag; nine new blocks fill every tag write buffer and the ninth quad retries, but no line ever unlocks to wake it.
      - serious
      - A retry entry is woken whenever its set has a usable way and the queues have room.
      - pipeline model; bench run ``test=one_set``
+   * - R-7
+     - Clustered order with every hit resident: hits hold the line store port for 32 cycles while 16 lines complete, and the block register and decoder hold two or three more blocks, so 16 buffers block the decoder (970 quads per 1,000; the RTL at 18 buffers gave 985).
+     - serious
+     - 20 line buffers, and the cycle model reserves a buffer at the block register as the RTL does.
+     - cycle model; bench run ``test=clustered`` with hits to blocks five batches old
+   * - R-8
+     - A batch of 16 misses, then two all-hit batches: the waiting quads go about 96 cycles without a free slot, a 48-cycle hold fires for each of them, and the rate falls to about 906.
+     - serious
+     - Hold age 128, counted from the last popped quad that left a free slot, and the holds repeat every fourth cycle until nothing waits.
+     - cycle model; bench figure ``gaps_quads_per_kcycle`` (run ``test=clustered``); bench run ``test=starvation``
+   * - R-9
+     - Five new blocks in one set within 16 fills: a way is allocated again while a written buffer still holds its old line, and a quad that compares its line with the buffers replays the old texels.
+     - serious
+     - Allocation empties a written buffer that holds the line, and only a quad that hit a line in flight compares its line on entry. Both were in the RTL; the specification now states them.
+     - bench runs ``test=directed`` (a fifth block in one set reuses a way) and ``test=invalidate`` (new data after an invalidate)
+   * - R-10
+     - ``texel_ready`` low, the output queue full, and a drain hold made for a waiting line: its replay reaches the output with no place left.
+     - serious
+     - A hold is made only while the output queue has a place for it, as a pop is. This was in the RTL; the specification now states it.
+     - bench run ``test=starvation`` (texel_ready low for 200 cycles during fills); the scoreboard checks that the output holds while texel_ready is low
+   * - R-11
+     - A quad whose buffer was taken back must read the line store, but every slot carries a quad that replays from a buffer, so it waits as long as fills go on.
+     - serious
+     - Such a quad takes the next slot's port after 32 cycles without one.
+     - bench run ``test=starvation`` (line store quads behind buffer replays); see Known weaknesses
+   * - R-12
+     - A ``gpu_clk`` reset alone with eight L1 requests outstanding: a stale response fills a line allocated after the reset.
+     - serious
+     - None in the block: the interface requires the L1 to drop outstanding requests when ``gpu_rst_n`` is asserted, because the 8-bit tag cannot tell the two fills apart.
+     - bench run ``test=resets`` (misses to the same lines after the reset)
+   * - R-13
+     - With 64 sort entries the clustered order gives runs of 64 hits, which need about 36 line buffers.
+     - serious
+     - The sizes are derived for ``SORT_ENTRIES`` = 32 only, and the RTL is frozen at 32.
+     - RTL freeze; cycle model
+   * - R-14
+     - The added buffers and wait entries are about 7,300 flip-flops and their selects, far more than the plan's 48,000 cells allow.
+     - serious
+     - The cell count and the outline were derived again from the frozen netlist (RTL freeze section).
+     - synthesis, ``make units``
+   * - R-15
+     - A ``fabric_clk`` reset alone while an invalidate is pending: the specification does not say what INVALIDATE reads afterwards or whether the invalidate still runs.
+     - minor
+     - None yet. Open.
+     - not tested
 
 Known weaknesses of the verification
 ------------------------------------
@@ -134,12 +181,16 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   a retry runs, and no bound of the specification separates the outcomes. A
   mutant of buffer 3's state in reset differs only on a ``gpu_rst_n`` pulse of one
   edge in test mode.
-- The line fill's assertion that decoder results arrive at the decoder latency
-  looks back across a reset. A test-mode reset of fewer edges than that latency,
-  with a block in the decoder, fails the assertion.
-  The bench holds every reset for at least ten edges.
-- Synthesis warns that the reads of the 7-entry queues in the L1 request queue
-  and the texel replay can pass the end of the array. Their read pointers reset
-  to 0 and wrap after 6, so index 7 is reached only by a scan load, but the RTL
-  gives x there and the equivalence proof accepts any netlist value at those
-  reads.
+- The case of R-11 reaches its target (four to eight quads replay from the line
+  store while others are ready in buffers), but a copy of the RTL without the
+  32-cycle line store wait also passes it, because the older rule that a line
+  store quad goes first after losing a slot to a lone write serves them within the
+  bound there.
+- Behind hits whose popped quads leave a free slot only every 40 to 120 cycles, a
+  waiting quad can wait far longer than 384 cycles (909 in one trial), because each
+  such slot resets the hold age. The specification states this bound (8,256
+  cycles), and no test runs that traffic.
+- A one-cycle reset pulse cannot show a fault of its own in the functional mode,
+  because the two-stage reset synchronizer stretches every pulse to at least two
+  edges. The bench runs such pulses in both domains, in mid-traffic, with an
+  access in the first cycle after each.

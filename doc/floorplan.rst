@@ -4,8 +4,9 @@ Floorplan
 The block is one flat level on ASAP7 with ten SRAM macros. The floorplan is
 derived from the synthesized netlist by the scripts in ``flow/``, which find the
 macros and ports by query, so the same scripts serve every netlist. The figures
-below are those of the current netlist (70,570 cells, 16,944 registers). The
-outline is fixed at RTL freeze.
+below are those of the frozen netlist (108,313 cells, 24,926 registers), from the
+floorplan and placement stages of the release run. The outline is fixed at RTL
+freeze.
 
 Outline
 -------
@@ -21,19 +22,19 @@ swapped in after the floorplan.
    * - Quantity
      - Value
    * - Standard cells, scan twins counted
-     - 12,072.3 um2
+     - 17,828.1 um2
    * - Macros (4 x 16.72 x 84, 4 x 14.63 x 6, 2 x 8.36 x 33.6)
      - 6,530.8 um2
-   * - Core target, (12,072.3 + 6,530.8) / 0.52
-     - 35,775 um2
+   * - Core target, (17,828.1 + 6,530.8) / 0.52
+     - 46,844 um2
    * - Core margin, four rows
      - 1.08 um
    * - Die
-     - 234.495 x 156.330 um
+     - 267.705 x 178.470 um
    * - Core
-     - 232.308 x 154.170 um, 571 rows of 4,302 sites
+     - 265.518 x 176.310 um, 653 rows of 4,917 sites
    * - Starting utilization
-     - 51.94%
+     - 52.03%
 
 With the margin m and the core target A, the die height is
 H = (5m + sqrt(m^2 + 6A)) / 3, the root of (1.5H - 2m)(H - 2m) = A, rounded to
@@ -44,10 +45,10 @@ and M8 and M9 belong to the GPU top.
 Keep-out
 --------
 
-The sensor keep-out is a square of 6% of the die, sqrt(0.06 x 234.495 x 156.330)
-= 46.90 um on a side, centred at 65% of the width and 35% of the height
-(152.42, 54.72). Its edges are rounded to the site and row grid, which gives the box
-x 128.952 to 175.878 and y 31.320 to 78.300 (6.01% of the die). It holds a hard
+The sensor keep-out is a square of 6% of the die, sqrt(0.06 x 267.705 x 178.470)
+= 53.54 um on a side, centred at 65% of the width and 35% of the height
+(174.01, 62.46). Its edges are rounded to the site and row grid, which gives the box
+x 147.258 to 200.772 and y 35.640 to 89.370 (6.02% of the die). It holds a hard
 placement blockage and routing obstructions on M1 to M4. Rows stop 1.08 um short of
 it on every side, as they do at the macros, because the rails and via stacks of a
 row against its edge would lie within spacing of the obstructions.
@@ -55,32 +56,51 @@ row against its edge would lie within spacing of the obstructions.
 Regions
 -------
 
+The regions follow the data flow. Quads enter on the west, so intake, the
+sorting arrays and the payload macros sit in A. The line store row is placed in B,
+as close to the keep-out as its 84 um height allows, with the lookup and its tag
+macros above it in C. The decoder takes blocks from the L1 pins on the north edge
+and writes the line buffers, which feed the line store's write port in B's pin
+channels and the replay select in E beside the texel pins. The wait list and the
+L1 request queue sit in D under the L1 pins. The 20 line buffers (7,680 of the
+block's flip-flops) are not given a region of their own. The placer puts them
+where their three users meet, in the south of A, around the tag macros in C, at
+the west end of D and in the strip under the keep-out, through which the replay
+reads run east to E.
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Box (um)
      - Contents
+     - Cell fill of its rows
    * - A
-     - x 1.08 to 47.14, full height
-     - intake, both sorting arrays, payload macros
+     - x 1.08 to 65.45, full height
+     - intake, both sorting arrays, payload macros, decoder, line buffers
+     - 51.1%
    * - B
-     - x 47.14 to 128.95, y 1.08 to 86.16
-     - line store macros
+     - x 65.45 to 147.26, y 1.08 to 86.16
+     - line store macros, line store write and read registers in the pin channels
+     - 59.0%
    * - C
-     - x 47.14 to 128.95, above B
-     - lookup, line state, tag macros, retry buffer
+     - x 65.45 to 147.26, above B
+     - lookup, tag macros, line buffers
+     - 55.0%
    * - D
-     - x 128.95 to 233.39, above the keep-out
-     - decoder, line fill, wait list, L1 request queue
+     - x 147.26 to 266.60, above the keep-out
+     - wait list, L1 request queue, line buffers
+     - 51.8%
    * - E
-     - x 175.88 to 233.39, up to the keep-out's top
-     - line read registers, texel select, output queue
+     - x 200.77 to 266.60, up to the keep-out's top
+     - texel select, output queue
+     - 52.3%
 
 The region boxes guide the macro placement only. No cell is fenced, because a fence
 closes its area to every other cell in the placer. The placement stage reports the
-fill of each region's rows, and the first placement gave A 47%, B 55%, C 52%, D 49%
-and E 54%.
+fill of each region's rows, and the strip south of the keep-out is filled to
+55.6%. The placed picture (``build/layout/floorplan.png``, in the README) draws the
+regions, the macros, the keep-out and the registers of each unit.
 
 Macros
 ------
@@ -99,15 +119,15 @@ of 1.08 um in which no rows are left. All macros are FIXED.
      - Orientation
      - Pins face
    * - Line store 0 to 3
-     - (47.142, 2.160), (69.862, 2.160), (86.582, 2.160), (109.302, 2.160)
+     - (65.448, 2.160), (88.168, 2.160), (104.888, 2.160), (127.608, 2.160)
      - MY, R0, MY, R0
      - the two 6 um channels
    * - Payload (``u_high``, ``u_low``)
-     - (36.612, 41.040), (36.612, 77.760)
+     - (54.918, 54.000), (54.918, 90.720)
      - R0
      - west, toward the sorting arrays
    * - Tags 0 to 3
-     - x 79.218, y 88.560 to 114.480 in steps of 8.64
+     - x 97.524, y 88.560 to 114.480 in steps of 8.64
      - R0
      - west, toward the hash from region A
 

@@ -99,7 +99,7 @@ Units
      - ETC2 RGB8 in all five modes, eight texels per cycle
    * - line fill
      - ``line_fill``
-     - response intake, 16 line buffers of sixteen 24-bit texels, line store write, replay of waiting quads from the buffers
+     - response intake, 20 line buffers of sixteen 24-bit texels, line store write, replay of waiting quads from the buffers
    * - line store
      - ``line_store``
      - four 256x128 macros, one line read or write per cycle
@@ -187,27 +187,42 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   A buffer keeps red, green and blue of each texel, since the alpha byte of an
   RGB8 texel is always 0xFF. The line is written to the line store in one cycle of
   a free slot and becomes resident in that cycle. Waiting quads replay from the
-  line buffer while it holds the line, and from the line store after that. A new
-  block takes an empty buffer, else a written buffer that no waiting quad reads,
-  else the next written buffer in turn. Its waiting quads then replay from the
-  line store. A quad chosen to replay from a buffer that is taken back in the same
-  cycle still replays from it, because the decoder writes the buffer three cycles
-  later.
-- A quad that enters the wait list compares its line with the line buffers and
-  with the line store writes of the current and previous cycles, so a quad that
-  saw its line in flight just before the write is still replayed.
-- A free slot is one that a missing or waiting quad leaves. It carries one line
-  store write and one replay. The write is of the line of the next replay from a
-  buffer when that line is unwritten, else of another complete line. Among the
-  quads that can replay from a buffer, those whose line is already written go
-  first, because their buffers are the ones a new block takes back. A quad whose
-  line is only in the line store takes the port ahead of the write when no quad
-  can replay from a buffer, unless every buffer holds an unwritten line.
-- When a decoded line or a ready wait-list entry has gone 48 cycles without a
-  served slot, or every line buffer holds an unwritten line, the drain is held for
-  one cycle to make a free slot. Behind traffic that leaves no free slot, a ready
-  waiter is therefore replayed within 49 cycles for each ready waiter ahead of it,
-  so a full wait list empties within 64 x 49 = 3,136 cycles of its last fill.
+  line buffer while it holds the line, and from the line store after that. A block
+  takes its buffer when it enters the block register in front of the decoder: an
+  empty buffer, else a written buffer that no waiting quad reads, else the next
+  written buffer in turn, whose waiting quads then replay from the line store. A
+  quad chosen to replay from a buffer that is taken back in the same cycle still
+  replays from it, because the decoder writes the buffer three cycles later. When
+  a line is allocated again, a written buffer that still holds it is emptied, so
+  that a buffer never answers for a line that has since been given to another
+  block.
+- A quad that hit a line in flight compares its line, as it enters the wait list,
+  with the line buffers and with the line store writes of the current and
+  previous cycles, so a quad that saw its line in flight just before the write is
+  still replayed. A quad that missed compares nothing, because its line was only
+  now allocated.
+- A free slot is a slot of the lookup pipeline in which no quad reads the line
+  store: the slot of a quad that missed or waits, of a drain hold, or of a cycle in
+  which the drain had no key. It carries one line store write and one replay,
+  chosen in cycle 2. The write is of the line of the next replay from a buffer
+  when that line is unwritten, else of another complete line. Among the quads that
+  can replay from a buffer, those whose line is already written go first, because
+  their buffers are the ones a new block takes back. A quad whose line is only in
+  the line store takes the port ahead of the write when no quad can replay from a
+  buffer, or when such a quad has been ready for 32 cycles without a line store
+  slot, unless every buffer holds an unwritten line.
+- The hold age counts the cycles since a popped quad last left a free slot that
+  carried a write or a replay, while any decoded line or ready quad waits. When it
+  reaches 128, or when every line buffer holds an unwritten line, the drain is held
+  for one cycle to make a free slot, and again every fourth cycle (the hold's slot
+  reaches cycle 2 three cycles later) until nothing waits, since the slots that
+  holds make do not reset the age. A hold is made only while the output queue has
+  a place for it, like a pop. Behind traffic that leaves no free slot, a full wait
+  list of 64 therefore empties within 128 + 4 x 64 = 384 cycles. Behind traffic
+  whose popped quads leave a free slot less often than every 128 cycles, each such
+  slot replays one quad and resets the age, so the list empties only within
+  64 x 129 = 8,256 cycles. This favours the input rate over the wait of a quad
+  behind long stretches of hits.
 - Tag reads and writes share the single port of each tag macro. A lookup reads
   only the ways whose partial tag matches. Buffered writes drain in cycles when
   their way is not read, and every lookup compares the write buffers as well as
@@ -264,9 +279,10 @@ correct.
 
 At exactly one new block per two quads the decoder, the line store port and the
 replay slots all run at full load, so every slot that finds no quad to replay is
-lost for good. The orders that need the most buffering set the sizes below. Each
-is the worst case of one resource at ``SORT_ENTRIES`` = 32, where every batch of
-the lookup is 32 quads.
+lost for good. The orders that need the most buffering set the sizes below, at
+``SORT_ENTRIES`` = 32, where every batch of the lookup is 32 quads. With 64 entries
+the longest run of hits would be 64 and would need about 36 line buffers, so these
+sizes hold only for 32.
 
 .. list-table::
    :header-rows: 1
@@ -275,130 +291,160 @@ the lookup is 32 quads.
      - Value
      - Order that sets it
    * - Line buffers
-     - 16
+     - 20
      - The clustered order: 16 hits end one batch and 16 start the next, so no slot
-       is free for 32 cycles while the decoder completes 16 lines
-   * - Drain-hold age
-     - 48 cycles
-     - The same 32-cycle run of hits, which must not trigger a hold, with 16 cycles
-       of margin for the first free slot after it
+       is free for 32 cycles while the decoder completes 16 lines. Three more
+       buffers are taken by the blocks in the block register and in the decoder,
+       and one more keeps the decoder from ever waiting for a buffer.
+   * - Hold age
+     - 128 cycles
+     - The gaps order: a batch of 16 misses and 16 hits followed by two all-hit
+       batches leaves its waiting quads up to about 96 cycles without a free slot,
+       which must not trigger a hold
    * - Wait entries
      - 64
      - The workload: the quads of new blocks wait about 30 cycles for their L1
-       round trip and decode, and the model peaks at 42 entries, the tile-shuffled
-       order at 56
+       round trip and decode, and the model peaks at 43 entries
    * - Buffer width
      - 384 bits
      - Sixteen texels of red, green and blue, because alpha is constant
+   * - Line store wait
+     - 32 cycles
+     - A bound on how long a quad whose buffer was taken back waits behind quads
+       that replay from buffers
    * - Retry buffer
      - 4 entries
-     - Unchanged. New blocks of the workload and the clustered order fall in
-       consecutive sets, and no retry occurred in the model or the bench windows.
-       A retry costs one input cycle (a drain hold).
+     - Unchanged. New blocks of every order below fall in consecutive sets, and no
+       retry occurred in the model or the bench windows. A retry costs one input
+       cycle (a drain hold).
 
-The bench builds three orders at exactly the bound. The workload is made of
-32-quad windows, each one batch of the lookup. A window holds 16 new blocks in
-consecutive sets, each with a group of one to four quads (one with 60%
-probability, two with 20%, three and four with 10% each), and its other quads hit
-blocks that were new four to seven windows earlier. The window is shuffled. The
-unequal tiles use the same windows with end-of-batch flags at the boundaries of
-tiles of 64, 10, 64, 10, 37, 1, 64, 23, 5, 48, 64 and 10 quads. At full rate
-every batch closes full, so its figure matches the workload's. The clustered
-order alternates between batches whose 16 one-quad new blocks sort ahead of 16
-hits and batches in which they sort behind. A fourth order, the tile-shuffled
-one, draws 32 new blocks for each 64-quad tile and shuffles the tile, so about
-half of its 32-quad batches are over the bound. Its rate is reported without a
-goal. Each rate is the lower of the input and output rates over 8,192 cycles
-after 4,096 cycles of warm-up, rounded to the nearest whole quad per 1,000
-cycles, with the L1 at 24 cycles and ``texel_ready`` high.
+The bench builds four orders at exactly the bound. The workload is made of 32-quad
+windows, each one batch of the lookup. A window holds 16 new blocks in consecutive
+sets, each with a group of one to four quads (one with 60% probability, two with
+20%, three and four with 10% each, the last groups cut so that the window keeps 32
+quads), and its other quads hit blocks that were new four to seven windows
+earlier. The window is shuffled. The unequal tiles use the same windows with
+end-of-batch flags at the boundaries of tiles of 64, 10, 64, 10, 37, 1, 64, 23, 5,
+48, 64 and 10 quads. At full rate every batch closes full, so its figure matches
+the workload's. The clustered order alternates between batches whose 16 one-quad
+new blocks sort ahead of 16 hits and batches in which they sort behind, with hits
+to blocks that were new five batches earlier. The gaps order repeats a batch of 16
+one-quad new blocks and 16 hits, which the sort mixes, and two all-hit batches,
+with hits to blocks that were new six to eleven windows earlier. A fifth order,
+the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
+tile, so about half of its 32-quad batches are over the bound. Its rate is
+reported without a goal. Each rate is the lower of the input and output rates over
+8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per
+1,000 cycles, with the L1 at 24 cycles and ``texel_ready`` high. The goal is 1,000
+for the four orders at the bound.
 
 The cycle model (``python3 model/cycle_model.py``) runs the same orders through
-the lookup, fill and replay, cycle by cycle, with the rules above. It counts
-every cycle in which the drain pops no key by its cause, and every free slot
-that replays no quad. These are its figures for the sizes of the release run of
-the previous design and for the sizes above:
+the lookup, fill and replay, cycle by cycle, with the rules above. It counts every
+cycle in which the drain pops no key by its cause, and every free slot that
+replays no quad. These are its figures for the sizes of the previous design, for
+the sizes alone, and for the final sizes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Sizes (buffers, wait entries, hold age)
+   * - Buffers, wait entries, hold age
      - Order
      - Rate
-     - Holds (starving, buffers full)
+     - Holds (age, buffers full)
      - Pops refused (wait list)
      - Free slots without a replay
      - Decoder cycles blocked
    * - 4, 32, 16
      - workload
-     - 933.6
-     - 0, 11
-     - 533
-     - 544
-     - 253
+     - 936.6
+     - 0, 0
+     - 518
+     - 518
+     - 213
    * - 4, 32, 16
      - clustered
-     - 727.4
-     - 0, 279
-     - 1,953
-     - 2,235
-     - 2,232
-   * - 16, 64, 16
-     - clustered
-     - 969.7
-     - 249, 0
+     - 743.5
+     - 570, 95
+     - 1,434
+     - 2,101
+     - 2,850
+   * - 4, 32, 16
+     - gaps
+     - 860.4
+     - 1,077, 73
      - 0
-     - 248
-     - 248
+     - 1,138
+     - 3,273
    * - 16, 64, 48
+     - clustered
+     - 941.4
+     - 0, 0
+     - 480
+     - 480
+     - 605
+   * - 16, 64, 48
+     - gaps
+     - 933.5
+     - 517, 29
+     - 0
+     - 546
+     - 0
+   * - 20, 64, 128
      - workload
      - 999.9
      - 0, 0
      - 0
      - 1
      - 0
-   * - 16, 64, 48
+   * - 20, 64, 128
      - clustered
      - 1000.0
      - 0, 0
      - 0
      - 0
      - 0
-   * - 16, 64, 48
+   * - 20, 64, 128
      - unequal tiles
      - 999.9
      - 0, 0
      - 0
      - 1
      - 0
-   * - 16, 64, 48
-     - tile-shuffled
-     - 999.0
+   * - 20, 64, 128
+     - gaps
+     - 1000.0
      - 0, 0
      - 0
-     - 8
+     - 0
+     - 0
+   * - 20, 64, 128
+     - tile-shuffled
+     - 1000.0
+     - 0, 0
+     - 0
+     - 0
      - 0
 
 No pop was refused by the L1 request queue, the retry buffer or the output queue,
 and no retry occurred, in any row. An L1 response waits only while the decoder is
-blocked, so the last column also counts the responses held back. The decoder is
-never idle with a block waiting at the final sizes. With only the sizes changed
-(second clustered row), the 16-cycle hold fires inside every 32-cycle run of hits,
-and each hold costs an input cycle. Free slots without a replay at the final
-sizes fall in the warm-up of the wait list: every such slot leaves one more
-quad waiting, and once a few are waiting every free slot finds one.
+blocked, so the last column also counts the responses held back. At the final
+sizes the decoder never waits and no hold fires. The one free slot without a
+replay falls in the warm-up of the wait list: every such slot leaves one more quad
+waiting, and once a few are waiting every free slot finds one. Bench and model
+agree to a quad per 1,000 where both were run with 18 line buffers (985 and 984.6
+on the clustered order).
 
-Three rules of the free slot came from the bench, where the first RTL at these
-sizes gave 995 on the workload and 989 on the clustered order. A slot that wrote
-a line while the only ready quads read the line store replayed nothing. The next
-quad to replay from a buffer lost its slot when a new block took that buffer
-back in the same cycle. And the round-robin choice among ready quads left written
+Three rules of the free slot came from the bench, where the first RTL at the new
+sizes gave 995 on the workload and 989 on the clustered order. A slot that wrote a
+line while the only ready quads read the line store replayed nothing. The next
+quad to replay from a buffer lost its slot when a new block took that buffer back
+in the same cycle. And the round-robin choice among ready quads left written
 buffers with waiting quads, which new blocks then took back. These slots were
 lost, about 45 in 8,192 cycles, and the wait list grew until it refused pops. The
 store-first rule, the replay from a buffer in the cycle it is taken back, and the
-order of written lines first removed them.
-
-The bench's figures are in the README. Bench and model use different random
-streams, so they agree to within a few quads per 1,000 rather than exactly.
+order of written lines first removed them. The line buffer count and the hold age
+then came from a review of the changed plan, which worked the clustered order with
+resident hits and the gaps order through it.
 
 Control
 -------
@@ -438,22 +484,22 @@ starting utilization and 1.5:1. It is fixed in the floorplan script:
    * - Quantity
      - Value
    * - Standard cells, scan flip-flops counted
-     - 16,625.5 um2
+     - 17,828.1 um2
    * - Macros
      - 6,530.8 um2
    * - Die
-     - 261.225 x 174.150 um (45,492.3 um2)
+     - 267.705 x 178.470 um (47,777.3 um2)
    * - Core
-     - 259.038 x 171.990 um (44,551.9 um2), 637 rows of 4,797 sites
+     - 265.518 x 176.310 um (46,813.5 um2), 653 rows of 4,917 sites
    * - Starting utilization
-     - 51.98%
+     - 52.03%
    * - Keep-out
      - a square of 6% of the die, centred at 65% of the width and 35% of the height
 
 The planned size of about 48,000 cells was an estimate. The frozen netlist has
-101,056 cells, 23,265 of them flip-flops, and this is the corrected planned size.
-A synthesis run that keeps the module boundaries (``make units``) counts them by
-unit:
+108,313 cells, 24,926 of them flip-flops, and this is the corrected planned size.
+A synthesis run that keeps the module boundaries (``make units``, 108,042 cells)
+counts them by unit:
 
 .. list-table::
    :header-rows: 1
@@ -461,35 +507,35 @@ unit:
    * - Unit
      - Cells
      - Main contents
-   * - wait list
-     - 28,957
-     - 64 entries of 89 bits, replay choice trees
    * - line fill
-     - 28,347
-     - 16 line buffers of 384 bits, their write and replay selects, response queue
+     - 34,082
+     - 20 line buffers of 384 bits, their write and replay selects, response queue
+   * - wait list
+     - 30,579
+     - 64 entries of 89 bits, replay choice trees
    * - replay
-     - 18,427
+     - 18,301
      - sixteen 16:1 texel selects of 32 bits, output register and queue of 512 bits
    * - lookup
-     - 11,356
+     - 11,340
      - line state, partial tags, tag write buffers, retry buffer, drain control
    * - sorting arrays
-     - 5,287
+     - 5,076
      - two arrays of 32 keys
    * - decoder
-     - 4,759
+     - 4,746
      - ETC2 RGB8, eight texels per cycle
    * - intake
-     - 1,581
+     - 1,587
      - input buffer, hash, key and payload write
    * - L1 request queue
-     - 1,212
+     - 1,134
      - eight requests
    * - control and crossings
-     - 929
+     - 927
      - registers, counters and their crossings
    * - rest
-     - 261
+     - 270
      - batch control, the ten macros and their wrappers, clock gates, synchronizers, top level
 
 Every later RTL change needs a reason from a report, a review or a failing test.
