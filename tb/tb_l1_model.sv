@@ -28,6 +28,9 @@ module tb_l1_model (
   int burst_low = 0;
   int burst_period = 0;
 
+  // latencies of single blocks, in place of the range
+  int block_latency [logic [30:0]];
+
   typedef struct {
     logic [7:0]  tag;
     logic [30:0] address;
@@ -138,7 +141,11 @@ module tb_l1_model (
         line_busy[req_tag] = 1'b1;
         entry.tag = req_tag;
         entry.address = req_address;
-        entry.due = cycle + $urandom_range(latency_max, latency_min);
+        if (block_latency.exists(req_address)) begin
+          entry.due = cycle + block_latency[req_address];
+        end else begin
+          entry.due = cycle + $urandom_range(latency_max, latency_min);
+        end
         entry.spurious = 1'b0;
         pending.push_back(entry);
         request_lines.push_back(req_tag);

@@ -20,6 +20,7 @@ module tb_texture_cache;
   localparam int NEW_BLOCKS = BATCH_QUADS / 2;
 
   // sizes of the design
+  localparam int LINE_BUFFERS = 20;
   localparam int WAIT_ENTRIES = 64;
   localparam int HOLD_AGE = 128;
   localparam int OUTPUT_PLACES = 8;
@@ -29,6 +30,14 @@ module tb_texture_cache;
   localparam int INVALIDATE_BOUND = 600;
   localparam int INTAKE_OFF_BOUND = 10;
   localparam int HIT_LATENCY_LIMIT = 7;
+
+  // the retry buffer visits each of its four entries every fourth cycle, and a woken retry
+  // then needs a drain hold, three lookup cycles and the request queue before its L1 request
+  localparam int RETRY_BOUND = 16;
+
+  // the decoder fills every line buffer two cycles per block after the first response, and 32
+  // cycles cover response capture, decode latency and the hold's slot before the replay
+  localparam int BLOCKED_HOLD_BOUND = 2 * LINE_BUFFERS + 32 + HIT_LATENCY_LIMIT;
 
   // A full wait list empties within HOLD_AGE + 4 x WAIT_ENTRIES cycles of the last popped quad
   // that left a free slot. Counted from acceptance, a waiting quad also spends up to three
@@ -1045,6 +1054,46 @@ module tb_texture_cache;
     end
     l1.set_latency(24, 24, 1'b0);
 
+    // Every way of a set is in flight when a fifth block of the set misses and is retried.
+    // One way fills early while the other three stay in flight, one of them with two dozen
+    // waiting quads. The retry must follow as soon as the early way is free, so its L1 request
+    // comes within a few cycles of the early quad's texels and long before the other fills.
+    step("a retried block takes the first way of its set to become free");
+    invalidate(INVALIDATE_BOUND, cycles);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      logic [30:0] fifth;
+      int unsigned returned;
+      int unsigned start;
+
+      set = 6'(20 + round);
+      blocks.delete();
+      batch.delete();
+      for (int way = 0; way < 4; way++) begin
+        blocks.push_back(fresh_block({4'(1 + way), set}));
+        if (way != round) begin
+          l1.block_latency[blocks[way]] = 10 * L1_LATENCY;
+        end
+        repeat ((way == (round ^ 1)) ? 24 : 1) batch.push_back(blocks[way]);
+      end
+      fifth = fresh_block({4'd5, set});
+      batch.push_back(fifth);
+      returned = scoreboard.returned_total;
+      push_blocks(batch);
+      wait (scoreboard.returned_total > returned);
+      start = scoreboard.cycle;
+      while (l1.requests_for(fifth) == 0) begin
+        @(negedge gpu_clk);
+        if (scoreboard.cycle - start > RETRY_BOUND) begin
+          bench_fail($sformatf("fifth block of set %0d not requested within %0d cycles of its way %0d becoming free",
+                               set, RETRY_BOUND, round));
+        end
+      end
+      $display("retry of set %0d requested %0d cycles after the early quad returned", set, scoreboard.cycle - start);
+      wait_drained();
+      l1.block_latency.delete();
+    end
+
     step("six blocks of one hash, more than the ways of the set");
     colliding.delete();
     for (int i = 0; i < 6; i++) begin
@@ -1607,6 +1656,64 @@ module tb_texture_cache;
       invalidate(INVALIDATE_BOUND, cycles);
     end
 
+    // Sixteen lines decode behind all-hit traffic and wait in the line buffers for their line
+    // store writes when the gpu domain resets. New blocks of the same sets are offered from the
+    // first cycle after the reset, the sets of the last decoded lines first, each as its own tile
+    // of four quads. Each block misses into the way that its set's old line had, and the next
+    // three quads wait for it at once, so an old line still held in a buffer shows in their
+    // texels.
+    step("gpu reset with decoded lines unwritten, then new blocks in their sets");
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      logic [30:0] hit_blocks [$];
+      logic [30:0] block;
+      quad_t batch [$];
+      int unsigned responses;
+
+      gpu_reset(4);
+      wait_cycles(16);
+      for (int i = 0; i < 4; i++) begin
+        hit_blocks.push_back(fresh_block({4'd1, 6'(i)}));
+      end
+      push_blocks(hit_blocks);
+      wait_drained();
+      warm_pool = hit_blocks;
+
+      for (int i = 0; i < 16; i++) begin
+        batch.push_back(make_quad(fresh_block({4'd2, 6'(40 + i)})));
+        batch.push_back(make_quad(hit_blocks[i % 4]));
+      end
+      batch.shuffle();
+      batch[31].end_of_batch = 1'b1;
+      responses = l1.response_count;
+      push_batch(batch);
+      start_feeder(STYLE_HITS);
+      wait (l1.response_count >= responses + 16);
+      wait_cycles(32);
+
+      // the quad on the port stays offered across the reset, ahead of the new blocks
+      stop_feeder();
+      @(negedge gpu_clk);
+      gpu_rst_n = 1'b0;
+      if (quad_valid) begin
+        send_queue = send_queue[0:0];
+      end else begin
+        send_queue.delete();
+      end
+      for (int i = 15; i >= 0; i--) begin
+        block = fresh_block({4'd3, 6'(40 + i)});
+        push_blocks('{block, block, block, block});
+      end
+      if (round == 0) begin
+        #(period_ns);
+      end else begin
+        repeat (4) @(posedge gpu_clk);
+        @(negedge gpu_clk);
+      end
+      gpu_rst_n = 1'b1;
+      wait_drained();
+    end
+
     // The same miss burst under a one-cycle pulse at four phases of the clock, with the
     // filter stalling now and then. The quad on the port across the release must be the
     // first that the new domain takes.
@@ -1728,6 +1835,86 @@ module tb_texture_cache;
     wait_drained(8000);
     test_mode = 1'b0;
     expect_status(STATUS_IDLE, "STATUS after a gpu reset in test mode");
+
+    // In test mode the pin resets the domain at a single edge. Each round decodes one line per
+    // line buffer after a reset, the last one alone, and pulses the reset at one edge of its
+    // decode, so that some round meets a buffer as its first half arrives. Then one new line
+    // per buffer decodes behind all-hit traffic. Once every buffer holds an unwritten line the
+    // drain is held for a free slot, so the first quad of the burst returns long before the
+    // hold age of 128 could act.
+    step("one-edge gpu reset in test mode during a decode, then a new line in every buffer");
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    l1.set_ready_random(100);
+    filter.set_random(100);
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [30:0] blocks [$];
+      logic [30:0] hit_blocks [$];
+      bit burst [logic [30:0]];
+      quad_t batch [$];
+      int unsigned responses;
+      int unsigned first_response;
+      int checked;
+      bit returned;
+
+      gpu_reset(4);
+      wait_cycles(16);
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        blocks.push_back(fresh_block({4'd4, 6'(i)}));
+      end
+      l1.block_latency[blocks[LINE_BUFFERS - 1]] = 3 * L1_LATENCY;
+      responses = l1.response_count;
+      push_blocks(blocks);
+      wait (l1.response_count == responses + LINE_BUFFERS);
+      repeat (offset) @(posedge gpu_clk);
+      test_mode = 1'b1;
+      gpu_reset_pulse(50);
+      wait_cycles(4);
+      test_mode = 1'b0;
+      l1.block_latency.delete();
+      wait_drained();
+
+      for (int i = 0; i < 4; i++) begin
+        hit_blocks.push_back(fresh_block({4'd1, 6'(60 + i)}));
+      end
+      push_blocks(hit_blocks);
+      wait_drained();
+      warm_pool = hit_blocks;
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        blocks[i] = fresh_block({4'd5, 6'(20 + i)});
+        burst[blocks[i]] = 1'b1;
+        batch.push_back(make_quad(blocks[i]));
+      end
+      while (batch.size() < BATCH_QUADS) begin
+        batch.push_back(make_quad(pick(hit_blocks)));
+      end
+      batch.shuffle();
+      batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+
+      scoreboard.clear_records();
+      scoreboard.recording = 1'b1;
+      responses = l1.response_count;
+      push_batch(batch);
+      start_feeder(STYLE_HITS);
+      wait (l1.response_count > responses);
+      first_response = scoreboard.cycle;
+      checked = 0;
+      returned = 1'b0;
+      while (!returned) begin
+        @(negedge gpu_clk);
+        for (; checked < scoreboard.return_records.size(); checked++) begin
+          returned = returned || burst.exists(scoreboard.return_records[checked].address);
+        end
+        if (scoreboard.cycle - first_response > BLOCKED_HOLD_BOUND) begin
+          bench_fail($sformatf("with a new line in every line buffer, no quad of them returned within %0d cycles of the first response",
+                               BLOCKED_HOLD_BOUND));
+        end
+      end
+      $display("one-edge reset %0d cycles into the decode: first quad of the burst returned %0d cycles after its first response",
+               offset, scoreboard.cycle - first_response);
+      stop_feeder();
+      wait_drained();
+      scoreboard.recording = 1'b0;
+    end
 
     step("fabric reset alone, traffic running");
     start_feeder(STYLE_RANDOM);
