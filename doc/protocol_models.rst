@@ -4,11 +4,13 @@ Protocol models
 The cache protocol of ``texture_cache`` is checked by two Murphi models in
 ``model/murphi``. The message model covers the protocol as a set of atomic
 events. The pipeline model covers the lookup pipeline cycle by cycle, with
-the tables that cycles 1 and 2 read and write. Both are run with rumur by
-``make model``, which calls ``model/murphi/run_models.sh``. The script also
-runs each review fix removed, and fails if a fixed model fails or a variant
-without its fix passes. Build products and logs are placed in
-``build/murphi``.
+the tables that cycles 1 and 2 read and write and the choices of each free
+slot. Both are run with rumur by ``make model``, which calls
+``model/murphi/run_models.sh``. The pipeline model is run twice, once with
+every feature at four quads and once at five quads, where the requests of a
+free slot collide. The script also runs each review fix removed, and fails if
+a fixed model fails or a variant without its fix passes. Build products and
+logs are placed in ``build/murphi``.
 
 Message model
 -------------
@@ -16,14 +18,17 @@ Message model
 ``message.m`` has quads that are popped, looked up, and replayed. A lookup
 is a hit, a pending hit or a miss. A miss chooses a victim, marks it in flight
 and sends an L1 request tagged with the line. The L1 answers outstanding
-requests in any order. A response is decoded into a free line buffer and marks
-the waiters of its line ready. A full line buffer is written to the line store,
-which makes the line resident. Ready waiters are replayed from the line buffer
-while it holds the line, and from the line store after that. A quad with no
-usable way waits in the retry buffer and is retried whenever its set has a
-usable way (D6). An invalidate holds the drain, completes under the D4
-conditions and clears every valid bit. A response for a line that is not in
-flight can arrive at any time and is dropped.
+requests in any order. A response is decoded into a line buffer and marks the
+waiters of its line ready. A line buffer is written to the line store, which
+makes the line resident, and keeps the line after the write. Ready waiters are
+replayed from a line buffer while one holds their line, and from the line store
+after that. A new block takes an empty line buffer, else any written one, and
+the waiters of a buffer taken back replay from the line store. A written buffer
+that no quad waits for is released. A quad with no usable way waits in the
+retry buffer and is retried whenever its set has a usable way (D6). An
+invalidate holds the drain, completes under the D4 conditions and clears every
+valid bit. A response for a line that is not in flight can arrive at any time
+and is dropped.
 
 A message that a state does not expect stops the check. Examples are a
 response for a line that already has one, a line store write to a line that is
@@ -36,16 +41,18 @@ Pipeline model
 ``pipeline.m`` advances the whole core by one cycle per rule. Each cycle the
 environment chooses the block of the key popped in cycle 0 (or no key), which
 outstanding L1 request is answered (or none) and whether INVALIDATE is written.
-The model holds these tables:
+When waiters of both line buffers can become the next replay candidate, the
+checker tries both. The model holds these tables:
 
 * line state, line tags and the data in the line store
 * one tag macro per way and its two-entry tag write buffer
 * the round-robin pointers
 * the quads in cycles 1, 2 and 3
-* the wait list, kept in arrival order
+* the wait list, kept in arrival order, with the two replay candidates marked
 * the retry buffer, kept in arrival order
-* the line buffers, each decoding or full
+* the line buffers, each decoding, complete or written
 * the outstanding L1 requests
+* the flag and the count of cycles that give a line store waiter the next slot
 
 Cycle 1 reads the line state of the set and the tag macros of its valid ways.
 A way that is read cannot drain its tag write buffer in that cycle. Cycle 2
@@ -55,14 +62,31 @@ previous cycle (the bypass for consecutive quads of one set). It then decides
 hit, pending or miss, checks locks and allocates. Cycle 3 holds the line store
 read of a hit. A cycle 3 with no hit is a free slot.
 
+A free slot carries one line store write and one replay. Two replay candidates
+are chosen one cycle ahead, one that reads a line buffer and one that reads the
+line store. A candidate that is not taken stays as long as it can still replay
+from its source. The slot follows these rules:
+
+* The write is of the buffer candidate's line when that line is complete and
+  unwritten, else of the oldest complete line, else of the line whose decode
+  completes in this cycle.
+* The store candidate takes the port ahead of the write when there is no buffer
+  candidate, when it has waited ``STORE_WAIT`` cycles without a line store slot,
+  or when it lost the previous slot to a write with no replay. It never goes
+  first while every line buffer holds a complete unwritten line.
+* Otherwise the buffer candidate replays, and may read the buffer that is being
+  written.
+* Among waiters that read a line buffer, those of written lines become the
+  buffer candidate first.
+
 The only stalls and holds are the ones in the design:
 
 * A key is popped only while the wait list and the retry buffer have room for
   every quad in cycles 0 to 2.
 * No stage after cycle 0 stalls.
-* The drain is held for one cycle when a decoded line or ready waiter has
-  waited ``HOLD_CYCLES`` cycles for a free slot, and in every cycle in which
-  every line buffer is full.
+* The drain is held for one cycle when an unwritten line or ready waiter has
+  gone ``HOLD_AGE`` cycles without a served slot, and in every cycle in which
+  every line buffer holds a complete unwritten line.
 * A retry takes cycle 1 of a held slot.
 * An invalidate holds the drain until it completes.
 
@@ -109,16 +133,16 @@ Sizes
      - 2^31
    * - quads between pop and replay
      - 3
-     - 4
-     - up to 180
+     - 4, 5 in ``pipeline_slots``
+     - up to 71 (64 waiting, 4 retrying, 3 in cycles 1 to 3)
    * - line buffers
      - 2
      - 2
-     - 4
+     - 20
    * - wait list entries
      - 2
-     - 4
-     - 32
+     - 4, 5 in ``pipeline_slots``
+     - 64
    * - retry buffer entries
      - 1
      - 3
@@ -127,10 +151,14 @@ Sizes
      - not modelled
      - 2
      - 2
-   * - drain hold count
+   * - drain hold age
      - not modelled
      - 4
-     - 16
+     - 128
+   * - store wait
+     - not modelled
+     - 2
+     - 32
 
 The pipeline model needs three sets because the DR-6 overflow takes three
 allocations to one way in three sets. It needs four quads and a 3-entry retry
@@ -139,6 +167,18 @@ the pop rule allows back-to-back pops only with three free retry entries. The
 pipeline model starts from every mix of invalid lines and lines resident with
 a block of their set, so short traces reach a warm cache. The quad count is
 checked at the start of a cycle.
+
+Two line buffers are the fewest at which a new block chooses among written
+buffers and a write chooses among complete lines. At four quads a new block
+never takes back a buffer that a waiter still reads after the slot, so no quad
+ever replays from the line store. Five quads are the fewest at which that
+happens. Both line buffers hold complete
+unwritten lines in a free slot only when three hits are popped back to back
+behind two waiting misses, which a 4-entry wait list refuses, so
+``pipeline_slots`` has five wait entries. It sets ``QUADS`` and
+``WAIT_ENTRIES`` to 5 and switches off ``INVALIDATE`` and ``CHECK_LIVENESS``,
+which leaves out invalidate and the liveness property, to finish within five
+minutes. Both runs have a drain hold age of 4 and a store wait of 2.
 
 Invariants
 ----------
@@ -149,13 +189,15 @@ Invariants
    * - property
      - check
    * - ownership
-     - a victim is never locked or in flight (assertion at allocation), and an
-       in-flight line has exactly one fill, either an L1 request or a line
-       buffer
+     - a victim is never locked or in flight (assertion at allocation), an
+       in-flight line has exactly one fill, either an L1 request or an unwritten
+       line buffer, a line is in one line buffer at most, and a line with a
+       written buffer is not in flight
    * - data
      - a resident line holds the block of its tag, the tag macro and write
-       buffer hold the tag of every valid line, and every replay reads the
-       quad's own block (assertions at each replay)
+       buffer hold the tag of every valid line, a written buffer holds the data
+       of its line while the line is resident, and every replay reads the quad's
+       own block (assertions at each replay and line store write)
    * - exactly once
      - every quad is held in exactly one place, and leaves at one replay
    * - order
@@ -164,53 +206,132 @@ Invariants
        invalidate completes never hits a line that was resident when
        INVALIDATE was written
    * - progress
-     - a waiter whose line has been decoded is ready, a decoded line or ready
-       waiter gets a free slot within ``HOLD_CYCLES`` + 3 cycles, a retry with
-       a usable way is woken within 3 cycles, rumur's deadlock check, and the
-       liveness property that from every state all quads can be replayed
+     - a waiter whose line has been decoded is ready, a retry with a usable way
+       is woken within 3 cycles, rumur's deadlock check, and the liveness
+       property that from every state all quads can be replayed
 
 Results
 -------
 
-The models were run with 4 threads. Each one must finish in five minutes.
-A failing run stops at its first error, so its state count depends on thread
-timing and changes a little from run to run.
+The models were run with 4 threads on a shared machine, with a load of about
+7. Each one must finish in five minutes. A failing run stops at its first
+error, so its state count depends on thread timing and changes a little from
+run to run.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - settings
      - result
      - states
      - seconds
    * - ``message``
+     -
      - pass
-     - 538,726
-     - 22
+     - 572,614
+     - 29
    * - ``pipeline``
+     - 4 quads, 4 wait entries
      - pass
-     - 575,283
-     - 98
+     - 797,751
+     - 175
+   * - ``pipeline_slots``
+     - 5 quads, 5 wait entries, no invalidate, no liveness property
+     - pass
+     - 2,705,382
+     - 125
    * - ``pipeline_no_dr3``
+     - ``FIX_DR3`` off
      - fails, a waiter on a decoded line is not ready
-     - 39,768
-     - 0
+     - 45,132
+     - 1
    * - ``pipeline_no_dr4``
+     - ``FIX_DR4`` off
      - fails, a resident line holds another block
-     - 156,254
+     - 168,820
      - 2
    * - ``pipeline_no_dr6``
+     - ``FIX_DR6`` off
      - fails, the tag macro loses a tag write
-     - 48,400
-     - 0
-   * - ``pipeline_no_d4``
-     - fails, a waiter's line is cleared while its fill is outstanding
-     - 957
+     - 53,338
      - 1
+   * - ``pipeline_no_d4``
+     - ``FIX_D4`` off
+     - fails, a waiter's line is cleared while its fill is outstanding
+     - 1,041
+     - 0
    * - ``pipeline_no_d6``
+     - ``FIX_D6`` off
      - fails, a retry with a usable way is never woken
-     - 624,148
-     - 18
+     - 804,518
+     - 29
+
+In ``pipeline`` the search takes 30 s and the liveness proof the rest, because
+rumur proves liveness on one thread after the search.
+
+The table shows which requests of a free slot meet in each pipeline run. A case
+counts as reached when a copy of the run with an assertion that the case never
+occurs fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``pipeline``
+     - ``pipeline_slots``
+   * - a written buffer is dropped because its line is chosen as a victim
+     - yes
+     - yes
+   * - waiters of a written and of an unwritten line can both become the buffer
+       candidate
+     - yes
+     - yes
+   * - waiters of both buffers can become the buffer candidate
+     - yes
+     - yes
+   * - a complete line is written ahead of a line whose decode completes
+     - yes
+     - yes
+   * - a new block takes the candidate's buffer, and the candidate replays from
+       it in the same cycle
+     - yes
+     - yes
+   * - a new block takes a buffer that a waiter still reads after the slot
+     - no
+     - yes
+   * - a new block finds both buffers written and read by waiters
+     - no
+     - yes
+   * - a store candidate takes the port ahead of a pending write
+     - no
+     - yes
+   * - a store candidate takes the port after ``STORE_WAIT`` cycles while
+       there is a buffer candidate
+     - no
+     - yes
+   * - the candidate's line is written ahead of another complete line
+     - no
+     - yes
+   * - both buffers hold complete unwritten lines in a free slot
+     - no
+     - yes
+   * - a store candidate waits while both buffers hold complete unwritten lines
+     - no
+     - no
+   * - a write goes with no replay while a store candidate waits
+     - no
+     - no
+
+The last two rows are never reached, so the flag that gives a store candidate
+the next slot is never set. A waiter leaves a complete line only as the buffer
+candidate, and the slot that replays it also writes that line, so every complete
+line keeps a waiter until its write. When every buffer holds a complete line,
+one of those waiters is the buffer candidate, and the store candidate does not
+go first. The same argument applies to ``tag_lookup``, where ``store_priority``
+is set only by a write with no replay in a slot with ``buffers_blocked``. A
+coverage point on ``store_priority`` in the testbench would show whether the
+design ever sets it.
 
 Counterexamples
 ---------------
@@ -255,14 +376,17 @@ line 1 holds block 1.
      -
      -
      - C pending, joins the wait list not ready
-     - decode done, A and B marked ready
+     - decode done and line 0 written in the free slot, A and B marked ready
 
 C is never marked again, so line 0 stays locked for good. The model with the
 fix also fails if the entry compare leaves out the decode that completes in the
-same cycle, or the line store write of the previous cycle.
+same cycle (in ``pipeline``), or the line store write of the previous cycle (in
+``pipeline_slots``, where a new block takes back the written buffer in the
+cycle after the write). Leaving out the write of the current cycle is never
+caught, because the line is still in its buffer in that cycle.
 
-**DR-4, a decoded line is chosen as victim.** Line 0 holds block 3, and lines 1
-and 2 are invalid.
+**DR-4, a decoded line is chosen as victim.** Lines 0 and 2 start invalid, and
+line 1 holds block 1.
 
 .. list-table::
    :header-rows: 1
@@ -279,32 +403,34 @@ and 2 are invalid.
      -
    * - 2
      - pop B (block 1)
-     - A reads line 0, tag 3
+     - A reads line 0 invalid
      -
      -
    * - 3
-     - pop B2 (block 1)
-     - B reads line 1 invalid
-     - A misses, evicts block 3 from line 0, waits
+     - pop C (block 2)
+     - B reads line 1, tag 1
+     - A misses, allocates line 0, waits
      -
    * - 4
-     - pop C (block 3)
-     - B2 reads line 1 invalid
-     - B misses, allocates line 1, waits
+     - pop D (block 3)
+     - C reads line 2 invalid
+     - B hits line 1
      - L1 answers line 0
    * - 5
      -
-     - C reads line 0 in flight, tag 0
-     - B2 pending through the bypass, waits
-     - line 0 decoded, A ready
+     - D reads line 0 in flight, tag 0
+     - C misses, allocates line 2, waits
+     - line 0 decoded, A ready, the slot carries the read of B
    * - 6
+     - pop E (block 0)
      -
-     -
-     - C misses and takes line 0 as victim
-     - free slot: line 0 written with block 0, A replayed from the buffer
+     - D misses and takes line 0 as victim
+     - free slot: line 0 written with block 0, A replayed from the buffer, L1
+       answers line 2
 
 Line 0 ends resident under tag 3 with the texels of block 0, so every later hit
-on block 3 returns block 0.
+on block 3 returns block 0. The hit of B in cycle 5 keeps line 0 from being
+written in the cycle its decode completes.
 
 **DR-6, tag write buffer overflow.** Line 1 holds block 1, and lines 0 and 2
 are invalid.
@@ -377,8 +503,8 @@ block 1.
 Line 0 is invalid while its L1 request is outstanding. The response is dropped
 as stale, and A is never replayed.
 
-**Review case 6, retry never woken (without D6).** Line 0 holds block 3, and
-lines 1 and 2 are invalid.
+**Review case 6, retry never woken (without D6).** Line 0 holds block 3, line 1
+holds block 4, and line 2 is invalid.
 
 .. list-table::
    :header-rows: 1
@@ -387,55 +513,65 @@ lines 1 and 2 are invalid.
      - cycle 0
      - cycle 1
      - cycle 2
+     - fill and slot
      - way 0 write buffer and retry
    * - 1
-     - pop A (block 1)
+     - pop A (block 2)
+     -
      -
      -
      -
    * - 2
-     - pop B (block 2)
-     - A, no read
+     - pop B (block 0)
+     - A, no valid way, no read
+     -
      -
      -
    * - 3
-     - pop C (block 0)
-     - B, no read
-     - A allocates line 1
-     - set 1
+     - pop C (block 1)
+     - B reads line 0, tag 3
+     - A misses, allocates line 2
+     -
+     - set 2
    * - 4
      -
-     - C reads way 0 of set 0
-     - B allocates line 2
-     - sets 1 and 2, full
+     - C reads line 1, tag 4
+     - B misses, evicts block 3 from line 0
+     - L1 answers line 2
+     - sets 2 and 0, full
    * - 5
-     - pop D (block 1)
+     - pop D (block 0)
      -
-     - C misses, line 0 is not usable because the buffer is full
-     - C enters the retry buffer, set 1 drains
+     - C misses, line 1 is not usable because the buffer is full
+     - line 2 decoded and written in the free slot, A ready
+     - C enters the retry buffer, set 2 drains
    * - 6
      -
-     - D reads way 0 of set 1
+     - D reads line 0 in flight
      -
-     - line 0 is usable, C is not woken
+     - L1 answers line 0, A replayed
+     - line 1 is usable, C is not woken
    * - 7
      - pop E (block 0)
      -
-     - D pending on line 1
-     - set 2 drains
+     - D pending on line 0, ready
+     - line 0 decoded and written in the free slot, B ready
+     - set 0 drains, C still waits
    * - 8
      -
-     - E reads line 0, tag 3
+     - E reads line 0, tag 0
      -
+     - B replayed
      - C still waits
    * - 9
+     - pop F (block 0)
      -
-     -
-     - E misses and allocates line 0
-     - C still waits
+     - E hits line 0
+     - D replayed
+     - C has waited 4 cycles
 
-Line 0 was never locked, so no unlock ever wakes C, and the later quad E
-overtakes it.
+Line 1 was never locked, so no unlock ever wakes C, and the later quads E and F
+overtake it.
 
 Decisions
 ---------
@@ -446,30 +582,47 @@ The models fix the following points. The specification must state them.
   against the retry buffer. With the 4-entry retry buffer, pops stop while two
   or more quads are in it.
 * A retry uses the same room rule as a pop, with the retry counted as the
-  cycle 0 quad. The drain hold of ``HOLD_CYCLES`` and the full line buffer
-  hold come before a retry, and a retry comes before a pop. Retries continue
-  while an invalidate is pending, because the invalidate waits for the retry
-  buffer to empty.
-* An entering waiter is ready if a line buffer holds its line decoded, if the
-  decode of its line completes in this cycle, or if its line is written to the
-  line store in this or the previous cycle.
+  cycle 0 quad. The drain hold of ``HOLD_AGE`` and the full line buffer hold
+  come before a retry, and a retry comes before a pop. Retries continue while
+  an invalidate is pending, because the invalidate waits for the retry buffer
+  to empty.
+* An entering waiter is ready if a line buffer holds its line decoded, written
+  or not, if the decode of its line completes in this cycle, or if its line is
+  written to the line store in this or the previous cycle.
 * The cycle 2 decision takes the line state read in cycle 1 and overrides it
   with the allocation of the previous cycle. The full tag is the newest tag
   write buffer entry of the set, else the macro read data of cycle 1.
 * The victim check uses the state at the start of cycle 2. A line written in
-  this cycle is still in flight for it, and its line buffer is freed at the end
-  of the write cycle.
-* A free slot carries one line store write (the oldest full line buffer) and
-  one waiter replay (the oldest ready waiter). The waiter is read from any full
-  line buffer that holds its line, including the one being written. A waiter
-  whose line is only in the line store waits for a free slot without a write.
-* The ``HOLD_CYCLES`` count is one counter of cycles without a free slot while
-  a decoded line or ready waiter exists. It holds the drain when it reaches the
-  limit. The full line buffer hold repeats in every cycle while every line
-  buffer is full.
-* An L1 response is accepted only while a line buffer is free and the decoder
-  is not busy with a block. A response for a line not in flight is accepted
-  and dropped.
+  this cycle is still in flight for it. Its buffer becomes a written buffer at
+  the end of the write cycle, and is emptied when its line is chosen as a
+  victim.
+* The replay candidates are chosen at the end of each cycle for the next one.
+  The buffer candidate is the oldest ready waiter of the chosen buffer, and the
+  store candidate is the oldest ready waiter whose line is in no buffer. A
+  waiter that enters the wait list can be chosen from the cycle after its
+  entry.
+* The line buffers are kept in fill order. The lowest-numbered complete line of
+  the design becomes the oldest complete line, and the round-robin choice among
+  written buffers becomes the oldest written buffer. These choices only break
+  ties. Since the checker tries the candidate on both buffers, a new block takes
+  the candidate's buffer in some states and the other buffer in others.
+* A new block takes the buffer chosen from the state at the start of its cycle:
+  an empty one, else a written one that no waiter reads, else the oldest
+  written one. The candidate replays before the new block is placed, so it can
+  read a buffer that is taken in the same cycle.
+* A written buffer that no waiter reads is emptied two cycles after its write.
+  From then on no entering waiter can look for its line, so it differs from an
+  empty buffer only in its place in the order.
+* The ``HOLD_AGE`` count is one counter of cycles without a served slot (a
+  write or a replay) while an unwritten line or ready waiter exists. It holds
+  the drain when it reaches the limit and restarts at the hold. The full line
+  buffer hold repeats in every cycle while every line buffer holds a complete
+  unwritten line.
+* The ``STORE_WAIT`` count runs in every cycle with a store candidate and
+  restarts when a quad replays from the line store.
+* An L1 response is accepted only while a line buffer can be taken and the
+  decoder is not busy with a block. A response for a line not in flight is
+  accepted and dropped, and takes no buffer.
 * A hit keeps its line locked until its line store read in cycle 3. An
   invalidate can complete while hits are in cycles 3 to 6, and their texels
   stay readable.
@@ -481,15 +634,31 @@ Not modelled
 * the sorting arrays, batches, payload store and quad tags (the popped key is
   any block, at any cycle the room rule allows)
 * texel data, texel select, the output queue and ``texel_ready``
-  back-pressure, so replay ends at the cycle 3 read
+  back-pressure, so replay ends at the cycle 3 read and a free slot never lacks
+  an output place
 * the L1 request queue and ``l1_req_ready`` (a request reaches the L1 in the
   cycle after the allocation)
-* the decoder latency, which is one cycle in the pipeline model
+* the decoder latency, which is one cycle in the pipeline model, so the three
+  cycles in which a buffer taken for a new block still holds its old line are
+  not checked
+* the registered choice of the buffer for a new block, which the design makes
+  one cycle ahead
 * gpu reset, fabric reset, the AHB registers and the counters
 * partial-tag mismatches, because all blocks of a set share one partial tag
   (every valid way of the set is read)
 * victim choice among several ways in the pipeline model, which has one way
   per set (the message model has two)
-* the drain hold count of 16, which is 4 in the model to keep the run within
-  five minutes
-* more than four quads between pop and replay
+* a bound on the wait for a served slot. The hold count restarts at each hold,
+  so its invariant holds by construction, and the liveness property is the
+  only check that waiting quads are replayed.
+* the hold age of 128 and the store wait of 32, which are 4 and 2 in the model
+  to keep the run within five minutes
+* the hold age as the design counts it. The design restarts the count only at
+  a served slot that a popped quad left, and holds again every fourth cycle
+  until nothing waits. The model restarts the count at every served slot and
+  at the hold. The design's count doubles the state space of ``pipeline``,
+  which then no longer finishes in five minutes. A hold only stops pops and
+  retries for a cycle, so the count changes how often the drain is held, not
+  what a hold does.
+* more than four quads between pop and replay with invalidate and the
+  liveness property, and more than five at all

@@ -38,6 +38,7 @@ type
   buffer_r: record
     line: line_t;
     block: block_t;
+    written: boolean;
   end;
 
 var
@@ -107,9 +108,31 @@ begin
   endexists;
 end;
 
-function free_buffer_exists(): boolean;
+function filling(l: line_t): boolean;
+begin
+  return exists i: buffer_t do
+    !isundefined(buffers[i].line) & buffers[i].line = l & !buffers[i].written
+  endexists;
+end;
+
+function empty_buffer_exists(): boolean;
 begin
   return exists i: buffer_t do isundefined(buffers[i].line) endexists;
+end;
+
+-- a written line that no quad waits for is only a free buffer
+procedure release_buffers();
+begin
+  for i: buffer_t do
+    if !isundefined(buffers[i].line) then
+      if buffers[i].written
+         & !exists q: quad_t do
+              !free_quad(q) & quads[q].state = waiting & quads[q].line = buffers[i].line
+            endexists then
+        undefine buffers[i];
+      end;
+    end;
+  end;
 end;
 
 function wait_room(): boolean;
@@ -262,22 +285,20 @@ end;
 
 -- fill
 
-ruleset l: line_t do
+-- a new block takes an empty buffer, else any written one, whose waiters then
+-- read the line store
+ruleset l: line_t; i: buffer_t do
   rule "l1 response"
-    !isundefined(l1_request[l]) & free_buffer_exists()
+    !isundefined(l1_request[l])
+    & (isundefined(buffers[i].line)
+       | (buffers[i].written & !empty_buffer_exists()))
   ==>
-  var placed: boolean;
   begin
     assert lines[l].state = in_flight "response for a line that is not in flight";
     assert !buffered(l) "second response for one line";
-    placed := false;
-    for i: buffer_t do
-      if !placed & isundefined(buffers[i].line) then
-        buffers[i].line := l;
-        buffers[i].block := l1_request[l];
-        placed := true;
-      end;
-    end;
+    buffers[i].line := l;
+    buffers[i].block := l1_request[l];
+    buffers[i].written := false;
     undefine l1_request[l];
     for q: quad_t do
       if !free_quad(q) then
@@ -287,7 +308,9 @@ ruleset l: line_t do
       end;
     end;
   end;
+end;
 
+ruleset l: line_t do
   rule "stray response"
     lines[l].state != in_flight & isundefined(l1_request[l])
   ==>
@@ -297,7 +320,7 @@ end;
 
 ruleset i: buffer_t do
   rule "line store write"
-    !isundefined(buffers[i].line)
+    !isundefined(buffers[i].line) & !buffers[i].written
   ==>
   var l: line_t;
   begin
@@ -305,7 +328,8 @@ ruleset i: buffer_t do
     assert lines[l].state = in_flight "line store write to a line that is not in flight";
     lines[l].state := resident;
     lines[l].data := buffers[i].block;
-    undefine buffers[i];
+    buffers[i].written := true;
+    release_buffers();
   end;
 end;
 
@@ -344,6 +368,7 @@ ruleset q: quad_t do
       assert lines[l].data = quads[q].block "waiter replayed with another block";
     end;
     undefine quads[q];
+    release_buffers();
   end;
 end;
 
@@ -401,13 +426,27 @@ invariant "valid line is in the set of its block"
 invariant "in flight line has exactly one fill"
   forall l: line_t do
     lines[l].state = in_flight
-      -> (!isundefined(l1_request[l]) != buffered(l))
+      -> (!isundefined(l1_request[l]) != filling(l))
   endforall;
 
 invariant "fill only for a line in flight"
   forall l: line_t do
-    (!isundefined(l1_request[l]) | buffered(l)) -> lines[l].state = in_flight
+    (!isundefined(l1_request[l]) | filling(l)) -> lines[l].state = in_flight
   endforall;
+
+invariant "written line buffer matches the line store"
+  forall i: buffer_t do
+    (!isundefined(buffers[i].line) & buffers[i].written)
+      -> (lines[buffers[i].line].state != in_flight
+          & (lines[buffers[i].line].state = resident
+             -> lines[buffers[i].line].data = buffers[i].block))
+  endforall;
+
+invariant "a line is in one line buffer at most"
+  forall i: buffer_t do forall j: buffer_t do
+    (i != j & !isundefined(buffers[i].line) & !isundefined(buffers[j].line))
+      -> buffers[i].line != buffers[j].line
+  endforall endforall;
 
 invariant "locked line keeps its block"
   forall q: quad_t do

@@ -8,7 +8,8 @@ const
   RETRY_ENTRIES: 3;
   LINE_BUFFERS: 2;
   TAG_BUFFER_DEPTH: 2;
-  HOLD_CYCLES: 4;
+  HOLD_AGE: 4;
+  STORE_WAIT: 2;
   RETRY_LIMIT: 3;
 
   -- a false switch removes the fix of that review case
@@ -17,6 +18,10 @@ const
   FIX_DR6: true;
   FIX_D4: true;
   FIX_D6: true;
+
+  -- the run at five quads switches these off to finish in time
+  INVALIDATE: true;
+  CHECK_LIVENESS: true;
 
 type
   set_t: 0..SETS-1;
@@ -28,10 +33,11 @@ type
   buffer_index_t: 0..LINE_BUFFERS-1;
   tag_index_t: 0..TAG_BUFFER_DEPTH-1;
   count_t: 0..QUADS;
-  age_t: 0..HOLD_CYCLES+4;
+  age_t: 0..HOLD_AGE+4;
 
   line_state_t: enum { invalid, in_flight, resident };
-  buffer_state_t: enum { decoding, full };
+  buffer_state_t: enum { decoding, full, held };
+  candidate_t: enum { unchosen, buffer_next, store_next };
 
   lookup_r: record
     block: block_t;
@@ -48,6 +54,7 @@ type
     block: block_t;
     line: line_t;
     ready: boolean;
+    candidate: candidate_t;
   end;
 
   line_buffer_r: record
@@ -79,12 +86,16 @@ var
   l1_outstanding: array [line_t] of block_t;
 
   wait_age: age_t;
+  store_priority: boolean;
+  store_wait: 0..STORE_WAIT;
   retry_age: 0..RETRY_LIMIT+1;
   last_write: line_t;
   last_allocation: line_t;
   was_locked: array [line_t] of boolean;
   invalidate_pending: boolean;
   outstanding: count_t;
+  -- pop_allowed() of this state, kept for the rule guard
+  pop_open: boolean;
 
 function set_of(b: block_t): set_t;
 begin
@@ -125,18 +136,6 @@ begin
   return n;
 end;
 
-function buffer_count(): 0..LINE_BUFFERS;
-var n: 0..LINE_BUFFERS;
-begin
-  n := 0;
-  for i: buffer_index_t do
-    if !isundefined(line_buffer[i].line) then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function tag_count(w: way_t): 0..TAG_BUFFER_DEPTH;
 var n: 0..TAG_BUFFER_DEPTH;
 begin
@@ -157,10 +156,62 @@ begin
   endexists;
 end;
 
-function held(l: line_t): boolean;
+-- decoded, written or not
+function buffered(l: line_t): boolean;
+begin
+  return exists i: buffer_index_t do
+    !isundefined(line_buffer[i].line)
+    & line_buffer[i].line = l & line_buffer[i].state != decoding
+  endexists;
+end;
+
+-- not yet written
+function filling(l: line_t): boolean;
+begin
+  return exists i: buffer_index_t do
+    !isundefined(line_buffer[i].line)
+    & line_buffer[i].line = l & line_buffer[i].state != held
+  endexists;
+end;
+
+-- the decoded buffer of a line, LINE_BUFFERS if none
+function buffer_of(l: line_t): 0..LINE_BUFFERS;
+var k: 0..LINE_BUFFERS;
+begin
+  k := LINE_BUFFERS;
+  for i: buffer_index_t do
+    if !isundefined(line_buffer[i].line) then
+      if line_buffer[i].line = l & line_buffer[i].state != decoding then
+        k := i;
+      end;
+    end;
+  end;
+  return k;
+end;
+
+function holds(l: line_t): boolean;
 begin
   return exists i: buffer_index_t do
     !isundefined(line_buffer[i].line) & line_buffer[i].line = l
+  endexists;
+end;
+
+-- a waiter of this buffer can be the next candidate
+function may_pick(k: buffer_index_t): boolean;
+begin
+  if isundefined(line_buffer[k].line) then
+    return false;
+  end;
+  return exists i: wait_index_t do
+    !isundefined(wait_list[i].block) & wait_list[i].line = line_buffer[k].line
+    & (wait_list[i].ready | line_buffer[k].state = decoding)
+  endexists;
+end;
+
+function wanted(k: buffer_index_t): boolean;
+begin
+  return exists i: wait_index_t do
+    !isundefined(wait_list[i].block) & wait_list[i].line = line_buffer[k].line
   endexists;
 end;
 
@@ -242,7 +293,7 @@ end;
 function something_waits(): boolean;
 begin
   return (exists i: buffer_index_t do
-            !isundefined(line_buffer[i].line) & line_buffer[i].state = full
+            !isundefined(line_buffer[i].line) & line_buffer[i].state != held
           endexists)
        | (exists i: wait_index_t do
             !isundefined(wait_list[i].block) & wait_list[i].ready
@@ -263,6 +314,7 @@ begin
       wait_list[i].block := b;
       wait_list[i].line := l;
       wait_list[i].ready := r;
+      wait_list[i].candidate := unchosen;
       placed := true;
     end;
   end;
@@ -305,16 +357,6 @@ begin
   undefine retry_buffer[RETRY_ENTRIES - 1];
 end;
 
-procedure buffer_remove(k: buffer_index_t);
-begin
-  for i: buffer_index_t do
-    if i >= k & i < LINE_BUFFERS - 1 then
-      line_buffer[i] := line_buffer[i + 1];
-    end;
-  end;
-  undefine line_buffer[LINE_BUFFERS - 1];
-end;
-
 procedure tag_push(w: way_t; s: set_t; b: block_t);
 var placed: boolean;
 begin
@@ -343,6 +385,33 @@ begin
   undefine tag_buffer[w][TAG_BUFFER_DEPTH - 1];
 end;
 
+-- an empty buffer, else a held one that no waiter reads, else the oldest held one
+function free_buffer(): 0..LINE_BUFFERS;
+var choice: 0..LINE_BUFFERS;
+begin
+  choice := LINE_BUFFERS;
+  for i: buffer_index_t do
+    if choice = LINE_BUFFERS & isundefined(line_buffer[i].line) then
+      choice := i;
+    end;
+  end;
+  for i: buffer_index_t do
+    if choice = LINE_BUFFERS & !isundefined(line_buffer[i].line) then
+      if line_buffer[i].state = held & !wanted(i) then
+        choice := i;
+      end;
+    end;
+  end;
+  for i: buffer_index_t do
+    if choice = LINE_BUFFERS & !isundefined(line_buffer[i].line) then
+      if line_buffer[i].state = held then
+        choice := i;
+      end;
+    end;
+  end;
+  return choice;
+end;
+
 function pop_room(): boolean;
 var n: count_t;
 begin
@@ -363,7 +432,7 @@ end;
 
 function drain_hold(): boolean;
 begin
-  return wait_age = HOLD_CYCLES | buffers_full();
+  return wait_age = HOLD_AGE | buffers_full();
 end;
 
 function retry_wake(): boolean;
@@ -383,7 +452,8 @@ begin
          & outstanding < QUADS & pop_room() & retry_room();
 end;
 
-procedure cycle(pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean);
+procedure cycle(pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean;
+                pick: buffer_index_t);
 var
   state_now: array [line_t] of line_state_t;
   completing: array [line_t] of boolean;
@@ -398,7 +468,22 @@ var
   allocated_way: way_t;
   waiting_before: boolean;
   served: boolean;
-  port_busy: boolean;
+  from_store: boolean;
+  buffer_found: boolean;
+  store_found: boolean;
+  candidate: wait_index_t;
+  candidate_buffer: 0..LINE_BUFFERS;
+  next_buffer: buffer_index_t;
+  next_candidate: wait_index_t;
+  next_store: wait_index_t;
+  buffer_keep: boolean;
+  store_keep: boolean;
+  store_candidate: wait_index_t;
+  store_turn: boolean;
+  write_buffer: buffer_index_t;
+  take: 0..LINE_BUFFERS;
+  incoming: line_buffer_r;
+  kept: 0..LINE_BUFFERS;
   room: boolean;
   popping: boolean;
   hold: boolean;
@@ -413,7 +498,6 @@ var
   st: line_state_t;
   tag: block_t;
   ready: boolean;
-  accepted: boolean;
   clear_lines: boolean;
   decoding_now: boolean;
   written_block: block_t;
@@ -424,6 +508,12 @@ begin
   undefine next3;
   undefine written;
   undefine written_block;
+  undefine write_buffer;
+  undefine incoming;
+  undefine candidate;
+  undefine next_buffer;
+  undefine next_candidate;
+  undefine next_store;
   undefine allocated;
   undefine allocated_block;
   undefine allocated_way;
@@ -457,71 +547,103 @@ begin
     end;
   end;
 
+  -- replay candidates chosen in the previous cycle
+  buffer_found := false;
+  store_found := false;
+  for i: wait_index_t do
+    if !isundefined(wait_list[i].block) then
+      if wait_list[i].candidate = buffer_next then
+        candidate := i;
+        candidate_buffer := buffer_of(wait_list[i].line);
+        assert candidate_buffer < LINE_BUFFERS "buffer candidate without a line buffer";
+        buffer_found := true;
+      elsif wait_list[i].candidate = store_next then
+        store_candidate := i;
+        store_found := true;
+      end;
+    end;
+  end;
+  take := free_buffer();
+
   -- cycle 3 slot
   slot_free := isundefined(stage3.block);
-  port_busy := false;
+  served := false;
+  from_store := false;
   if !slot_free then
     l := stage3.line;
     assert line_state[l] != in_flight "hit read of a line in flight";
     assert line_data[l] = stage3.block "hit replayed with another block";
     outstanding := outstanding - 1;
   else
-    found := false;
+    -- the candidate's line, else the lowest complete line, else the one completing now
+    if buffer_found then
+      if line_buffer[candidate_buffer].state = full then
+        write_buffer := candidate_buffer;
+      end;
+    end;
     for i: buffer_index_t do
-      if !found & !isundefined(line_buffer[i].line) then
+      if isundefined(write_buffer) & !isundefined(line_buffer[i].line) then
         if line_buffer[i].state = full then
-          found := true;
-          written := line_buffer[i].line;
-          written_block := line_buffer[i].block;
-          assert line_state[written] = in_flight "line store write to a line that is not in flight";
-          port_busy := true;
+          write_buffer := i;
         end;
       end;
     end;
-    served := false;
-    for i: wait_index_t do
-      if !served & !isundefined(wait_list[i].block) then
-        if wait_list[i].ready then
-          l := wait_list[i].line;
-          if held_full(l) then
-            for j: buffer_index_t do
-              if !isundefined(line_buffer[j].line) then
-                if line_buffer[j].line = l then
-                  assert line_buffer[j].block = wait_list[i].block "waiter replayed with another block";
-                end;
-              end;
-            end;
-            served := true;
-          elsif state_now[l] = resident & !port_busy then
-            assert line_data[l] = wait_list[i].block "waiter replayed with another block";
-            served := true;
-          end;
-          if served then
-            wait_remove(i);
-            outstanding := outstanding - 1;
-          end;
+    for i: buffer_index_t do
+      if isundefined(write_buffer) & !isundefined(line_buffer[i].line) then
+        if line_buffer[i].state = decoding then
+          write_buffer := i;
         end;
       end;
+    end;
+
+    -- a store waiter goes ahead of the write when no waiter can use a buffer
+    store_turn := (store_priority | store_wait = STORE_WAIT | !buffer_found)
+                  & store_found & !buffers_full();
+    if store_turn then
+      undefine write_buffer;
+    end;
+    if !isundefined(write_buffer) then
+      written := line_buffer[write_buffer].line;
+      written_block := line_buffer[write_buffer].block;
+      assert line_state[written] = in_flight "line store write to a line that is not in flight";
+    end;
+
+    if !isundefined(written) | !store_found then
+      if buffer_found then
+        assert line_buffer[candidate_buffer].block = wait_list[candidate].block
+          "waiter replayed with another block";
+        wait_remove(candidate);
+        served := true;
+      end;
+    else
+      l := wait_list[store_candidate].line;
+      assert state_now[l] = resident "store replay of a line that is not resident";
+      assert line_data[l] = wait_list[store_candidate].block "waiter replayed with another block";
+      wait_remove(store_candidate);
+      served := true;
+      from_store := true;
+    end;
+    if served then
+      outstanding := outstanding - 1;
+    end;
+
+    if !isundefined(written) & !served & store_found then
+      store_priority := true;
+    elsif served & store_turn then
+      store_priority := false;
     end;
   end;
 
-  -- l1 response into a free line buffer, one block per two cycles
+  -- l1 response, one block per two cycles
   if response < LINES then
     if !isundefined(l1_outstanding[response]) then
-      accepted := false;
-      if !decoding_now then
-        for i: buffer_index_t do
-          if !accepted & isundefined(line_buffer[i].line) then
-            accepted := true;
-            if state_now[response] = in_flight then
-              line_buffer[i].state := decoding;
-              line_buffer[i].line := response;
-              line_buffer[i].block := l1_outstanding[response];
-            end;
-          end;
+      if !decoding_now & take < LINE_BUFFERS then
+        if state_now[response] = in_flight then
+          undefine line_buffer[take];
+          incoming.state := decoding;
+          incoming.line := response;
+          incoming.block := l1_outstanding[response];
         end;
-      end;
-      if accepted then
         undefine l1_outstanding[response];
       end;
     end;
@@ -533,6 +655,77 @@ begin
         wait_list[i].ready := true;
       end;
     end;
+  end;
+
+  -- candidates for the next cycle; one that is not taken and can still replay
+  -- from its source stays
+  buffer_keep := false;
+  store_keep := false;
+  for i: wait_index_t do
+    if !isundefined(wait_list[i].block) then
+      if wait_list[i].candidate = buffer_next then
+        buffer_keep := wait_list[i].ready & holds(wait_list[i].line);
+      elsif wait_list[i].candidate = store_next then
+        store_keep := wait_list[i].ready & !holds(wait_list[i].line);
+      end;
+    end;
+  end;
+
+  -- waiters on held lines first
+  if !buffer_keep then
+    for pass: 0..1 do
+      for j: buffer_index_t do
+        if isundefined(next_candidate) & !isundefined(line_buffer[j].line) then
+          if (line_buffer[j].state = held) = (pass = 0) then
+            for i: wait_index_t do
+              if !isundefined(wait_list[i].block) then
+                if wait_list[i].ready & wait_list[i].candidate = unchosen
+                   & wait_list[i].line = line_buffer[j].line then
+                  if isundefined(next_buffer) | j = pick then
+                    next_buffer := j;
+                  end;
+                end;
+              end;
+            end;
+          end;
+        end;
+      end;
+      if !isundefined(next_buffer) & isundefined(next_candidate) then
+        for i: wait_index_t do
+          if isundefined(next_candidate) & !isundefined(wait_list[i].block) then
+            if wait_list[i].ready & wait_list[i].candidate = unchosen
+               & wait_list[i].line = line_buffer[next_buffer].line then
+              next_candidate := i;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  if !store_keep then
+    for i: wait_index_t do
+      if isundefined(next_store) & !isundefined(wait_list[i].block) then
+        if wait_list[i].ready & wait_list[i].candidate = unchosen
+           & !holds(wait_list[i].line) then
+          next_store := i;
+        end;
+      end;
+    end;
+  end;
+
+  for i: wait_index_t do
+    if !isundefined(wait_list[i].block) then
+      if (wait_list[i].candidate = buffer_next & !buffer_keep)
+         | (wait_list[i].candidate = store_next & !store_keep) then
+        wait_list[i].candidate := unchosen;
+      end;
+    end;
+  end;
+  if !isundefined(next_candidate) then
+    wait_list[next_candidate].candidate := buffer_next;
+  end;
+  if !isundefined(next_store) then
+    wait_list[next_store].candidate := store_next;
   end;
 
   -- cycle 2 decision
@@ -569,7 +762,7 @@ begin
             else
               ready := false;
               if FIX_DR3 then
-                ready := held_full(l) | completing[l];
+                ready := buffered(l) | completing[l];
                 if !isundefined(written) then
                   ready := ready | written = l;
                 end;
@@ -606,6 +799,13 @@ begin
         line_tag[l] := b;
         undefine line_data[l];
         l1_outstanding[l] := b;
+        for i: buffer_index_t do
+          if !isundefined(line_buffer[i].line) then
+            if line_buffer[i].line = l & line_buffer[i].state = held then
+              undefine line_buffer[i];
+            end;
+          end;
+        end;
         allocated := l;
         allocated_block := b;
         allocated_way := victim;
@@ -620,13 +820,7 @@ begin
   if !isundefined(written) then
     line_state[written] := resident;
     line_data[written] := written_block;
-    for i: buffer_index_t do
-      if !isundefined(line_buffer[i].line) then
-        if line_buffer[i].line = written & line_buffer[i].state = full then
-          buffer_remove(i);
-        end;
-      end;
-    end;
+    line_buffer[write_buffer].state := held;
   end;
 
   -- cycle 1 reads line state and the tag macros of valid ways
@@ -710,11 +904,18 @@ begin
 
   -- free slot counter for the drain hold
   if !hold then
-    if slot_free | !waiting_before then
+    if served | !isundefined(written) | !waiting_before then
       wait_age := 0;
     else
       wait_age := wait_age + 1;
     end;
+  end;
+
+  -- a store waiter goes first after STORE_WAIT cycles without a store slot
+  if !store_found | from_store then
+    store_wait := 0;
+  elsif store_wait < STORE_WAIT then
+    store_wait := store_wait + 1;
   end;
 
   if !FIX_D6 then
@@ -727,6 +928,33 @@ begin
     if line_state[i] = invalid & isundefined(line_tag[i]) then
       undefine tag_macro[i];
     end;
+  end;
+
+  -- a held line that no waiter reads is only a free buffer once no entering
+  -- waiter can have seen it in flight
+  for i: buffer_index_t do
+    if !isundefined(line_buffer[i].line) then
+      if line_buffer[i].state = held & !wanted(i)
+         & !(!isundefined(written) & written = line_buffer[i].line)
+         & !(!isundefined(last_write) & last_write = line_buffer[i].line) then
+        undefine line_buffer[i];
+      end;
+    end;
+  end;
+
+  -- buffers stay in fill order, the new block last
+  kept := 0;
+  for i: buffer_index_t do
+    if !isundefined(line_buffer[i].line) then
+      if kept != i then
+        line_buffer[kept] := line_buffer[i];
+        undefine line_buffer[i];
+      end;
+      kept := kept + 1;
+    end;
+  end;
+  if !isundefined(incoming.line) then
+    line_buffer[kept] := incoming;
   end;
 
   undefine last_write;
@@ -743,6 +971,7 @@ begin
   end;
   stage2 := next2;
   stage3 := next3;
+  pop_open := pop_allowed();
 end;
 
 -- each line starts invalid or resident with a block of its set
@@ -782,23 +1011,30 @@ ruleset start: 0..26 do
     undefine line_buffer;
     undefine l1_outstanding;
     wait_age := 0;
+    store_priority := false;
+    store_wait := 0;
     retry_age := 0;
     undefine last_write;
     undefine last_allocation;
     undefine was_locked;
     invalidate_pending := false;
     outstanding := 0;
+    pop_open := pop_allowed();
   end;
 end;
 
-ruleset pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean do
+-- pick is the buffer of the next replay when waiters of two buffers are ready
+ruleset pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean;
+        pick: buffer_index_t do
   rule "cycle"
-    !(request_invalidate & invalidate_pending)
-    & (pop = BLOCKS | pop_allowed())
-    & (response = LINES | !isundefined(l1_outstanding[response]))
+    (response = LINES | !isundefined(l1_outstanding[response]))
+    & !(request_invalidate & (invalidate_pending | !INVALIDATE))
+    & (pick = 0
+       | (may_pick(pick) & exists k: buffer_index_t do k != pick & may_pick(k) endexists))
+    & (pop = BLOCKS | pop_open)
   ==>
   begin
-    cycle(pop, response, request_invalidate);
+    cycle(pop, response, request_invalidate, pick);
   end;
 end;
 
@@ -816,13 +1052,27 @@ invariant "tag macro and write buffer hold the tag of every valid line"
 
 invariant "in flight line has exactly one fill"
   forall i: line_t do
-    line_state[i] = in_flight -> (!isundefined(l1_outstanding[i]) != held(i))
+    line_state[i] = in_flight -> (!isundefined(l1_outstanding[i]) != filling(i))
   endforall;
 
 invariant "waiter on a filled line is ready"
   forall i: wait_index_t do
     (!isundefined(wait_list[i].block) & !wait_list[i].ready)
-      -> (line_state[wait_list[i].line] = in_flight & !held_full(wait_list[i].line))
+      -> (line_state[wait_list[i].line] = in_flight & !buffered(wait_list[i].line))
+  endforall;
+
+invariant "a line is in one line buffer at most"
+  forall i: buffer_index_t do forall j: buffer_index_t do
+    (i != j & !isundefined(line_buffer[i].line) & !isundefined(line_buffer[j].line))
+      -> line_buffer[i].line != line_buffer[j].line
+  endforall endforall;
+
+invariant "held line buffer matches the line store"
+  forall i: buffer_index_t do
+    (!isundefined(line_buffer[i].line) & line_buffer[i].state = held)
+      -> (line_state[line_buffer[i].line] != in_flight
+          & (line_state[line_buffer[i].line] = resident
+             -> line_data[line_buffer[i].line] = line_buffer[i].block))
   endforall;
 
 invariant "waiter names the line of its block"
@@ -839,9 +1089,9 @@ invariant "every quad is held in exactly one place"
     + (isundefined(stage3.block) ? 0 : 1);
 
 invariant "a decoded line or ready waiter gets a free slot in time"
-  wait_age <= HOLD_CYCLES + 3;
+  wait_age <= HOLD_AGE + 3;
 
 invariant "a retry with a usable way is woken in time"
   retry_age <= RETRY_LIMIT;
 
-liveness "every quad is replayed" idle();
+liveness "every quad is replayed" !CHECK_LIVENESS | idle();

@@ -11,8 +11,8 @@ status=0
 
 mkdir -p "$out"
 
-# run NAME SOURCE EXPECT [CONSTANT ...]
-# each CONSTANT is switched to false in a copy of SOURCE before the build
+# run NAME SOURCE EXPECT [CONSTANT | CONSTANT=VALUE ...]
+# a bare CONSTANT is switched to false in a copy of SOURCE before the build
 run() {
     name=$1
     source=$2
@@ -20,13 +20,18 @@ run() {
     shift 3
 
     cp "$source" "$out/$name.m"
-    for constant in "$@"; do
-        if ! grep -q "^  $constant: true;" "$out/$name.m"; then
+    for setting in "$@"; do
+        constant=${setting%%=*}
+        value=false
+        case $setting in
+            *=*) value=${setting#*=} ;;
+        esac
+        if ! grep -q "^  $constant: " "$out/$name.m"; then
             echo "FAIL $name: no constant $constant in $source"
             status=1
             return
         fi
-        sed -i "s/^  $constant: true;/  $constant: false;/" "$out/$name.m"
+        sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$out/$name.m"
     done
 
     if ! rumur --quiet --threads "$threads" --pack-state off --output "$out/$name.c" "$out/$name.m" \
@@ -68,6 +73,7 @@ fi
 
 run message           "$models/message.m"  pass
 run pipeline          "$models/pipeline.m" pass
+run pipeline_slots    "$models/pipeline.m" pass QUADS=5 WAIT_ENTRIES=5 INVALIDATE CHECK_LIVENESS
 run pipeline_no_dr3   "$models/pipeline.m" fail FIX_DR3
 run pipeline_no_dr4   "$models/pipeline.m" fail FIX_DR4
 run pipeline_no_dr6   "$models/pipeline.m" fail FIX_DR6
