@@ -60,7 +60,8 @@ Each SRAM clock pin loads 25 fF. The tree builder would put the ten macros on a
 tree of their own and clock them well ahead of the registers, so their clock pins
 are disconnected before the tree is built. Afterwards each macro gets a BUFx12 of
 its own near its clock pin, fed two levels above the nearest leaf buffer. The
-macros then clock 17 to 48 ps ahead of the registers at SS. This eases the 50 ps
+macros then clocked 17 to 48 ps ahead of the registers at SS in the release run of
+commit 9acb06c. This eases the 50 ps
 input hold that the macros need at every corner and gives the 512-bit read path
 more time. Hung directly on a leaf, the macros clocked about 100 ps after the
 registers, and fed one level above the leaves the hold buffers doubled.
@@ -69,11 +70,11 @@ Results
 ~~~~~~~
 
 The figures come from the sign-off run on the routed block, with parasitics
-extracted by the sign-off's own rules (the release run of commit 9acb06c in the
-run records). The SRAM arrivals and hold slacks rest on the macros' typical view, so
+extracted by the sign-off's own rules (the release run of commit 10bcbe1 in the
+run records, Release run at the bound). The SRAM arrivals and hold slacks rest on the macros' typical view, so
 they are estimates.
 
-.. list-table:: ``gpu_clk`` at the port registers (4,837)
+.. list-table:: ``gpu_clk`` at the port registers (4,856)
    :header-rows: 1
 
    * - Figure
@@ -81,29 +82,29 @@ they are estimates.
      - TT
      - FF
    * - Mean arrival
-     - 244 ps
-     - 185 ps
-     - 151 ps
+     - 296 ps
+     - 223 ps
+     - 182 ps
    * - Port skew, largest distance from the mean
-     - 22.0 ps
-     - 20.2 ps
-     - 19.2 ps
+     - 9.3 ps
+     - 6.5 ps
+     - 5.2 ps
 
 .. list-table:: Sign-off figures of both trees
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Register skew, ``gpu_clk`` at SS
-     - 41 ps
+   * - Register skew, ``gpu_clk``
+     - 56.4 ps
    * - Largest clock slew at a register, TT
-     - 42.8 ps (limit 60 ps)
+     - 45.2 ps (limit 60 ps)
    * - Worst setup slack, ``func`` at SS
-     - +51.6 ps
+     - +60.2 ps
    * - Worst hold slack, FF
-     - +9.2 ps
+     - +4.3 ps
    * - ``fabric_clk`` port skew at SS
-     - 0.4 ps
+     - 0.8 ps
 
 .. list-table:: Tree size
    :header-rows: 1
@@ -114,13 +115,13 @@ they are estimates.
      - Levels
      - Skew at the tree stage
    * - ``gpu_clk``
-     - 15,818
-     - 593 and 10 for the SRAMs
-     - 6
-     - 14.4 ps
+     - 24,796
+     - 1,111 and 10 for the SRAMs
+     - 7
+     - 13.2 ps
    * - ``fabric_clk``
      - 130
-     - 7
+     - 6
      - 2
      - 0.9 ps
 
@@ -143,7 +144,7 @@ every M5 strap that crosses a pin connects to it.
 
 The grid generator builds the rails, the regular M5 straps and their via stacks.
 The flow draws the rest, and the build has 1,696 V4 vias from the dense M5 straps
-to the SRAM pins, 17,331 V5 cuts and 14,084 V6 cuts.
+to the SRAM pins, 21,718 V5 cuts and 17,552 V6 cuts.
 
 Open items
 ----------

@@ -182,7 +182,7 @@ Power grid
 ----------
 
 The GPU top feeds the block from its M8 straps, which cross the block's M7 straps
-in rows every 20 um (y = 10, 30 and so on up to 150 um). Static IR drop is judged
+in rows every 20 um (y = 10, 30 and so on up to 170 um). Static IR drop is judged
 with ideal supplies on the middle wire of every M7 strap in each of these rows. The
 grid therefore takes the current straight down to M5 at each row, and M5 carries it
 at most 10 um up or down to the rails and the SRAM pins.
@@ -210,7 +210,7 @@ manufacturability rules place on the reserved tracks.
      - straps under the middle wire of an M7 strap, VDD and VSS 0.512 um apart
      - 0.216
      - 5.12
-     - 45, 45
+     - one under every M7 strap over the cells
    * - M5
      - dense straps over the tag and payload macros
      - 0.216
@@ -221,7 +221,7 @@ manufacturability rules place on the reserved tracks.
        rows
      - 0.032
      - 10
-     - 15, 15
+     - 17, 17
    * - M6
      - pieces of 3 wires, 0.4 um long, on the two sets nearest each feed row, one
        above every M5 strap that lies under an M7 strap
@@ -232,7 +232,7 @@ manufacturability rules place on the reserved tracks.
      - straps of 3 wires, the supply pins
      - 0.032
      - 5.12 over the cells, 1.024 over the tag and payload macros
-     - 63, 64
+     - 70, 70
 
 At each feed row the M7 strap, the two M6 pieces and the M5 strap below form one
 stack, and the full M6 straps spread current sideways between stacks. The M2 rails
@@ -483,7 +483,7 @@ database from ``build/layout/`` and writing its own database and DEF.
    * - ``make global_place``
      - timing-driven global placement (``5_global_place``)
    * - ``make place``
-     - scan stitching, detailed placement, reports and ``placed.png``
+     - scan stitching, detailed placement, reports and the placed pictures
    * - ``make floorplan_check``
      - the floorplan and scan check on the placed design
    * - ``make floorplan_check_test``
