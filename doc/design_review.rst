@@ -174,13 +174,17 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   at latencies of 9 to 15 and 18 to 19 cycles when they were written. No port
   shows that the case was reached, so an RTL change of that order could leave the
   rounds passing without testing it.
-- Four mutants survive. A lost reset of a set's round-robin pointer is unobservable,
-  because the pointer is written whenever a way of its set becomes valid, before it
-  is read. Inverting the flag of quads still waiting on buffer 2, and waking a
-  retry while its set's ways are locked, change only which buffer is reused or when
-  a retry runs, and no bound of the specification separates the outcomes. A
-  mutant of buffer 3's state in reset differs only on a ``gpu_rst_n`` pulse of one
-  edge in test mode.
+- Six of the 30 mutants of the sign-off's draw survive the bench (80%, against
+  85%). A lost reset of a set's round-robin pointer is unobservable, because the
+  pointer is written whenever a way of its set becomes valid, before it is read.
+  Three change the flag that says whether waiting quads still read a line buffer
+  (one buffer, one entry each), so a new block may take back a buffer that quads
+  still want, and they replay from the line store instead. Two change the order
+  among ready quads (the pointer of the line store choice for one entry, and the
+  written-first priority for one entry). Each quad still returns once with the
+  right texels and within every bound that the specification states, and the
+  specification leaves both choices free, so no test separates them. The miss is
+  listed in ``signoff/pending``.
 - The case of R-11 reaches its target (four to eight quads replay from the line
   store while others are ready in buffers), but a copy of the RTL without the
   32-cycle line store wait also passes it, because the older rule that a line

@@ -75,8 +75,8 @@ Clocks and resets
 The block builds its own clock trees from the pins, so the top should balance its
 ``gpu_clk`` arrival at the pin against the insertion delay in the block's Liberty
 view. Port budgets count from the mean clock arrival at the port registers, which
-the release run measured at 244 ps (SS), 185 ps (TT) and 151 ps (FF) for
-``gpu_clk`` and 69, 51 and 41 ps for ``fabric_clk``.
+the release run of commit 10bcbe1 measured at 296 ps (SS), 223 ps (TT) and
+182 ps (FF) for ``gpu_clk`` and 76, 56 and 45 ps for ``fabric_clk``.
 
 ``gpu_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously. Each is released
 inside the block through a two-stage synchronizer. The L1 must drop the block's

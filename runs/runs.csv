@@ -10,3 +10,9 @@ eco_b2,ebb6743,eco,32,,31.6,0,10.1,,0,,router's timer on sign-off parasitics aft
 grid_1f69f48,1f69f48,signoff,32,75904,42.8,0,10.1,1,0,12126.7,partial sign-off (slack electrical clocks power ir) routed on eight threads; ir 1.01% VDD and 0.94% VSS; TT clock slew 59.9 ps
 leaves_e4ee9e6,e4ee9e6,signoff,32,75904,51.6,0,9.2,1,0,12126.7,partial sign-off (slack electrical clocks); TT clock slew 42.8 ps; skew 41 ps
 release_9acb06c,9acb06c,signoff,32,75904,51.6,0,9.2,1,0,12126.7,release run from a clean checkout; SIGNOFF OPEN with 27 passed; open: workload 887 quads per 1000 cycles
+synth_13a075f,13a075f,synthesis,32,101056,5,,,,,21284.9,16 line buffers and 64 wait entries; slack by the synthesis layout estimate; area with the macros
+route_13a075f,13a075f,final,32,115526,34.1,0,5.0,5,0,,router's timer; outline of 637 rows
+synth_3f3e14d,3f3e14d,synthesis,32,108313,1,,,,,22366.4,20 line buffers; slack by the synthesis layout estimate; area with the macros
+route_3f3e14d,3f3e14d,final,32,124401,52.5,0,7.9,5,0,,router's timer; outline of 653 rows
+partial_3f3e14d,3f3e14d,signoff,32,124401,60.2,0,4.3,5,0,,partial sign-off (slack electrical clocks) of the routed block
+release_10bcbe1,10bcbe1,signoff,32,124696,60.2,0,4.3,5,0,19201.1,release run from a clean checkout; SIGNOFF FAIL with 25 passed; failed: mutants 73.3%; rtl and ir errors (reader stopped for memory; feed points of the old outline)
