@@ -318,8 +318,9 @@ Measured
 ~~~~~~~~
 
 The sign-off's static drop check ran on the routed block of the release run of
-commit 9acb06c at the typical corner (83.9 mW at 0.7 V), fed at the points that ``scripts/power_sources.py`` writes from
-the routed DEF, 504 for VDD and 512 for VSS. The limit is 3% (21 mV).
+commit 10bcbe1, in the rerun of commit 18a8f4f, at the typical corner (103.0 mW at
+0.7 V), fed at the points that ``scripts/power_sources.py`` writes from the routed
+DEF, 630 for each rail. The limit is 3% (21 mV).
 
 .. list-table::
    :header-rows: 1
@@ -328,20 +329,20 @@ the routed DEF, 504 for VDD and 512 for VSS. The limit is 3% (21 mV).
      - VDD
      - VSS
    * - Worst drop, at tag macro 3
-     - 7.06 mV (1.01%)
-     - 6.61 mV (0.94%)
-   * - Mean drop over all supply pins
-     - 1.36 mV
-     - 1.37 mV
+     - 6.99 mV (1.00%)
+     - 6.93 mV (0.99%)
+   * - Average drop reported by the analysis
+     - 1.34 mV
+     - 1.34 mV
    * - Worst standard cell
-     - 4.7 mV
-     - 4.5 mV
-   * - Payload macros
-     - 3.1 and 3.3 mV
-     - 3.0 and 3.1 mV
-   * - Line store macros
-     - 2.1 to 2.4 mV
-     - 2.1 to 2.4 mV
+     - 4.3 mV
+     - 4.3 mV
+   * - Payload macros, worst pin
+     - 4.0 mV
+     - 4.2 mV
+   * - Line store macros, worst pin
+     - 2.5 mV
+     - 2.4 mV
 
 The grid of the first full pass had M5 straps every 10.8 um, M6 groups every
 10.24 um and M6 to M7 cuts at the corners and centre of each crossing. It measured

@@ -63,8 +63,8 @@ every group they cross. The block's grid estimate assumes that the M8 straps of 
 net cross at least every 20 um, and the block is signed off for static IR drop with
 its feed points where M8 would cross. The block's own limit is 3% of the supply,
 measured from those points, so the drop of the top's grid down to M8 adds to it
-and must fit what remains of the chip's budget. The release run measured 1.01% on
-VDD and 0.94% on VSS inside the block. The SRAM power used at sign-off is
+and must fit what remains of the chip's budget. The release run of commit 10bcbe1
+measured 1.00% on VDD and 0.99% on VSS inside the block. The SRAM power used at sign-off is
 1.6 mW for each 256x128 macro, 0.9 mW for each 128x64 register file and 0.3 mW for
 each 64x28 macro, which are estimates.
 

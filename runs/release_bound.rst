@@ -138,3 +138,13 @@ this RTL, and that is written in the README.
 
 The tile-shuffled order, which is over the bound in about half of its batches,
 gave 999 quads per 1,000 cycles and has no goal.
+
+Equivalence without a don't-care
+--------------------------------
+
+The reads past the end of the 7-entry queues are gone, and synthesis no longer
+warns of them. The reference model of the RTL still holds one x constant, the
+unused default of a multiplexer that the case statement of the line buffers' state
+leaves to a register enable, so the CI job still takes golden x as don't-care. The
+proof of the placed netlist of commit 0deaaa0 was repeated by hand with x free and
+ended ``Verdict: EQUIVALENT (exit 0)``, so it does not rest on that value.

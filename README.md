@@ -7,55 +7,72 @@ missing ETC2 RGB8 blocks are fetched from the L1 texture memory, decoded at eigh
 texels per cycle and replayed as sixteen 32-bit texels per quad to the filter
 partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
-<img src="doc/images/routed.png" alt="routed block" width="560">
+<img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The release run of commit 9acb06c (`make signoff` from a
-clean checkout, recorded as [Release run](runs/release.rst) in the run records) ended in SIGNOFF
-OPEN with 27 checks passed. The one open item is the workload throughput, listed
-in `signoff/pending`. Every figure below comes from that run.
+**Not signed off.** The release run of commit 10bcbe1 (`make signoff` from a clean
+checkout, recorded as [Release run at the bound](runs/release_bound.rst) in the run
+records) passed every check of the sign-off command but three: the mutant check,
+the RTL check, whose reader was stopped for memory while another run shared the
+machine, and the IR drop check, whose feed points were still those of the old
+outline. The points were generated again (commit 18a8f4f), and those checks, with
+the bench, coverage and the gate-level simulations, ran again on commit 18a8f4f
+with the same layout: the bench, coverage, the gate-level simulations, power and
+IR drop passed, and the mutant check caught 24 of 30 (80%). The RTL check was
+stopped for memory again. The throughput goals are met on every order at the
+bound. The mutant check stays open and is listed in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the release run of commit 10bcbe1, except where the table names the
+rerun of commit 18a8f4f.
+
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| `gpu_clk` setup, `func` at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | +51.6 ps | met |
-| `fabric_clk` (asynchronous) and scan shift | 400 MHz, 100 MHz | shift setup +222.7 ps at SS | met |
-| Hold at FF, both modes | 8 ps uncertainty | +9.2 ps | met |
-| Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 22.0 ps of 50 ps | met |
-| Clock slew at TT | 60 ps | 42.8 ps | met |
-| Throughput on the workload | 1,000 quads per 1,000 cycles | 887 | **open** |
+| `gpu_clk` setup, `func` at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | +60.2 ps | met |
+| `fabric_clk` (asynchronous) and scan shift | 400 MHz, 100 MHz | shift setup +274.0 ps at SS | met |
+| Hold at FF, both modes | 8 ps uncertainty | +4.3 ps | met |
+| Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 9.3 ps of 50 ps | met |
+| Clock slew at TT | 60 ps | 45.2 ps | met |
+| Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps order 1,000; tile-shuffled order, over the bound, 999) | met |
 | Hit latency after the sort-buffer read | at most 7 cycles | 6 cycles | met |
-| SLVT share of cells | at most 28% | 1.37% | met (own check) |
-| Outline at RTL freeze | 1.5:1 at 52% starting utilization | 229.230 x 152.820 um, 35,030.9 um2; 51.91% | met (own check) |
-| Placed cells | about 48,000 planned | 75,904 placed, 65,712 logic cells by the sign-off | planned figure exceeded, within the sign-off bar |
-| Static IR drop per rail | at most 3% | 1.01% VDD, 0.94% VSS | met |
+| SLVT share of cells | at most 28% | 5.03% | met (own check) |
+| Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% | met (own check) |
+| Placed cells | about 48,000 estimated; 108,313 at RTL freeze | 124,696 placed, 107,922 logic cells by the sign-off | frozen count is the corrected planned size |
+| Static IR drop per rail | at most 3% | 1.00% VDD, 0.99% VSS (rerun) | met |
 | Keep-out, pin edges, macro orientation, routing layers M1 to M7 | as specified | as specified | met (own check, sign-off routing) |
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
-| Coverage, lines and branches | at least 90% | 100%, 98.9% | met |
-| Mutants caught, all and control logic | 85%, 70% | 86.7%, 100% | met |
-| Power on the workload at TT | none | 83.9 mW, 43.7 mW of it in the SRAMs (estimate) | figure only |
+| Coverage, lines and branches | at least 90% | 99.8%, 98.7% (rerun) | met |
+| Mutants caught, all and control logic | 85%, 70% | 80%, 100% (rerun) | **open** |
+| Power on the workload at TT | none | 103.0 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
 
-Closed in the release run: timing in both modes at SS and FF, the clock tree and
-port skew, electrical limits, IR drop, DRC, LVS, routing, crossings, equivalence
-of the routed netlist with the RTL, gate-level simulation of the synthesized and
-routed netlists, the bench, coverage, mutants and the constraints. The project's
-own checks passed on the same database: the manufacturability check, the SLVT
-share, utilization, a scan shift simulation through all 17 chains of the routed
-netlist, a four-state reset simulation in which no control output stays unknown,
-and the LEF abstract against the keep-out and the reserved tracks. The design has
-one level, so there is no flat-timing script.
+Closed in the release run: timing in both modes at SS, TT and FF, the clock tree
+and port skew, electrical limits, DRC, LVS, routing, crossings, equivalence of the
+routed netlist with the RTL, gate-level simulation of the synthesized and routed
+netlists, the bench and its rate goals, coverage and the constraints. The
+project's own checks passed on the same database: the manufacturability check, the
+SLVT share, utilization, a scan shift simulation through all 17 chains of the
+routed netlist and a four-state reset simulation in which no control output stays
+unknown, and their bad-input cases failed as they must. The design has one level,
+so there is no flat-timing script.
 
-Open: the workload throughput (887 of 1,000 quads per 1,000 cycles; the clustered
-order gives 725). At exactly one new block per two quads the decoder, the line
-store write port and the replay slots all run at full load, so any lost slot
-rounds the figure below 1,000. The run records give the attempts and the figures.
+Open: the mutant check. The bench catches 24 of the 30 mutants drawn over
+all modules, against 26. The survivors change only which line buffer a new block
+takes back or the order of replays from the line store, which the specification
+leaves free, or a reset that no output shows (the design review's Known weaknesses).
+
+Not judged: the sign-off's RTL check, whose reader was stopped for memory in both
+runs while other jobs shared the machine (`yosys exited with -9`), so it gave no
+verdict on this RTL. The equivalence proof of the routed netlist against the RTL
+passed in the release run.
 
 The RTL is frozen (the RTL freeze section of the specification) with
-`SORT_ENTRIES` = 32, and the die of 35,030.9 um2 is fixed in the floorplan script.
-Every later RTL change needs a reason from a report, a review or a failing test.
+`SORT_ENTRIES` = 32, 20 line buffers and 64 wait entries, and the die of
+47,777.3 um2 is fixed in the floorplan script. The freeze moved once, because the
+first frozen sizes missed the throughput goals. Every later RTL change needs a
+reason from a report, a review or a failing test.
 
 The SRAM timing views are typical only and the SRAM power is the specification's
 estimate, so the figures that involve the macros are estimates. The trunk layer
@@ -63,9 +80,12 @@ range relies on a router command for single nets that is named in the tool make
 include; the Clock tree and power grid document says what a router without it
 would need.
 
-CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on clean clones of
-commit 9acb06c, the last commit that changed what it runs (22 minutes), and of
-commit bc4a1a2 (18 minutes). Later commits change documents only.
+CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
+commit b497393, the last commit that changed what it runs, in 40 minutes, and on
+commit 0deaaa0 in 48 minutes on a machine shared with a sign-off run. That is twice
+the 20-minute aim: the mutant check of the 108,000-cell design took 18 minutes on
+eight jobs and the early sign-off run of the placed block 20 minutes. Later commits
+change documents only.
 
 ## Building and testing
 
@@ -78,7 +98,8 @@ with their versions in [tools/README.rst](tools/README.rst). Python packages are
 |---|---|
 | `make ci` | the test command: model tests, the bench, mutants and coverage through the sign-off command, placement with its checks, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off run |
 | `make` | every stage to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` |
+| `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` (130 minutes with four jobs) |
+| `make units` | a synthesis run that keeps module boundaries, for the cell count of each unit |
 | `make checks` | the project's own checks on the routed block, and `make test-checks` their bad-input cases |
 | `make model` | the Murphi models of the cache protocol (needs the Debian package rumur; not run in CI) |
 
