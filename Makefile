@@ -17,7 +17,7 @@ SIGNOFF_FLAGS ?=
 PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
 
 .DEFAULT_GOAL := all
-.PHONY: all handoff test bench function early ci signoff model clean
+.PHONY: all handoff test bench function early ci ci-layout signoff model clean
 
 all: handoff
 
@@ -39,10 +39,15 @@ function:
 early: $(LAYOUT_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# what every landing runs
-ci: test function place floorplan_check floorplan_check_test test-gpl-checks
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_detail_place.v
-	$(MAKE) early
+# what every landing runs: the function checks beside the placement chain, whose early
+# sign-off run is one long timing session, so that CI stays near 20 minutes
+ci:
+	$(MAKE) -j 2 function ci-layout
+
+ci-layout:
+	$(MAKE) -j 1 test place floorplan_check floorplan_check_test test-gpl-checks
+	$(MAKE) -j 1 equiv EQUIV_NETLIST=$(LAYOUT_DIR)/7_detail_place.v
+	$(MAKE) -j 1 early
 
 # every level from a clean checkout, then the sign-off command and the project's own checks
 signoff: handoff

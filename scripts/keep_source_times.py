@@ -39,6 +39,9 @@ for name in names:
     else:
         record[name] = {"sha256": digest, "mtime": path.stat().st_mtime}
 
+# written whole and renamed, because CI runs two makes side by side
 record_path.parent.mkdir(parents=True, exist_ok=True)
-record_path.write_text(json.dumps(record, indent=0, sort_keys=True))
+partial = record_path.with_name(f"{record_path.name}.{os.getpid()}")
+partial.write_text(json.dumps(record, indent=0, sort_keys=True))
+os.replace(partial, record_path)
 print(f"source times: {restored} restored, {len(names)} tracked")
