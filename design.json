@@ -72,7 +72,7 @@
    "+test=slow_l1",
    "+test=resets",
    "+test=registers",
-   "+test=clustered",
+   "+test=orders",
    "+test=workload"
   ]
  },

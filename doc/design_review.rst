@@ -56,7 +56,7 @@ free slot), which had only the requirements and the changed sections.
      - 32 single-quad new blocks sorted ahead of 32 hits: both line buffers fill in 4 cycles and the decoder idles 28.
      - serious
      - Four line buffers, a drain hold after 16 cycles or with all buffers full, and a cycle model that sizes them. The clustered order stays a stated limit (R-5).
-     - cycle model; bench runs ``test=workload`` and ``test=clustered``
+     - cycle model; bench runs ``test=workload`` and ``test=orders``
    * - DR-9
      - l1_req_ready held low fills the request queue and a miss stalls in cycle 2, pushing the next hit to 8 cycles.
      - serious
@@ -111,7 +111,7 @@ free slot), which had only the requirements and the changed sections.
      - Each batch has 32 quads on one resident block and 32 on new blocks; the sort groups the hits, and the batch needs at least 76 cycles (842 per 1,000).
      - serious
      - With 32 sort entries the worst run of hits is 32 cycles, and 20 line buffers and a 128-cycle hold age cover it (R-7, R-8).
-     - cycle model; bench run ``test=clustered``
+     - cycle model; bench run ``test=orders``
    * - R-6
      - Nine sets hold four unlocked lines of one partial tag; nine new blocks fill every tag write buffer and the ninth quad retries, but no line ever unlocks to wake it.
      - serious
@@ -121,12 +121,12 @@ free slot), which had only the requirements and the changed sections.
      - Clustered order with every hit resident: hits hold the line store port for 32 cycles while 16 lines complete, and the block register and decoder hold two or three more blocks, so 16 buffers block the decoder (970 quads per 1,000; the RTL at 18 buffers gave 985).
      - serious
      - 20 line buffers, and the cycle model reserves a buffer at the block register as the RTL does.
-     - cycle model; bench run ``test=clustered`` with hits to blocks five batches old
+     - cycle model; bench run ``test=orders`` with hits to blocks five batches old
    * - R-8
      - A batch of 16 misses, then two all-hit batches: the waiting quads go about 96 cycles without a free slot, a 48-cycle hold fires for each of them, and the rate falls to about 906.
      - serious
      - Hold age 128, counted from the last popped quad that left a free slot, and the holds repeat every fourth cycle until nothing waits.
-     - cycle model; bench figure ``gaps_quads_per_kcycle`` (run ``test=clustered``); bench run ``test=starvation``
+     - cycle model; bench figure ``gaps_quads_per_kcycle`` (run ``test=orders``); bench run ``test=starvation``
    * - R-9
      - Five new blocks in one set within 16 fills: a way is allocated again while a written buffer still holds its old line, and a quad that compares its line with the buffers replays the old texels.
      - serious

@@ -318,7 +318,7 @@ sizes hold only for 32.
        retry occurred in the model or the bench windows. A retry costs one input
        cycle (a drain hold).
 
-The bench builds four orders at exactly the bound. The workload is made of 32-quad
+The bench builds five orders at exactly the bound. The workload is made of 32-quad
 windows, each one batch of the lookup. A window holds 16 new blocks in consecutive
 sets, each with a group of one to four quads (one with 60% probability, two with
 20%, three and four with 10% each, the last groups cut so that the window keeps 32
@@ -330,15 +330,22 @@ the workload's. The clustered order alternates between batches whose 16 one-quad
 new blocks sort ahead of 16 hits and batches in which they sort behind, with hits
 to blocks that were new five batches earlier. The gaps order repeats a batch of 16
 one-quad new blocks and 16 hits, which the sort mixes, and two all-hit batches,
-with hits to blocks that were new six to eleven windows earlier. A fifth order,
-the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
+with hits to blocks that were new six to eleven windows earlier. The recent order
+uses the workload's windows with hits to blocks that were new one and two windows
+earlier, so that its hits find their lines in flight, in a line buffer or just
+written, and wait. Its wait list swings by a few quads more from one end of a
+window to the other, so its rate is taken over 32,768 cycles. No quad of it may
+take longer than 524 cycles from acceptance to return: three batches of pops, 34
+cycles of request, L1 round trip and decode, the drain bound of 384 cycles and the
+hit latency. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
 tile, so about half of its 32-quad batches are over the bound. Its rate is
 reported without a goal. Each rate is the lower of the input and output rates over
 8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per
 1,000 cycles, with the L1 at 24 cycles and ``texel_ready`` high. The goal is 1,000
-for the four orders at the bound.
+for the five orders at the bound.
 
-The cycle model (``python3 model/cycle_model.py``) runs the same orders through
+The cycle model (``python3 model/cycle_model.py``) runs the same orders, except
+the recent one, through
 the lookup, fill and replay, cycle by cycle, with the rules above. It counts every
 cycle in which the drain pops no key by its cause, and every free slot that
 replays no quad. These are its figures for the sizes of the previous design, for

@@ -56,6 +56,9 @@ module tb_texture_cache;
   localparam int WARM_CYCLES = 4096;
   localparam int TILE_WARM_CYCLES = 256;
   localparam int STEADY_WINDOW = 8192;
+  // The recent order leaves a few more quads inside at one end of a window than at the other,
+  // so its rate is taken over a longer window to keep them from rounding it below the goal.
+  localparam int RECENT_WINDOW = 32768;
   localparam int STALL_LIMIT = 4000;
   // cycles from a gpu reset release to the transfer of the quad held on the port; the
   // domain itself leaves reset two or three cycles after the pin rises
@@ -341,6 +344,7 @@ module tb_texture_cache;
 
   typedef enum int {
     STYLE_WORKLOAD,
+    STYLE_RECENT,
     STYLE_UNEQUAL,
     STYLE_TILE_SHUFFLED,
     STYLE_HITS,
@@ -382,8 +386,8 @@ module tb_texture_cache;
   endfunction
 
   // one lookup batch at exactly one new block per two quads: 16 new blocks in groups of
-  // one to four quads, and hits on blocks that were new four to seven windows earlier
-  task automatic make_exact_window(output quad_t batch [$]);
+  // one to four quads, and hits on the new blocks of the windows newest to oldest back
+  task automatic make_exact_window(output quad_t batch [$], input int newest = 4, input int oldest = 7);
     logic [30:0] fresh [$];
     logic [30:0] pool [$];
     logic [30:0] address;
@@ -405,8 +409,8 @@ module tb_texture_cache;
       remaining = remaining - quads;
     end
 
-    if (history.size() >= 7) begin
-      for (int n = history.size() - 7; n <= history.size() - 4; n++) begin
+    if (history.size() >= oldest) begin
+      for (int n = history.size() - oldest; n <= history.size() - newest; n++) begin
         pool = {pool, history[n]};
       end
     end else begin
@@ -556,6 +560,9 @@ module tb_texture_cache;
     case (style)
       STYLE_WORKLOAD: begin
         make_exact_window(batch);
+      end
+      STYLE_RECENT: begin
+        make_exact_window(batch, 1, 2);
       end
       STYLE_UNEQUAL: begin
         make_exact_window(batch);
@@ -2201,6 +2208,29 @@ module tb_texture_cache;
     check_rate("gaps order", rate);
   endtask
 
+  // recent order: hits on lines in flight, in a line buffer or just written
+
+  task automatic test_recent();
+    int rate;
+
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    filter.set_random(100);
+    history.delete();
+    scoreboard.longest_latency = 0;
+    start_feeder(STYLE_RECENT);
+    wait_cycles(WARM_CYCLES);
+    measure_rate("recent order", RECENT_WINDOW, rate);
+    stop_feeder();
+    wait_drained();
+    $display("FIGURE recent_quads_per_kcycle %0d", rate);
+    $display("FIGURE recent_longest_wait_cycles %0d", scoreboard.longest_latency);
+    check_rate("recent order", rate);
+    if (scoreboard.longest_latency > WAITING_BOUND) begin
+      bench_fail($sformatf("a quad of the recent order waited %0d cycles, more than %0d",
+                           scoreboard.longest_latency, WAITING_BOUND));
+    end
+  endtask
+
   // the workload, then the tile-shuffled order, which runs over the bound and has no goal
 
   task automatic test_workload();
@@ -2253,6 +2283,11 @@ module tb_texture_cache;
     if (!$value$plusargs("test=%s", test)) begin
       test = "directed";
     end
+
+    // the sign-off command allows twelve runs, so three orders share one
+    if (test == "orders") begin
+      cycle_limit = 80000;
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -2270,9 +2305,10 @@ module tb_texture_cache;
       "slow_l1": test_slow_l1();
       "resets": test_resets();
       "registers": test_registers();
-      "clustered": begin
+      "orders": begin
         test_clustered();
         test_gaps();
+        test_recent();
       end
       "workload": test_workload();
       default: bench_fail($sformatf("unknown test %s", test));
