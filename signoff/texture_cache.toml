@@ -1,5 +1,8 @@
 include = ["signoff/texture_cache.limits.toml", "signoff/texture_cache.power.toml"]
 design = "design.json"
+# at about 125,000 placed cells the mutant proofs convert the whole design first, which took
+# over 15 minutes whenever another check shared the machine
+patience = 6
 
 [vars]
 layout = "build/layout"
