@@ -174,17 +174,19 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   at latencies of 9 to 15 and 18 to 19 cycles when they were written. No port
   shows that the case was reached, so an RTL change of that order could leave the
   rounds passing without testing it.
-- Six of the 30 mutants of the sign-off's draw survive the bench (80%, against
+- Five of the 30 mutants of the sign-off's draw survive the bench (83.3%, against
   85%). A lost reset of a set's round-robin pointer is unobservable, because the
   pointer is written whenever a way of its set becomes valid, before it is read.
-  Three change the flag that says whether waiting quads still read a line buffer
-  (one buffer, one entry each), so a new block may take back a buffer that quads
-  still want, and they replay from the line store instead. Two change the order
-  among ready quads (the pointer of the line store choice for one entry, and the
-  written-first priority for one entry). Each quad still returns once with the
-  right texels and within every bound that the specification states, and the
-  specification leaves both choices free, so no test separates them. The miss is
-  listed in ``signoff/pending``.
+  Three change the flag that says whether waiting quads still read a line buffer,
+  each for one buffer and one wait-list entry (entries 30, 48 and 55), so a new
+  block may take back a buffer that a quad still wants, and the quad replays from
+  the line store instead. One lets entry 26 ignore the pointer of the line store
+  replay choice. Only a wait list at least 27 deep reaches these entries. Each quad
+  still returns once with the right texels and within every bound that the
+  specification states, and the specification leaves both choices free, so no
+  test separates them. The miss is listed in ``signoff/pending``. A sixth
+  survivor, the written-first priority of one entry, made a quad of the recent
+  order wait until its tag came round, and ``test=orders`` now catches it.
 - The case of R-11 reaches its target (four to eight quads replay from the line
   store while others are ready in buffers), but a copy of the RTL without the
   32-cycle line store wait also passes it, because the older rule that a line

@@ -16,3 +16,4 @@ synth_3f3e14d,3f3e14d,synthesis,32,108313,1,,,,,22366.4,20 line buffers; slack b
 route_3f3e14d,3f3e14d,final,32,124401,52.5,0,7.9,5,0,,router's timer; outline of 653 rows
 partial_3f3e14d,3f3e14d,signoff,32,124401,60.2,0,4.3,5,0,,partial sign-off (slack electrical clocks) of the routed block
 release_10bcbe1,10bcbe1,signoff,32,124696,60.2,0,4.3,5,0,19201.1,release run from a clean checkout; SIGNOFF FAIL with 25 passed; failed: mutants 73.3%; rtl and ir errors (reader stopped for memory; feed points of the old outline)
+signoff_8941bcd,8941bcd,signoff,32,124696,60.2,0,4.3,5,0,19201.1,sign-off run with the recent order; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); rtl passed; same routed DEF as the release run

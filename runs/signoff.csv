@@ -3,6 +3,8 @@ texture_cache,bench_clustered_quads_per_kcycle,1000
 texture_cache,bench_gaps_quads_per_kcycle,1000
 texture_cache,bench_hit_latency_cycles,6
 texture_cache,bench_quads_per_kcycle,1000
+texture_cache,bench_recent_longest_wait_cycles,170
+texture_cache,bench_recent_quads_per_kcycle,1000
 texture_cache,bench_tile_shuffled_quads_per_kcycle,999
 texture_cache,bench_unequal_tiles_quads_per_kcycle,1000
 texture_cache,cell_area_um2,19201.1
