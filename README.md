@@ -9,22 +9,18 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The release run of commit 10bcbe1 (`make signoff` from a clean
-checkout, recorded as [Release run at the bound](runs/release_bound.rst) in the run
-records) passed every check of the sign-off command but three: the mutant check,
-the RTL check, whose reader was stopped for memory while another run shared the
-machine, and the IR drop check, whose feed points were still those of the old
-outline. The points were generated again (commit 18a8f4f), and those checks, with
-the bench, coverage and the gate-level simulations, ran again on commit 18a8f4f
-with the same layout: the bench, coverage, the gate-level simulations, power and
-IR drop passed, and the mutant check caught 24 of 30 (80%). The RTL check was
-stopped for memory again. The throughput goals are met on every order at the
-bound. The mutant check stays open and is listed in `signoff/pending`.
+**Not signed off.** The sign-off run of commit 8941bcd (`make signoff`, recorded as
+[Sign-off run with the recent order](runs/signoff_recent.rst) in the run records)
+ended in SIGNOFF OPEN: every check of the sign-off command passed, the RTL check
+included, but the mutant check, which caught 25 of 30 mutants (83.3%, against
+85%). It is listed in `signoff/pending`. The project's own checks passed on the
+same database. The throughput goals are met on every order at the bound.
 
 ## Targets and results
 
-Figures from the release run of commit 10bcbe1, except where the table names the
-rerun of commit 18a8f4f.
+Figures from the sign-off run of commit 8941bcd. Its routed DEF is byte for byte
+the one of the release run of commit 10bcbe1 ([Release run at the
+bound](runs/release_bound.rst)), so the layout figures are those of both runs.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -33,40 +29,45 @@ rerun of commit 18a8f4f.
 | Hold at FF, both modes | 8 ps uncertainty | +4.3 ps | met |
 | Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 9.3 ps of 50 ps | met |
 | Clock slew at TT | 60 ps | 45.2 ps | met |
-| Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps order 1,000; tile-shuffled order, over the bound, 999) | met |
+| Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps and recent orders 1,000; tile-shuffled order, over the bound, 999) | met |
 | Hit latency after the sort-buffer read | at most 7 cycles | 6 cycles | met |
 | SLVT share of cells | at most 28% | 5.03% | met (own check) |
 | Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% | met (own check) |
 | Placed cells | about 48,000 estimated; 108,313 at RTL freeze | 124,696 placed, 107,922 logic cells by the sign-off | frozen count is the corrected planned size |
-| Static IR drop per rail | at most 3% | 1.00% VDD, 0.99% VSS (rerun) | met |
+| Static IR drop per rail | at most 3% | 1.00% VDD, 0.99% VSS | met |
 | Keep-out, pin edges, macro orientation, routing layers M1 to M7 | as specified | as specified | met (own check, sign-off routing) |
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
-| Coverage, lines and branches | at least 90% | 99.8%, 98.7% (rerun) | met |
-| Mutants caught, all and control logic | 85%, 70% | 80%, 100% (rerun) | **open** |
+| Coverage, lines and branches | at least 90% | 99.8%, 98.7% | met |
+| Mutants caught, all and control logic | 85%, 70% | 83.3%, 100% | **open** |
 | Power on the workload at TT | none | 103.0 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
 
-Closed in the release run: timing in both modes at SS, TT and FF, the clock tree
+Closed in the sign-off run: timing in both modes at SS, TT and FF, the clock tree
 and port skew, electrical limits, DRC, LVS, routing, crossings, equivalence of the
-routed netlist with the RTL, gate-level simulation of the synthesized and routed
-netlists, the bench and its rate goals, coverage and the constraints. The
-project's own checks passed on the same database: the manufacturability check, the
-SLVT share, utilization, a scan shift simulation through all 17 chains of the
-routed netlist and a four-state reset simulation in which no control output stays
-unknown, and their bad-input cases failed as they must. The design has one level,
-so there is no flat-timing script.
+routed netlist with the synthesized netlist and with the RTL, gate-level
+simulation of the synthesized and routed netlists, the bench and its rate goals,
+coverage, power, IR drop and the constraints. The project's own checks passed on
+the same database: the manufacturability check, the SLVT share, utilization, a
+scan shift simulation through all 17 chains of the placed netlist and a
+four-state reset simulation in which no control output stays unknown, and their
+bad-input cases failed as they must. The design has one level, so there is no
+flat-timing script.
 
-Open: the mutant check. The bench catches 24 of the 30 mutants drawn over
-all modules, against 26. The survivors change only which line buffer a new block
-takes back or the order of replays from the line store, which the specification
-leaves free, or a reset that no output shows (the design review's Known weaknesses).
+Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
+modules, against 26. The survivors change only which line buffer a new block takes
+back or which ready quad replays first from the line store, each for one wait-list
+entry that only a deep wait list reaches, which the specification leaves free, or
+a reset that no output shows (the design review's Known weaknesses).
 
-Not judged: the sign-off's RTL check, whose reader was stopped for memory in both
-runs while other jobs shared the machine (`yosys exited with -9`), so it gave no
-verdict on this RTL. The equivalence proof of the routed netlist against the RTL
-passed in the release run.
+The RTL check and the mutant proofs need much memory: the RTL check's reader held
+up to 25 GB, and the mutant check converts the design twice side by side, at up
+to 28 GB each, before its proofs. On a 48 GB machine shared with other checks
+they were killed or ran out of time in earlier runs. The machine of the sign-off
+run had 32 GB of swap added, of which the run used up to 13 GB, and the configuration gives the tools six times their time-outs
+(`patience`). Where the proofs do not finish, two mutants that change no output
+stay in the draw and the check reports 24 of 30.
 
 The RTL is frozen (the RTL freeze section of the specification) with
 `SORT_ENTRIES` = 32, 20 line buffers and 64 wait entries, and the die of
@@ -81,11 +82,12 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit b497393, the last commit that changed what it runs, in 40 minutes, and on
-commit 0deaaa0 in 48 minutes on a machine shared with a sign-off run. That is twice
-the 20-minute aim: the mutant check of the 108,000-cell design took 18 minutes on
-eight jobs and the early sign-off run of the placed block 20 minutes. Later commits
-change documents only.
+commit 8941bcd, the last commit that changed what it runs, in 20 minutes, with
+the mutant check at 25 of 30 as in the sign-off run. The function checks now run
+beside the placement chain, which ends in the early sign-off run, one 13-minute
+timing session. Before that change CI took 40 minutes (commit b497393). The
+machine had swap then, so the mutant proofs finished; on a machine without it they
+may not, which adds no time but leaves the check at 24 of 30.
 
 ## Building and testing
 
@@ -96,9 +98,9 @@ with their versions in [tools/README.rst](tools/README.rst). Python packages are
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, the bench, mutants and coverage through the sign-off command, placement with its checks, the floorplan and scan check, the equivalence proof of the placed netlist, and the early sign-off run |
+| `make ci` | the test command: the bench, mutants and coverage through the sign-off command, and beside them the model tests, placement with its checks, the floorplan and scan check, the equivalence proof of the placed netlist and the early sign-off run |
 | `make` | every stage to GDS and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views` |
-| `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` (130 minutes with four jobs) |
+| `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` (about two hours with four jobs, and up to 25 GB for one check) |
 | `make units` | a synthesis run that keeps module boundaries, for the cell count of each unit |
 | `make checks` | the project's own checks on the routed block, and `make test-checks` their bad-input cases |
 | `make model` | the Murphi models of the cache protocol (needs the Debian package rumur; not run in CI) |
