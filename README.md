@@ -86,8 +86,10 @@ commit 8941bcd, the last commit that changed what it runs, in 20 minutes, with
 the mutant check at 25 of 30 as in the sign-off run. The function checks now run
 beside the placement chain, which ends in the early sign-off run, one 13-minute
 timing session. Before that change CI took 40 minutes (commit b497393). The
-machine had swap then, so the mutant proofs finished; on a machine without it they
-may not, which adds no time but leaves the check at 24 of 30.
+machine had swap then, so the mutant proofs finished. On a 48 GB machine without
+swap one of the two conversions was killed for memory in earlier runs, and the
+check then reports 24 of 30; how long the other then takes was not measured with
+the present time-outs.
 
 ## Building and testing
 
