@@ -17,7 +17,7 @@ SIGNOFF_FLAGS ?=
 PLACED_DEF = $(LAYOUT_DIR)/7_detail_place.def
 
 .DEFAULT_GOAL := all
-.PHONY: all handoff test bench function early ci ci-layout signoff model clean
+.PHONY: all handoff test bench function early ci ci-layout signoff check-power-sources model clean
 
 all: handoff
 
@@ -50,9 +50,13 @@ ci-layout:
 	$(MAKE) -j 1 early
 
 # every level from a clean checkout, then the sign-off command and the project's own checks
-signoff: handoff
+signoff: handoff check-power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks test-checks
+
+# the drop check's feed points must follow the routed DEF
+check-power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --compare signoff/texture_cache.power.toml
 
 model:
 	sh model/murphi/run_models.sh

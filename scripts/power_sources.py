@@ -6,7 +6,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
-parser.add_argument("--output", required=True)
+target = parser.add_mutually_exclusive_group(required=True)
+target.add_argument("--output")
+target.add_argument("--compare", help="fail unless this file holds exactly what would be written")
 parser.add_argument("--pitch", type=float, default=20.0, help="spacing of the top's M8 straps of one net, um")
 arguments = parser.parse_args()
 
@@ -51,4 +53,17 @@ for net in ("VDD", "VSS"):
     lines.append(f"sources.{net} = [" + ", ".join(points) + "]")
     print(f"{net}: {len(groups)} strap groups, {len(points)} feed points")
 
-open(arguments.output, "w").write("\n".join(lines) + "\n")
+written = "\n".join(lines) + "\n"
+if arguments.output:
+    open(arguments.output, "w").write(written)
+    sys.exit(0)
+
+# the committed sources must follow the routed DEF, or the drop check feeds the grid
+# at points where the block has no strap
+try:
+    committed = open(arguments.compare).read()
+except OSError as error:
+    sys.exit(f"cannot read {arguments.compare}: {error.strerror}")
+if committed != written:
+    sys.exit(f"{arguments.compare} differs from the feed points of {arguments.def_file}: write it again with --output")
+print(f"{arguments.compare} matches {arguments.def_file}")
