@@ -93,5 +93,6 @@ test-checks:
 	$(call must_fail,$(call scan_case,blocked_clock,good),scan_shift_sim_blocked_clock,scan_shift_tb: FAIL)
 	$(call must_fail,$(call scan_case,enable_missing,good),scan_shift_sim_enable_missing,scan_shift_tb: FAIL)
 	$(call must_fail,$(call scan_case,good,wrong_length),scan_shift_sim_wrong_length,the chain report gives 5 flops)
+	$(call must_fail,$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --compare $(CASES)/power_sources_stale.toml,power_sources_stale,differs from the feed points)
 	$(call must_pass,$(call reset_case,good),reset_sim_good)
 	$(call must_fail,$(call reset_case,unreset_output),reset_sim_unreset_output,reset_x_tb: FAIL)
