@@ -281,3 +281,20 @@ A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
 register copies to their reset values, and texture traffic keeps running. While
 ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
 writes have no effect and reads return 0.
+
+An invalidate or counter clear written shortly before a ``fabric_clk`` reset is
+carried out if its request reached the ``gpu_clk`` domain before the reset (one
+``fabric_clk`` cycle and two ``gpu_clk`` cycles after the write's data phase),
+and is lost otherwise. Software that
+needs it writes the register again after the reset. INVALIDATE reads 0 after the
+reset even while an invalidate that did reach the ``gpu_clk`` domain is still
+waiting for fills and quads, and lookup stays held until that invalidate has
+cleared the lines. A lost invalidate clears nothing, so quads that follow it can
+still hit lines from before it.
+
+When the reset comes within a few cycles of the end of an invalidate or a
+counter clear, the two sides of the handshake can pass each other. The block
+then carries out one or two more of the same operation, and INVALIDATE reads 1
+until the last of them has ended. Each waits, like any invalidate, for the fills
+and quads then in flight. In every case INVALIDATE reads 0 again once two such
+waits have passed after the reset's end, and texture traffic keeps running.

@@ -48,6 +48,17 @@ module tb_texture_cache;
   localparam int WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + L1_LATENCY + FILL_CYCLES) + DRAIN_BOUND
                                  + HIT_LATENCY_LIMIT;
 
+  // with a free slot at most every HOLD_AGE + 1 cycles no hold fires and each slot replays one
+  // quad, so a full wait list empties within WAIT_ENTRIES x (HOLD_AGE + 1) cycles. a quad of the
+  // slow burst adds the pops, request and decode of WAITING_BOUND, with the burst's fill latency
+  // in place of the L1 round trip
+  localparam int SPARSE_GAP_MIN = 40;
+  localparam int SPARSE_GAP_MAX = 120;
+  localparam int SLOW_FILL_LATENCY = 160;
+  localparam int SPARSE_DRAIN_BOUND = WAIT_ENTRIES * (HOLD_AGE + 1);
+  localparam int SPARSE_WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + SLOW_FILL_LATENCY + FILL_CYCLES)
+                                        + SPARSE_DRAIN_BOUND + HIT_LATENCY_LIMIT;
+
   // quads that the block can hold while the filter stalls: intake, both sorting arrays,
   // lookup and replay stages, output queue, wait list and retry buffer
   localparam int INSIDE_LIMIT = 2 + 2 * BATCH_QUADS + 7 + OUTPUT_PLACES + WAIT_ENTRIES + 4;
@@ -1328,6 +1339,93 @@ module tb_texture_cache;
     l1.set_latency(24, 24, 1'b0);
   endtask
 
+  // a slow burst of 16 new blocks of four quads fills the wait list, then resident hits follow
+  // with one miss every 40 to 120 pops. batches pop in hash order and the resident blocks sit one
+  // per set under one partial tag, so the set given to a miss fixes its rank in its batch. no set
+  // takes more than three new blocks, so no resident block is evicted
+  task automatic sparse_free_slots();
+    logic [30:0] resident [$];
+    logic [30:0] address;
+    quad_t stream [$];
+    quad_t batch [$];
+    int set_uses [64];
+    int next_miss;
+    int misses;
+    int rank;
+    int set;
+    int cycles;
+    int unsigned requests;
+
+    invalidate(INVALIDATE_BOUND, cycles);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    for (int s = 0; s < 64; s++) begin
+      resident.push_back(fresh_block({4'd8, 6'(s)}));
+    end
+    push_blocks(resident);
+    wait_drained();
+
+    // slow burst
+    foreach (set_uses[s]) begin
+      set_uses[s] = 0;
+    end
+    for (int half = 0; half < 2; half++) begin
+      batch.delete();
+      for (int i = 0; i < 8; i++) begin
+        set = 4 * (8 * half + i);
+        address = fresh_block({4'd3, 6'(set)});
+        set_uses[set]++;
+        l1.block_latency[address] = SLOW_FILL_LATENCY;
+        repeat (4) batch.push_back(make_quad(address));
+      end
+      batch.shuffle();
+      batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+      stream = {stream, batch};
+    end
+
+    // hits, a miss every 40 to 120 pops
+    next_miss = $urandom_range(SPARSE_GAP_MAX, SPARSE_GAP_MIN);
+    misses = 0;
+    set = 0;
+    for (int first = 0; first < SPARSE_DRAIN_BOUND; first += BATCH_QUADS) begin
+      batch.delete();
+      if (next_miss < first + BATCH_QUADS) begin
+        rank = next_miss - first;
+        do begin
+          set = set % 62 + 1;
+        end while (set_uses[set] >= 3);
+        set_uses[set]++;
+        batch.push_back(make_quad(fresh_block({4'd8, 6'(set)})));
+        repeat (rank) batch.push_back(make_quad(resident[$urandom_range(set - 1, 0)]));
+        repeat (BATCH_QUADS - 1 - rank) batch.push_back(make_quad(resident[$urandom_range(63, set + 1)]));
+        misses++;
+        next_miss += $urandom_range(SPARSE_GAP_MAX, SPARSE_GAP_MIN);
+      end else begin
+        repeat (BATCH_QUADS) batch.push_back(make_quad(pick(resident)));
+      end
+      batch.shuffle();
+      batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+      stream = {stream, batch};
+    end
+
+    scoreboard.longest_latency = 0;
+    scoreboard.most_outstanding = 0;
+    requests = l1.request_count;
+    push_batch(stream);
+    wait_drained(stream.size() + SPARSE_WAITING_BOUND);
+    l1.block_latency.delete();
+    $display("sparse free slots: %0d misses among %0d quads behind the burst, at most %0d quads inside",
+             misses, stream.size() - 2 * BATCH_QUADS, scoreboard.most_outstanding);
+    if (l1.request_count - requests != 16 + misses) begin
+      bench_fail($sformatf("the burst and %0d sparse misses made %0d L1 requests, so resident hits missed",
+                           misses, l1.request_count - requests));
+    end
+    $display("FIGURE sparse_longest_wait_cycles %0d", scoreboard.longest_latency);
+    if (scoreboard.longest_latency > SPARSE_WAITING_BOUND) begin
+      bench_fail($sformatf("a quad waited %0d cycles behind hits with sparse free slots, more than %0d",
+                           scoreboard.longest_latency, SPARSE_WAITING_BOUND));
+    end
+  endtask
+
   // DR-10: a miss burst, then a long run of hits
 
   task automatic test_starvation();
@@ -1473,6 +1571,9 @@ module tb_texture_cache;
                              last_return - release_cycle, FILL_CYCLES + DRAIN_BOUND + HIT_LATENCY_LIMIT));
       end
     end
+
+    step("wait list behind hits with a free slot every 40 to 120 pops");
+    sparse_free_slots();
   endtask
 
   // DR-6: sets whose reads keep the tag write buffers full, and one set under random traffic
@@ -1595,6 +1696,183 @@ module tb_texture_cache;
       bench_fail($sformatf("CONTROL not readable within four transfers of the release of %s", what));
     end
   endfunction
+
+  task automatic invalidate_read_back(input int bound, output int cycles);
+    int unsigned start;
+    scoreboard.new_generation();
+    start = scoreboard.cycle;
+    ahb.write(INVALIDATE, 32'h1);
+    expect_register(INVALIDATE, 32'h1, "INVALIDATE read just after its write");
+    wait_invalidate_done(bound, start);
+    cycles = int'(scoreboard.cycle - start);
+  endtask
+
+  // the request crosses one fabric cycle after the data phase, so a reset at k = 0 loses it and a
+  // later one leaves it in the gpu domain waiting for the held fills. either outcome is allowed,
+  // and four resident blocks that the traffic never uses only report which one came
+  task automatic fabric_reset_after_invalidate();
+    logic [31:0] reads [$];
+    logic [30:0] probes [$];
+    int requests [$];
+    int refetched;
+    int cycles;
+    string outcome;
+
+    for (int length = 1; length <= 5; length += 4) begin
+      for (int k = 0; k <= 5; k++) begin
+        stop_feeder();
+        wait_drained(8000);
+        probes.delete();
+        for (int i = 0; i < 4; i++) begin
+          probes.push_back(random_block());
+        end
+        push_blocks(probes);
+        wait_drained();
+        start_feeder(STYLE_RANDOM);
+        wait_cycles(100);
+
+        l1.hold = 1'b1;
+        wait_cycles(100);
+        if (l1.busy_count() == 0) begin
+          bench_fail("no fill outstanding to hold the invalidate before a fabric reset");
+        end
+        scoreboard.new_generation();
+        ahb.write(INVALIDATE, 32'h1);
+        if (k >= 2) begin
+          expect_register(INVALIDATE, 32'h1, "invalidate held by outstanding fills");
+        end
+        repeat ((k >= 2) ? k - 2 : k) @(posedge fabric_clk);
+        #0.4;
+        fabric_rst_n = 1'b0;
+        #(FABRIC_PERIOD_NS * real'(length));
+        fabric_rst_n = 1'b1;
+
+        @(negedge fabric_clk);
+        ahb.burst(CONTROL, 1'b1, 32'h1, 4, reads);
+        expect_register(CONTROL, 32'h1, "write in the first cycles after a fabric reset");
+        expect_register(INVALIDATE, 32'h0, "INVALIDATE after a fabric reset, fills held");
+        wait_cycles(100);
+        expect_register(INVALIDATE, 32'h0, "INVALIDATE 100 cycles after a fabric reset, fills held");
+        stop_feeder();
+        l1.hold = 1'b0;
+        wait_drained(8000);
+        ahb.write(CONTROL, 32'h3);
+
+        // outcome of the first invalidate
+        foreach (probes[i]) begin
+          requests[i] = l1.requests_for(probes[i]);
+        end
+        push_blocks(probes);
+        wait_drained();
+        refetched = 0;
+        foreach (probes[i]) begin
+          refetched += (l1.requests_for(probes[i]) > requests[i]) ? 1 : 0;
+        end
+        outcome = (refetched == 4) ? "carried out" : "lost";
+        $display("fabric reset of %0d cycles, %0d fabric cycles after the invalidate write: %0d of 4 resident blocks fetched again, invalidate %s",
+                 length, k, refetched, outcome);
+
+        start_feeder(STYLE_RANDOM);
+        wait_cycles(100);
+        invalidate_read_back(INVALIDATE_BOUND, cycles);
+        wait_cycles(200);
+        stop_feeder();
+        wait_drained(8000);
+        foreach (probes[i]) begin
+          requests[i] = l1.requests_for(probes[i]);
+        end
+        push_blocks(probes);
+        wait_drained();
+        foreach (probes[i]) begin
+          if (l1.requests_for(probes[i]) != requests[i] + 1) begin
+            bench_fail($sformatf("block %h, resident before the invalidate that followed a fabric reset, hit after it",
+                                 probes[i]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // an idle invalidate ends a few cycles after its write, found by a trial that polls
+  // INVALIDATE. resets from the write to just past that end can make the two sides of the
+  // handshake pass each other, which runs up to two more invalidates
+  task automatic fabric_reset_near_invalidate_end();
+    logic [31:0] reads [$];
+    logic [31:0] value;
+    logic [30:0] blocks [$];
+    int end_cycles;
+    int first_busy;
+    int last_busy;
+    int early_zeros;
+    int unsigned release_cycle;
+    int unsigned read_start;
+
+    stop_feeder();
+    wait_drained(8000);
+    scoreboard.new_generation();
+    ahb.write(INVALIDATE, 32'h1);
+    @(negedge fabric_clk);
+    ahb.burst(INVALIDATE, 1'b0, 32'h0, 16, reads);
+    end_cycles = -1;
+    foreach (reads[i]) begin
+      if (end_cycles < 0 && !reads[i][0]) begin
+        end_cycles = int'($ceil(real'(i + 1) * FABRIC_PERIOD_NS / period_ns));
+      end
+    end
+    if (!reads[0][0] || end_cycles < 0) begin
+      bench_fail($sformatf("idle invalidate polled after its write: %p", reads));
+    end
+    scoreboard.invalidate_complete();
+    $display("idle invalidate: INVALIDATE first reads 0 at %0d gpu cycles after the write", end_cycles);
+
+    for (int length = 1; length <= 3; length += 2) begin
+      for (int j = 0; j <= end_cycles + 2; j++) begin
+        scoreboard.new_generation();
+        ahb.write(INVALIDATE, 32'h1);
+        repeat (j) @(posedge gpu_clk);
+        #(0.3 * period_ns);
+        fabric_rst_n = 1'b0;
+        #(FABRIC_PERIOD_NS * real'(length));
+        fabric_rst_n = 1'b1;
+        release_cycle = scoreboard.cycle;
+
+        blocks.delete();
+        for (int i = 0; i < 8; i++) begin
+          blocks.push_back(random_block());
+        end
+        blocks = {blocks, blocks};
+        push_blocks(blocks);
+
+        first_busy = -1;
+        last_busy = -1;
+        early_zeros = 0;
+        do begin
+          read_start = scoreboard.cycle;
+          ahb.read(INVALIDATE, value);
+          if (value[0]) begin
+            if (read_start - release_cycle >= 2 * INVALIDATE_BOUND) begin
+              bench_fail($sformatf("INVALIDATE reads 1 %0d gpu cycles after a fabric reset that came %0d cycles after its write",
+                                   read_start - release_cycle, j));
+            end
+            if (first_busy < 0) begin
+              first_busy = int'(read_start - release_cycle);
+            end
+            last_busy = int'(read_start - release_cycle);
+          end else if (first_busy < 0 && real'(read_start - release_cycle) * period_ns > 2.0 * FABRIC_PERIOD_NS) begin
+            early_zeros++;
+          end
+        end while (read_start - release_cycle < 2 * INVALIDATE_BOUND);
+        wait_drained();
+        if (first_busy >= 0) begin
+          $display("fabric reset of %0d cycles, %0d gpu cycles after the invalidate write: INVALIDATE reads 1 from %0d to %0d cycles after the release, %0d reads of 0 before",
+                   length, j, first_busy, last_busy, early_zeros);
+        end else begin
+          $display("fabric reset of %0d cycles, %0d gpu cycles after the invalidate write: INVALIDATE reads 0 after the release",
+                   length, j);
+        end
+      end
+    end
+  endtask
 
   task automatic test_resets();
     logic [31:0] reads [$];
@@ -1970,28 +2248,11 @@ module tb_texture_cache;
       end
     end
 
-    step("fabric reset with an invalidate pending, then a write in the first cycle");
-    l1.hold = 1'b1;
-    wait_cycles(100);
-    scoreboard.new_generation();
-    ahb.write(INVALIDATE, 32'h1);
-    expect_register(INVALIDATE, 32'h1, "invalidate held by an outstanding fill");
-    @(posedge fabric_clk);
-    #0.4;
-    fabric_rst_n = 1'b0;
-    repeat (5) @(posedge fabric_clk);
-    @(negedge fabric_clk);
-    fabric_rst_n = 1'b1;
-    ahb.burst(CONTROL, 1'b1, 32'h1, 4, reads);
-    expect_register(CONTROL, 32'h1, "write in the first cycles after fabric reset");
-    expect_register(INVALIDATE, 32'h0, "pending flag after fabric reset");
-    l1.hold = 1'b0;
-    ahb.write(CONTROL, 32'h3);
-    wait_cycles(200);
-    invalidate(INVALIDATE_BOUND, cycles);
-    wait_cycles(300);
-    stop_feeder();
-    wait_drained(8000);
+    step("fabric reset 0 to 5 fabric cycles after an invalidate write, fills held");
+    fabric_reset_after_invalidate();
+
+    step("fabric reset near the end of an idle invalidate");
+    fabric_reset_near_invalidate_end();
   endtask
 
   // registers and counters
@@ -2287,6 +2548,9 @@ module tb_texture_cache;
     // the sign-off command allows twelve runs, so three orders share one
     if (test == "orders") begin
       cycle_limit = 80000;
+    end
+    if (test == "resets") begin
+      cycle_limit = 120000;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
