@@ -19,6 +19,7 @@ module quad_intake #(
   output logic         insert_end,
   output logic         batch_full,
   output logic         intake_busy,
+  output logic [2:0]   tag_eighth,
 
   output logic         payload_write_enable,
   output logic [6:0]   payload_write_address,
@@ -69,6 +70,8 @@ module quad_intake #(
       accept_count <= accept_count + 12'd1;
     end
   end
+
+  assign tag_eighth = accept_count[11:9];
 
   // two-entry buffer behind the registered ready
   assign room = batch_close | (slot_count != FULL_COUNT);

@@ -23,6 +23,8 @@ module tag_lookup #(
   output logic [63:0]                     wait_push_texel_index,
   input  logic [6:0]                      wait_count,
   input  logic                            wait_any_ready,
+  input  logic                            wait_old,
+  input  logic [2:0]                      tag_eighth,
   output logic [5:0]                      lock_set,
   input  logic [3:0]                      lock_ways,
   output logic [5:0]                      retry_lock_set,
@@ -475,6 +477,7 @@ module tag_lookup #(
   logic       retry_room;
   logic       pop_room;
   logic       free_hold;
+  logic       tag_hold;
   logic       invalidate_hold;
   logic       pop_allow;
 
@@ -488,7 +491,7 @@ module tag_lookup #(
   assign retry_room = 4'(retry_count) + 4'(quads_ahead) <= 4'(RETRY_ENTRIES);
   assign pop_room = 4'(retry_count) + 4'(quads_ahead) < 4'(RETRY_ENTRIES);
   assign retry_go = retry_ready && slot_open && room && retry_room;
-  assign free_hold = (wait_age >= 8'(HOLD_AGE) || buffers_blocked) && slot_open
+  assign free_hold = (wait_age >= 8'(HOLD_AGE) || buffers_blocked || tag_hold) && slot_open
                      && !(hold_slot0 || hold_slot1 || hold_slot2);
   assign invalidate_hold = (invalidate_pending || invalidate_request) && !invalidate_clear;
   assign pop_allow = slot_open && room && pop_room && !invalidate_hold && !retry_go && !free_hold;
@@ -535,6 +538,25 @@ module tag_lookup #(
       wait_age <= '0;
     end else if (wait_age != 8'd255) begin
       wait_age <= wait_age + 8'd1;
+    end
+  end
+
+  // Quad tags count accepted quads modulo 4,096. A waiting or retried quad whose tag is at
+  // least 1,024 quads old holds the drain as a starving waiter does, so that it returns before
+  // its tag is given again even when popped quads keep resetting the wait age.
+  logic [RETRY_ENTRIES-1:0] old_retry;
+
+  always_comb begin
+    for (int entry = 0; entry < RETRY_ENTRIES; entry++) begin
+      old_retry[entry] = retry_valid[entry] && 3'(tag_eighth - retry_payload[entry][106:104]) >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_hold <= 1'b0;
+    end else begin
+      tag_hold <= wait_old || |old_retry;
     end
   end
 

@@ -139,6 +139,7 @@ module texture_cache #(
     .insert_end            (front_insert_end),
     .batch_full            (front_batch_full),
     .intake_busy           (front_intake_busy),
+    .tag_eighth            (tag_eighth),
     .payload_write_enable  (front_payload_write_enable),
     .payload_write_address (front_payload_write_address),
     .payload_write_data    (front_payload_write_data)
@@ -220,6 +221,8 @@ module texture_cache #(
   logic [63:0]                   wait_push_texel_index;
   logic [6:0]                    wait_count;
   logic                          wait_any_ready;
+  logic                          wait_old;
+  logic [2:0]                    tag_eighth;
   logic [5:0]                    lock_set;
   logic [3:0]                    lock_ways;
   logic [5:0]                    retry_lock_set;
@@ -299,6 +302,8 @@ module texture_cache #(
     .wait_push_texel_index (wait_push_texel_index),
     .wait_count            (wait_count),
     .wait_any_ready        (wait_any_ready),
+    .wait_old              (wait_old),
+    .tag_eighth            (tag_eighth),
     .lock_set              (lock_set),
     .lock_ways             (lock_ways),
     .retry_lock_set        (retry_lock_set),
@@ -347,6 +352,8 @@ module texture_cache #(
     .push_texel_index      (wait_push_texel_index),
     .count                 (wait_count),
     .any_ready             (wait_any_ready),
+    .tag_eighth            (tag_eighth),
+    .old_waiter            (wait_old),
     .store_ready           (waiter_store_ready),
     .lock_set              (lock_set),
     .lock_ways             (lock_ways),

@@ -13,6 +13,8 @@ module wait_list #(
   output logic [6:0]                           count,
   output logic                                 any_ready,
   output logic                                 store_ready,
+  input  logic [2:0]                           tag_eighth,
+  output logic                                 old_waiter,
 
   input  logic [5:0]                           lock_set,
   output logic [3:0]                           lock_ways,
@@ -239,6 +241,23 @@ module wait_list #(
                                       && entry_buffer[entry] == BUFFER_BITS'(buffer);
       end
       buffer_wanted[buffer] = |reads_buffer[buffer];
+    end
+  end
+
+  // quads whose tags the intake will give again within 3,072 quads
+  logic [ENTRIES-1:0] old_entry;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      old_entry[entry] = entry_valid[entry] && 3'(tag_eighth - entry_quad_tag[entry][11:9]) >= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      old_waiter <= 1'b0;
+    end else begin
+      old_waiter <= |old_entry;
     end
   end
 
