@@ -11,6 +11,8 @@ module quad_intake #(
   input  logic         quad_end_of_batch,
 
   input  logic         intake_enable,
+  input  logic         quad_returned,
+  input  logic [2:0]   returned_eighth,
   input  logic         batch_close,
   input  logic         fill_bank,
 
@@ -73,6 +75,29 @@ module quad_intake #(
 
   assign tag_eighth = accept_count[11:9];
 
+  // quads inside the block by eighth of the tag space
+  // The port stops short of an eighth whose tags from the previous round are still inside, so
+  // that no tag is given twice however long a quad waits. Three tags of lookahead cover the
+  // registered ready.
+  logic [7:0][9:0] inside_count;
+  logic [11:0]     lookahead;
+  logic            tag_stall;
+
+  always_ff @(posedge clk) begin
+    for (int eighth = 0; eighth < 8; eighth++) begin
+      if (!reset_n) begin
+        inside_count[eighth] <= '0;
+      end else begin
+        inside_count[eighth] <= inside_count[eighth]
+                                + 10'(accept && accept_count[11:9] == 3'(eighth))
+                                - 10'(quad_returned && returned_eighth == 3'(eighth));
+      end
+    end
+  end
+
+  assign lookahead = accept_count + 12'd3;
+  assign tag_stall = lookahead[11:9] != accept_count[11:9] && inside_count[lookahead[11:9]] != 10'd0;
+
   // two-entry buffer behind the registered ready
   assign room = batch_close | (slot_count != FULL_COUNT);
   assign advance = head_valid & room;
@@ -95,7 +120,7 @@ module quad_intake #(
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      quad_ready <= intake_enable & ~spare_valid_next;
+      quad_ready <= intake_enable & ~spare_valid_next & ~tag_stall;
     end
   end
 

@@ -132,6 +132,8 @@ module texture_cache #(
     .quad_texel_index      (quad_texel_index),
     .quad_end_of_batch     (quad_end_of_batch),
     .intake_enable         (intake_enable),
+    .quad_returned         (texel_valid && texel_ready),
+    .returned_eighth       (texel_quad_tag[11:9]),
     .batch_close           (front_batch_close),
     .fill_bank             (front_fill_bank),
     .insert_valid          (front_insert_valid),
