@@ -55,6 +55,16 @@ if {[info exists ::env(ECO_PARASITICS)] && [file isdirectory $::env(ECO_PARASITI
   set slow_spef [glob -nocomplain $parasitics_dir/*SS*.spef $parasitics_dir/*WC*.spef $parasitics_dir/*slow*.spef]
   set fast_spef [glob -nocomplain $parasitics_dir/*FF*.spef $parasitics_dir/*BC*.spef $parasitics_dir/*fast*.spef]
 }
+# A sign-off run older than the routed database read another layout, and its
+# parasitics would annotate the wrong wires.
+set routed_time [file mtime $layout_dir/10_detail_route.odb]
+foreach spef [concat $slow_spef $fast_spef] {
+  if {[file mtime $spef] < $routed_time} {
+    puts "eco: $spef is older than the routed database, not used"
+    set slow_spef {}
+    set fast_spef {}
+  }
+}
 if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1} {
   read_spef -corner slow [lindex $slow_spef 0]
   read_spef -corner fast [lindex $fast_spef 0]
