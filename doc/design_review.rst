@@ -6,7 +6,9 @@ it. Each fault below has its failing case, the fix now in the specification, and
 the test or run that covers it. A row stays open until that test or run passes.
 R-1 to R-6 come from a second review of the plan, and R-7 to R-15 from a review of
 the changed throughput plan (line buffers, wait list, hold age and the rules of the
-free slot), which had only the requirements and the changed sections.
+free slot), which had only the requirements and the changed sections. R-16 was
+found by a bench run after the RTL freeze, and R-17 to R-19 come from a review of
+its fix and of the new Resets paragraphs in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +162,28 @@ free slot), which had only the requirements and the changed sections.
    * - R-15
      - A ``fabric_clk`` reset alone while an invalidate is pending: the specification does not say what INVALIDATE reads afterwards or whether the invalidate still runs.
      - minor
-     - None yet. Open.
-     - not tested
+     - The interface's Resets section states both outcomes (carried out once its request has crossed, else lost), that INVALIDATE reads 0 after the reset, and the extra invalidates when the reset comes at the end of one. The RTL was not changed.
+     - bench run ``test=resets`` (resets 0 to 5 fabric cycles after the write with fills held, and 0 to 17 ``gpu_clk`` cycles after the write of an idle invalidate); counter clears are not tested
+   * - R-16
+     - A burst of 64 quads on slow fills, then resident hits with a miss every 40 to 120 pops: each miss frees one slot and joins the wait list, so the list stays 58 deep, a quad waits about 4,700 cycles, and its 12-bit tag is given to a new quad while it is still inside.
+     - serious
+     - Intake counts the quads inside for each eighth of the tag space and stops three tags short of an eighth whose tags from the previous round are still inside. The tag age hold drains old quads before that stall is reached. The RTL changed after the freeze for both.
+     - bench runs ``test=starvation`` (sparse free slots; the scoreboard fails any tag given twice) and ``test=slow_l1`` (a fill kept past 4,096 accepted quads)
+   * - R-17
+     - Behind the deep wait list of R-16, ``texel_ready`` low one cycle in four keeps the output queue full at one phase, so a hold tied to that phase is never made and an old quad waits about 4,640 pops.
+     - serious as reported
+     - None needed: a hold is not tied to a phase. It is made in the first cycle with a place in the output queue after three cycles without a hold, and a pop never takes that cycle from it. The specification now says so.
+     - bench run ``test=starvation`` (the sparse step with ``texel_ready`` low one cycle in four)
+   * - R-18
+     - A counter clear or an invalidate written an odd number of times, then a ``fabric_clk`` reset alone: if the reset returned the request toggles to 0, the ``gpu_clk`` side would see a change and run an operation that nobody asked for.
+     - serious as reported
+     - None in the RTL: during a ``fabric_clk`` reset each request toggle takes the value that the ``gpu_clk`` side returns (invalidate completion, clear acknowledgement), so the reset requests nothing. The specification's Control section now states it.
+     - bench run ``test=resets`` (invalidates); counter clears across a ``fabric_clk`` reset are not tested
+   * - R-19
+     - The old test of the tag age hold is taken modulo eight eighths, so it stops 3,585 to 4,096 quads after a quad's acceptance, and with an L1 fill near 1,000 cycles and 68 line store quads ahead the margin to the tag's next use is 113 quads. The statement that orders at the bound never make a quad old was not measured.
+     - minor
+     - The tag stall of R-16 makes uniqueness independent of that margin. The specification gives the range of the old test and the measured longest wait at the bound (170 cycles) in place of the claim.
+     - bench run ``test=slow_l1`` (tag stall); the rate figures of ``test=orders`` and ``test=workload``
 
 Known weaknesses of the verification
 ------------------------------------
@@ -184,7 +206,11 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   replay choice. Only a wait list at least 27 deep reaches these entries. Each quad
   still returns once with the right texels and within every bound that the
   specification states, and the specification leaves both choices free, so no
-  test separates them. The miss is listed in ``signoff/pending``. A sixth
+  test separates them. The returned quads and L1 requests of all twelve bench
+  runs were compared cycle by cycle with and without each of these four (on the
+  mutated design of the sign-off run of commit 8941bcd). Those of entries 48 and
+  55 changed nothing in any run, and the other two changed only the order in
+  which quads returned. The miss is listed in ``signoff/pending``. A sixth
   survivor, the written-first priority of one entry, made a quad of the recent
   order wait until its tag came round, and ``test=orders`` now catches it.
 - The case of R-11 reaches its target (four to eight quads replay from the line
@@ -192,10 +218,6 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   32-cycle line store wait also passes it, because the older rule that a line
   store quad goes first after losing a slot to a lone write serves them within the
   bound there.
-- Behind hits whose popped quads leave a free slot only every 40 to 120 cycles, a
-  waiting quad can wait far longer than 384 cycles (909 in one trial), because each
-  such slot resets the hold age. The specification states this bound (8,256
-  cycles), and no test runs that traffic.
 - A one-cycle reset pulse cannot show a fault of its own in the functional mode,
   because the two-stage reset synchronizer stretches every pulse to at least two
   edges. The bench runs such pulses in both domains, in mid-traffic, with an

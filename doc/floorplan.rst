@@ -34,7 +34,7 @@ swapped in after the floorplan.
    * - Core
      - 265.518 x 176.310 um, 653 rows of 4,917 sites
    * - Starting utilization
-     - 52.03%
+     - 52.03% at the freeze, 52.43% with the tag rules added after it
 
 With the margin m and the core target A, the die height is
 H = (5m + sqrt(m^2 + 6A)) / 3, the root of (1.5H - 2m)(H - 2m) = A, rounded to

@@ -159,8 +159,14 @@ Quad tags
 ``texel_quad_tag`` is the number of quads accepted on the quad port since the
 ``gpu_clk`` domain left reset, before this quad, modulo 4096. The first quad after
 reset has tag 0. Texels return in an order that the block chooses, and the
-filter matches them to its quads by tag. At most about 200 quads can be inside the
-block at once, so two quads inside the block never share a tag.
+filter matches them to its quads by tag. Two quads inside the block never share a
+tag. The block counts the quads inside for each eighth of the tag space (512
+tags), and ``quad_ready`` falls three tags before an eighth whose tags from the
+previous round are still inside, until those quads have returned. A quad that
+waits long also makes the block hold its lookup one cycle in four once its tag is
+two eighths behind the next tag (the tag age hold of the specification's Cache
+protocol section), so the port stops for this reason only behind an L1 fill that
+takes thousands of cycles.
 
 Normal operation
 ----------------
@@ -280,21 +286,28 @@ reset.
 A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
 register copies to their reset values, and texture traffic keeps running. While
 ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
-writes have no effect and reads return 0.
+writes have no effect and reads return 0. The counters themselves live in the
+``gpu_clk`` domain and keep counting, and their copies read 0 until they are
+published again, a few cycles after the domain leaves reset. Apart from a reset
+at the end of an operation (below), the reset requests no invalidate or clear,
+because each request toggle takes the value that the ``gpu_clk`` side has
+returned.
 
 An invalidate or counter clear written shortly before a ``fabric_clk`` reset is
-carried out if its request reached the ``gpu_clk`` domain before the reset (one
-``fabric_clk`` cycle and two ``gpu_clk`` cycles after the write's data phase),
-and is lost otherwise. Software that
-needs it writes the register again after the reset. INVALIDATE reads 0 after the
-reset even while an invalidate that did reach the ``gpu_clk`` domain is still
-waiting for fills and quads, and lookup stays held until that invalidate has
-cleared the lines. A lost invalidate clears nothing, so quads that follow it can
-still hit lines from before it.
+carried out if its request reached the ``gpu_clk`` domain before the reset took
+it back, and is lost otherwise. The request leaves the ``fabric_clk`` domain at
+the first edge after the write's data phase and crosses in about two ``gpu_clk``
+cycles, so only a reset within a fabric cycle or two of the write can lose it.
+Software that needs the operation writes the register again after the reset.
+INVALIDATE reads 0 after the reset, also while an invalidate that did cross is
+still waiting for fills and quads, and lookup stays held until that invalidate
+has cleared the lines. A lost invalidate clears nothing, so quads that follow it
+can still hit lines from before it.
 
 When the reset comes within a few cycles of the end of an invalidate or a
 counter clear, the two sides of the handshake can pass each other. The block
-then carries out one or two more of the same operation, and INVALIDATE reads 1
-until the last of them has ended. Each waits, like any invalidate, for the fills
-and quads then in flight. In every case INVALIDATE reads 0 again once two such
-waits have passed after the reset's end, and texture traffic keeps running.
+then carries out one or two more of the same operation, and INVALIDATE can read
+1 again for as long as they run, even after it has read 0 once. Each waits, like
+any invalidate, for the fills and quads then in flight, so INVALIDATE reads 0
+for good once two such waits have passed after the reset's end. Texture traffic
+keeps running throughout.

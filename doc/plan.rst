@@ -220,9 +220,32 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   a place for it, like a pop. Behind traffic that leaves no free slot, a full wait
   list of 64 therefore empties within 128 + 4 x 64 = 384 cycles. Behind traffic
   whose popped quads leave a free slot less often than every 128 cycles, each such
-  slot replays one quad and resets the age, so the list empties only within
-  64 x 129 = 8,256 cycles. This favours the input rate over the wait of a quad
-  behind long stretches of hits.
+  slot replays one quad and resets the age. This favours the input rate over the
+  wait of a quad behind long stretches of hits. When the quads that leave those
+  slots are misses, each joins the wait list as it frees its slot, so a deep list
+  stays deep and a quad waits about as many slots as the list is deep (about 4,700
+  cycles behind a list of 58 with a miss every 80 pops).
+- Quad tags count accepted quads modulo 4,096, so such a wait would let a new
+  quad take the tag of one still inside. Two rules prevent it. The tag space is
+  read in eighths of 512 tags. First, intake counts the quads inside for each
+  eighth, adding at acceptance and subtracting at the texel port, and
+  ``quad_ready`` falls when the next tag is three or fewer tags short of an eighth
+  whose count is not zero (the tags of that eighth from the previous round), so
+  no tag is ever given twice. Second, the tag age hold keeps that stall away: a
+  waiting or retried quad is old when (eighth of the next tag - eighth of its
+  tag) mod 8 is 2 or more, which first happens 513 to 1,024 accepted quads after
+  it was accepted and stops again 3,585 to 4,096 quads after. While any quad is
+  old, the drain is held as for a starving waiter. The hold shares the starving
+  waiter's schedule, so it is made in the first cycle with a place in the output
+  queue that follows three cycles without a hold, and at most three pops come
+  between two holds. A quad that replays from a buffer is then served within about
+  4 x 68 = 272 cycles, and one that reads the line store within 32 cycles per line
+  store quad ahead of it, so a ready quad returns within about 1,024 + 68 x 36 =
+  3,472 accepted quads and never meets the stall. Only a fill that the L1 keeps
+  for thousands of cycles under full traffic reaches it. In the five orders at the
+  bound the longest wait measured is 170 cycles (recent order), so neither rule acts there. An L1 that
+  keeps a fill for more than about 500 cycles under full traffic costs a hold
+  every fourth cycle until the fill returns.
 - Tag reads and writes share the single port of each tag macro. A lookup reads
   only the ways whose partial tag matches. Buffered writes drain in cycles when
   their way is not read, and every lookup compares the write buffers as well as
@@ -457,7 +480,10 @@ Control
 -------
 
 The enables cross to ``gpu_clk`` through two-stage synchronizers. Invalidate and
-counter clears cross as toggles, and invalidate completion returns as a toggle.
+counter clears cross as toggles, and the ``gpu_clk`` side returns each as a
+toggle (invalidate completion, clear acknowledgement). During a ``fabric_clk``
+reset each request toggle takes the returned value, so the reset itself requests
+nothing.
 The counters live in the ``gpu_clk`` domain and are published to the fabric
 domain by a two-phase request and acknowledge toggle with held data. STATUS bits
 cross through two-stage synchronizers.
@@ -483,7 +509,13 @@ because those sizes left the workload at 887 and the clustered order at 725
 quads per 1,000 cycles, below the one quad per cycle that the requirements ask
 for in every order at the bound. The sizes and rules of Throughput replaced
 them, and the outline was computed again from the changed netlist at 52%
-starting utilization and 1.5:1. It is fixed in the floorplan script:
+starting utilization and 1.5:1. It is fixed in the floorplan script. The RTL
+changed once more after that freeze, for the tag stall and the tag age hold
+(Cache protocol), because a bench run of hits with sparse misses behind a burst
+showed a quad still inside when its tag was given to a new quad. That change
+added about 1,400 cells (109,681 against 108,313) and the outline was kept, which
+puts the starting utilization at 52.43%. The table gives the outline as computed
+at the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -503,10 +535,10 @@ starting utilization and 1.5:1. It is fixed in the floorplan script:
    * - Keep-out
      - a square of 6% of the die, centred at 65% of the width and 35% of the height
 
-The planned size of about 48,000 cells was an estimate. The frozen netlist has
-108,313 cells, 24,926 of them flip-flops, and this is the corrected planned size.
-A synthesis run that keeps the module boundaries (``make units``, 108,042 cells)
-counts them by unit:
+The planned size of about 48,000 cells was an estimate. The netlist with the tag
+rules has 109,681 cells, 25,008 of them flip-flops, and this is the corrected
+planned size (the first frozen netlist had 108,313). A synthesis run that keeps
+the module boundaries (``make units``, 107,675 cells) counts them by unit:
 
 .. list-table::
    :header-rows: 1
@@ -515,34 +547,34 @@ counts them by unit:
      - Cells
      - Main contents
    * - line fill
-     - 34,082
+     - 34,429
      - 20 line buffers of 384 bits, their write and replay selects, response queue
    * - wait list
-     - 30,579
+     - 29,194
      - 64 entries of 89 bits, replay choice trees
    * - replay
-     - 18,301
+     - 18,052
      - sixteen 16:1 texel selects of 32 bits, output register and queue of 512 bits
    * - lookup
-     - 11,340
+     - 11,315
      - line state, partial tags, tag write buffers, retry buffer, drain control
    * - sorting arrays
-     - 5,076
+     - 5,437
      - two arrays of 32 keys
    * - decoder
-     - 4,746
+     - 4,827
      - ETC2 RGB8, eight texels per cycle
    * - intake
-     - 1,587
-     - input buffer, hash, key and payload write
+     - 2,041
+     - input buffer, hash, key and payload write, quads inside by tag eighth
    * - L1 request queue
-     - 1,134
+     - 1,197
      - eight requests
    * - control and crossings
-     - 927
+     - 932
      - registers, counters and their crossings
    * - rest
-     - 270
+     - 251
      - batch control, the ten macros and their wrappers, clock gates, synchronizers, top level
 
 Every later RTL change needs a reason from a report, a review or a failing test.
