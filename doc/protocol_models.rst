@@ -6,11 +6,11 @@ The cache protocol of ``texture_cache`` is checked by two Murphi models in
 events. The pipeline model covers the lookup pipeline cycle by cycle, with
 the tables that cycles 1 and 2 read and write and the choices of each free
 slot. Both are run with rumur by ``make model``, which calls
-``model/murphi/run_models.sh``. The pipeline model is run twice, once with
-every feature at four quads and once at five quads, where the requests of a
-free slot collide. The script also runs each review fix removed, and fails if
-a fixed model fails or a variant without its fix passes. Build products and
-logs are placed in ``build/murphi``.
+``model/murphi/run_models.sh``. The pipeline model is run with every feature
+at four quads, at five quads, where the requests of a free slot collide, and at
+four quads without the tag age hold. The script also runs each review fix
+removed, and fails if a fixed model fails or a variant without its fix passes.
+Build products and logs are placed in ``build/murphi``.
 
 Message model
 -------------
@@ -40,7 +40,8 @@ Pipeline model
 
 ``pipeline.m`` advances the whole core by one cycle per rule. Each cycle the
 environment chooses the block of the key popped in cycle 0 (or no key), which
-outstanding L1 request is answered (or none) and whether INVALIDATE is written.
+outstanding L1 request is answered (or none), whether INVALIDATE is written and
+whether the drain is held for an old quad tag.
 When waiters of both line buffers can become the next replay candidate, the
 checker tries both. The model holds these tables:
 
@@ -88,7 +89,22 @@ The only stalls and holds are the ones in the design:
   gone ``HOLD_AGE`` cycles without a served slot, and in every cycle in which
   every line buffer holds a complete unwritten line.
 * A retry takes cycle 1 of a held slot.
+* The drain can be held for one cycle for an old quad tag (the tag age hold).
+  The environment may request it in any cycle in which the drain is not held
+  for another reason and no retry is woken. A woken retry goes ahead of it, as
+  in ``tag_lookup``, where ``retry_go`` does not look at ``free_hold``.
 * An invalidate holds the drain until it completes.
+
+Every hold restarts the ``HOLD_AGE`` count, the tag age hold included. The
+design makes the tag age hold only while a waiting or retried quad is old, and
+like its other holds at most one cycle in four. The model has no quad tags and
+allows the hold in every cycle that the design could use and in many more, so
+each property that passes with it also holds for the design's rule. Setting
+``TAG_HOLD`` to false removes the hold, and ``pipeline_no_tag`` runs that copy.
+A copy that kept the design's spacing of one hold in four cycles needed a count
+of the cycles since the drain last made no pop. It had 1.6 million states and
+did not finish its liveness proof in five minutes, so the spacing is left out.
+This only adds holds.
 
 Each review fix is a constant in ``pipeline.m``. The script builds a copy with
 the constant set to false.
@@ -159,6 +175,10 @@ Sizes
      - not modelled
      - 2
      - 32
+   * - tag age hold
+     - not modelled
+     - any cycle without another hold or a woken retry
+     - one cycle in four while a waiting or retried quad is old
 
 The pipeline model needs three sets because the DR-6 overflow takes three
 allocations to one way in three sets. It needs four quads and a 3-entry retry
@@ -214,7 +234,7 @@ Results
 -------
 
 The models were run with 4 threads on a shared machine, with a load of about
-7. Each one must finish in five minutes. A failing run stops at its first
+6 to 7. Each one must finish in five minutes. A failing run stops at its first
 error, so its state count depends on thread timing and changes a little from
 run to run.
 
@@ -230,49 +250,58 @@ run to run.
      -
      - pass
      - 572,614
-     - 29
+     - 32
    * - ``pipeline``
      - 4 quads, 4 wait entries
      - pass
-     - 797,751
-     - 175
+     - 826,457
+     - 266
    * - ``pipeline_slots``
      - 5 quads, 5 wait entries, no invalidate, no liveness property
      - pass
-     - 2,705,382
-     - 125
+     - 2,788,810
+     - 162
+   * - ``pipeline_no_tag``
+     - 4 quads, 4 wait entries, ``TAG_HOLD`` off
+     - pass
+     - 797,751
+     - 169
    * - ``pipeline_no_dr3``
      - ``FIX_DR3`` off
      - fails, a waiter on a decoded line is not ready
-     - 45,132
+     - 45,048
      - 1
    * - ``pipeline_no_dr4``
      - ``FIX_DR4`` off
      - fails, a resident line holds another block
-     - 168,820
+     - 167,212
      - 2
    * - ``pipeline_no_dr6``
      - ``FIX_DR6`` off
      - fails, the tag macro loses a tag write
-     - 53,338
+     - 54,512
      - 1
    * - ``pipeline_no_d4``
      - ``FIX_D4`` off
      - fails, a waiter's line is cleared while its fill is outstanding
-     - 1,041
+     - 922
      - 0
    * - ``pipeline_no_d6``
      - ``FIX_D6`` off
      - fails, a retry with a usable way is never woken
-     - 804,518
-     - 29
+     - 828,414
+     - 39
 
-In ``pipeline`` the search takes 30 s and the liveness proof the rest, because
-rumur proves liveness on one thread after the search.
+The tag age hold adds 4% to the states of ``pipeline`` and 3% to those of
+``pipeline_slots``, and a third to a half to the rules fired. In ``pipeline``
+the search takes 46 s and the liveness proof the rest, because rumur proves
+liveness on one thread after the search. This run has the least margin to the
+five-minute limit. Without the hold its proof takes 140 s.
 
 The table shows which requests of a free slot meet in each pipeline run. A case
 counts as reached when a copy of the run with an assertion that the case never
-occurs fails.
+occurs fails. The table was made before the tag age hold was added. The hold
+only adds behaviour, so every case marked as reached is still reached.
 
 .. list-table::
    :header-rows: 1
@@ -583,9 +612,9 @@ The models fix the following points. The specification must state them.
   or more quads are in it.
 * A retry uses the same room rule as a pop, with the retry counted as the
   cycle 0 quad. The drain hold of ``HOLD_AGE`` and the full line buffer hold
-  come before a retry, and a retry comes before a pop. Retries continue while
-  an invalidate is pending, because the invalidate waits for the retry buffer
-  to empty.
+  come before a retry, a retry comes before the tag age hold, and every hold
+  comes before a pop. Retries continue while an invalidate is pending, because
+  the invalidate waits for the retry buffer to empty.
 * An entering waiter is ready if a line buffer holds its line decoded, written
   or not, if the decode of its line completes in this cycle, or if its line is
   written to the line store in this or the previous cycle.
@@ -633,6 +662,16 @@ Not modelled
 
 * the sorting arrays, batches, payload store and quad tags (the popped key is
   any block, at any cycle the room rule allows)
+* the age of a quad tag, so the model cannot tell when a quad is old and the
+  tag age hold is a free choice of the environment
+* the spacing of one hold in four cycles. The design counts every cycle in which
+  the drain made no pop (a hold, a retry, a full wait list or retry buffer, an
+  invalidate) and makes no hold in the three cycles after it. The model leaves
+  this out for the tag age hold, which only adds holds, and repeats the full
+  line buffer hold in every cycle.
+* the order of a retry and the ``HOLD_AGE`` and full line buffer holds as the
+  design has it. The design lets a woken retry take a held cycle, and the model
+  gives these two holds the cycle and wakes the retry in a later one.
 * texel data, texel select, the output queue and ``texel_ready``
   back-pressure, so replay ends at the cycle 3 read and a free slot never lacks
   an output place

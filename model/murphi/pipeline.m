@@ -23,6 +23,9 @@ const
   INVALIDATE: true;
   CHECK_LIVENESS: true;
 
+  -- holds for an old quad tag, requested by the environment
+  TAG_HOLD: true;
+
 type
   set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
@@ -94,8 +97,9 @@ var
   was_locked: array [line_t] of boolean;
   invalidate_pending: boolean;
   outstanding: count_t;
-  -- pop_allowed() of this state, kept for the rule guard
+  -- pop_allowed() and tag_hold_allowed() of this state, kept for the rule guard
   pop_open: boolean;
+  tag_open: boolean;
 
 function set_of(b: block_t): set_t;
 begin
@@ -452,7 +456,13 @@ begin
          & outstanding < QUADS & pop_room() & retry_room();
 end;
 
-procedure cycle(pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean;
+-- a tag hold gives way to a retry, which takes a held cycle in the design
+function tag_hold_allowed(): boolean;
+begin
+  return TAG_HOLD & !drain_hold() & !retry_wake();
+end;
+
+procedure cycle(pop: 0..BLOCKS+1; response: 0..LINES; request_invalidate: boolean;
                 pick: buffer_index_t);
 var
   state_now: array [line_t] of line_state_t;
@@ -486,6 +496,7 @@ var
   kept: 0..LINE_BUFFERS;
   room: boolean;
   popping: boolean;
+  tag_hold: boolean;
   hold: boolean;
   wake: boolean;
   retry_usable: boolean;
@@ -529,7 +540,8 @@ begin
   -- hold, retry and pop decision on the state at the start of cycle 0
   room := pop_room();
   popping := pop < BLOCKS & pop_allowed();
-  hold := drain_hold();
+  tag_hold := pop = BLOCKS + 1;
+  hold := drain_hold() | tag_hold;
   wake := retry_wake();
   retry_usable := false;
   if !isundefined(retry_buffer[0]) then
@@ -972,6 +984,7 @@ begin
   stage2 := next2;
   stage3 := next3;
   pop_open := pop_allowed();
+  tag_open := tag_hold_allowed();
 end;
 
 -- each line starts invalid or resident with a block of its set
@@ -1020,18 +1033,20 @@ ruleset start: 0..26 do
     invalidate_pending := false;
     outstanding := 0;
     pop_open := pop_allowed();
+    tag_open := tag_hold_allowed();
   end;
 end;
 
+-- pop is the popped block, BLOCKS for no key or BLOCKS + 1 for a tag hold, and
 -- pick is the buffer of the next replay when waiters of two buffers are ready
-ruleset pop: 0..BLOCKS; response: 0..LINES; request_invalidate: boolean;
+ruleset pop: 0..BLOCKS+1; response: 0..LINES; request_invalidate: boolean;
         pick: buffer_index_t do
   rule "cycle"
     (response = LINES | !isundefined(l1_outstanding[response]))
     & !(request_invalidate & (invalidate_pending | !INVALIDATE))
     & (pick = 0
        | (may_pick(pick) & exists k: buffer_index_t do k != pick & may_pick(k) endexists))
-    & (pop = BLOCKS | pop_open)
+    & (pop = BLOCKS | (pop < BLOCKS & pop_open) | (pop > BLOCKS & tag_open))
   ==>
   begin
     cycle(pop, response, request_invalidate, pick);

@@ -74,6 +74,7 @@ fi
 run message           "$models/message.m"  pass
 run pipeline          "$models/pipeline.m" pass
 run pipeline_slots    "$models/pipeline.m" pass QUADS=5 WAIT_ENTRIES=5 INVALIDATE CHECK_LIVENESS
+run pipeline_no_tag   "$models/pipeline.m" pass TAG_HOLD
 run pipeline_no_dr3   "$models/pipeline.m" fail FIX_DR3
 run pipeline_no_dr4   "$models/pipeline.m" fail FIX_DR4
 run pipeline_no_dr6   "$models/pipeline.m" fail FIX_DR6
