@@ -10,6 +10,7 @@ module tb_filter_model (
   int ready_percent = 100;
   int burst_low = 0;
   int burst_period = 0;
+  int burst_phase = 0;
   int unsigned cycle = 0;
   int low_left = 0;
 
@@ -21,7 +22,7 @@ module tb_filter_model (
       texel_ready <= 1'b0;
       low_left = low_left - 1;
     end else if (burst_period > 0) begin
-      texel_ready <= (int'(cycle % burst_period) >= burst_low);
+      texel_ready <= (int'((cycle + burst_phase) % burst_period) >= burst_low);
     end else begin
       texel_ready <= ($urandom_range(99) < ready_percent);
     end
@@ -32,9 +33,11 @@ module tb_filter_model (
     ready_percent = percent;
   endtask
 
-  task automatic set_bursts(input int low, input int period);
+  // the low cycles start where (cycle + phase) is a multiple of the period
+  task automatic set_bursts(input int low, input int period, input int phase = 0);
     burst_low = low;
     burst_period = period;
+    burst_phase = phase;
   endtask
 
   // ready low for a number of edges from the next one, then the pattern again

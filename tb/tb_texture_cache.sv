@@ -58,6 +58,18 @@ module tb_texture_cache;
   localparam int SPARSE_DRAIN_BOUND = WAIT_ENTRIES * (HOLD_AGE + 1);
   localparam int SPARSE_WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + SLOW_FILL_LATENCY + FILL_CYCLES)
                                         + SPARSE_DRAIN_BOUND + HIT_LATENCY_LIMIT;
+  // quads behind the burst when texel_ready is low one cycle in four, past the 1,024 accepted
+  // quads after which the burst is old under the tag age hold
+  localparam int SPARSE_READY_QUADS = 96 * BATCH_QUADS;
+
+  // quad tags, in eighths of a round, and the lookahead of the port's stop ahead of an eighth
+  localparam int TAG_ROUND = 4096;
+  localparam int TAG_EIGHTH = TAG_ROUND / 8;
+  localparam int TAG_LOOKAHEAD = 3;
+  localparam int TAG_STALL_FILL_LATENCY = 7500;
+  localparam int TAG_PAUSE_AHEAD = 16;
+  localparam int TAG_RESUME_BOUND = 2;
+  localparam int TAG_RESUME_WINDOW = 256;
 
   // quads that the block can hold while the filter stalls: intake, both sorting arrays,
   // lookup and replay stages, output queue, wait list and retry buffer
@@ -1343,26 +1355,22 @@ module tb_texture_cache;
   // with one miss every 40 to 120 pops. batches pop in hash order and the resident blocks sit one
   // per set under one partial tag, so the set given to a miss fixes its rank in its batch. no set
   // takes more than three new blocks, so no resident block is evicted
-  task automatic sparse_free_slots();
-    logic [30:0] resident [$];
+  task automatic make_sparse_stream(input int length, output logic [30:0] resident [$],
+                                    output logic [30:0] burst [$], output quad_t stream [$],
+                                    output int misses);
     logic [30:0] address;
-    quad_t stream [$];
     quad_t batch [$];
     int set_uses [64];
     int next_miss;
-    int misses;
     int rank;
     int set;
-    int cycles;
-    int unsigned requests;
 
-    invalidate(INVALIDATE_BOUND, cycles);
-    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    resident.delete();
+    burst.delete();
+    stream.delete();
     for (int s = 0; s < 64; s++) begin
       resident.push_back(fresh_block({4'd8, 6'(s)}));
     end
-    push_blocks(resident);
-    wait_drained();
 
     // slow burst
     foreach (set_uses[s]) begin
@@ -1374,7 +1382,7 @@ module tb_texture_cache;
         set = 4 * (8 * half + i);
         address = fresh_block({4'd3, 6'(set)});
         set_uses[set]++;
-        l1.block_latency[address] = SLOW_FILL_LATENCY;
+        burst.push_back(address);
         repeat (4) batch.push_back(make_quad(address));
       end
       batch.shuffle();
@@ -1386,7 +1394,7 @@ module tb_texture_cache;
     next_miss = $urandom_range(SPARSE_GAP_MAX, SPARSE_GAP_MIN);
     misses = 0;
     set = 0;
-    for (int first = 0; first < SPARSE_DRAIN_BOUND; first += BATCH_QUADS) begin
+    for (int first = 0; first < length; first += BATCH_QUADS) begin
       batch.delete();
       if (next_miss < first + BATCH_QUADS) begin
         rank = next_miss - first;
@@ -1406,24 +1414,82 @@ module tb_texture_cache;
       batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
       stream = {stream, batch};
     end
+  endtask
+
+  // an invalidate first, so that a stream can be sent again with the same misses
+  task automatic run_sparse_stream(input logic [30:0] resident [$], input logic [30:0] burst [$],
+                                   input quad_t stream [$], input int misses, input int drain_limit,
+                                   input int ready_phase = -1);
+    int cycles;
+    int unsigned requests;
+
+    invalidate(INVALIDATE_BOUND, cycles);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    push_blocks(resident);
+    wait_drained();
+    foreach (burst[i]) begin
+      l1.block_latency[burst[i]] = SLOW_FILL_LATENCY;
+    end
+
+    // texel_ready low one cycle in four, at a fixed offset from the first quad
+    if (ready_phase >= 0) begin
+      while (filter.cycle % 4 != 0) begin
+        @(posedge gpu_clk);
+      end
+      filter.set_bursts(1, 4, ready_phase);
+    end
 
     scoreboard.longest_latency = 0;
     scoreboard.most_outstanding = 0;
     requests = l1.request_count;
     push_batch(stream);
-    wait_drained(stream.size() + SPARSE_WAITING_BOUND);
+    wait_drained(drain_limit);
     l1.block_latency.delete();
+    filter.set_random(100);
     $display("sparse free slots: %0d misses among %0d quads behind the burst, at most %0d quads inside",
              misses, stream.size() - 2 * BATCH_QUADS, scoreboard.most_outstanding);
     if (l1.request_count - requests != 16 + misses) begin
       bench_fail($sformatf("the burst and %0d sparse misses made %0d L1 requests, so resident hits missed",
                            misses, l1.request_count - requests));
     end
-    $display("FIGURE sparse_longest_wait_cycles %0d", scoreboard.longest_latency);
     if (scoreboard.longest_latency > SPARSE_WAITING_BOUND) begin
       bench_fail($sformatf("a quad waited %0d cycles behind hits with sparse free slots, more than %0d",
                            scoreboard.longest_latency, SPARSE_WAITING_BOUND));
     end
+  endtask
+
+  task automatic sparse_free_slots();
+    logic [30:0] resident [$];
+    logic [30:0] burst [$];
+    quad_t stream [$];
+    int misses;
+
+    make_sparse_stream(SPARSE_DRAIN_BOUND, resident, burst, stream, misses);
+    run_sparse_stream(resident, burst, stream, misses, stream.size() + SPARSE_WAITING_BOUND);
+    $display("FIGURE sparse_longest_wait_cycles %0d", scoreboard.longest_latency);
+  endtask
+
+  // the same stream runs once for each phase of texel_ready low one cycle in four, so that the
+  // holds meet the free places of the output queue at every offset. it is long enough for the
+  // burst to grow old under the tag age hold
+  task automatic sparse_free_slots_ready_phases();
+    logic [30:0] resident [$];
+    logic [30:0] burst [$];
+    quad_t stream [$];
+    int misses;
+    int longest;
+
+    make_sparse_stream(SPARSE_READY_QUADS, resident, burst, stream, misses);
+    longest = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      run_sparse_stream(resident, burst, stream, misses, 4 * stream.size() / 3 + SPARSE_WAITING_BOUND, phase);
+      $display("texel_ready low one cycle in four, phase %0d: longest wait %0d cycles", phase,
+               scoreboard.longest_latency);
+      if (scoreboard.longest_latency > longest) begin
+        longest = scoreboard.longest_latency;
+      end
+    end
+    $display("FIGURE sparse_ready_longest_wait_cycles %0d", longest);
   endtask
 
   // DR-10: a miss burst, then a long run of hits
@@ -1574,6 +1640,9 @@ module tb_texture_cache;
 
     step("wait list behind hits with a free slot every 40 to 120 pops");
     sparse_free_slots();
+
+    step("the same with texel_ready low one cycle in four, at each phase");
+    sparse_free_slots_ready_phases();
   endtask
 
   // DR-6: sets whose reads keep the tag write buffers full, and one set under random traffic
@@ -1672,6 +1741,124 @@ module tb_texture_cache;
     wait_drained();
     $display("slow L1: %0d quads, at most %0d outstanding", scoreboard.accepted_total, scoreboard.most_outstanding);
     l1.set_latency(24, 24, 1'b0);
+
+    step("one fill kept past a round of quad tags behind resident hits");
+    tag_stall_round();
+  endtask
+
+  // one miss whose fill outlasts a round of quad tags, then resident hits offered every cycle.
+  // the hits pause once, 16 tags before the stop, until the block has drained, so that the port
+  // meets the stop at full rate and the last tag accepted is exactly three short of the eighth,
+  // rather than four when the stop finds the port already low behind a full block
+  task automatic tag_stall_round();
+    logic [30:0] slow;
+    logic [30:0] hits [$];
+    int unsigned slow_count;
+    int unsigned boundary;
+    int unsigned next_count;
+    int unsigned last_accept;
+    int unsigned stall_start;
+    int unsigned resume_cycle;
+    int unsigned requests;
+    int stall_cycles;
+    int cycles;
+    bit paused;
+    bit returned;
+
+    invalidate(INVALIDATE_BOUND, cycles);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    warm_up(1);
+
+    // the slow quad is alone on the port, so its tag is the current count
+    slow = fresh_block({4'd5, 6'd17});
+    l1.block_latency[slow] = TAG_STALL_FILL_LATENCY;
+    requests = l1.request_count;
+    slow_count = scoreboard.accepted;
+    boundary = (slow_count / TAG_EIGHTH) * TAG_EIGHTH + TAG_ROUND;
+    push_one(slow);
+    hits.delete();
+    for (int unsigned count = slow_count + 1; count + TAG_PAUSE_AHEAD < boundary; count++) begin
+      hits.push_back(pick(warm_pool));
+      if (hits.size() == 64 || count + TAG_PAUSE_AHEAD + 1 == boundary) begin
+        push_blocks(hits);
+        hits.delete();
+      end
+    end
+
+    // approach
+    paused = 1'b0;
+    returned = 1'b0;
+    last_accept = 0;
+    stall_start = 0;
+    while (!returned) begin
+      @(negedge gpu_clk);
+      next_count = scoreboard.accepted;
+      if (!paused && send_queue.size() == 0 && !quad_valid && scoreboard.outstanding <= 1) begin
+        paused = 1'b1;
+        if (!scoreboard.entries[12'(slow_count)].busy || next_count + TAG_PAUSE_AHEAD != boundary) begin
+          bench_fail($sformatf("the slow quad returned with tag %0d next, before the count came within %0d tags of tag %0d",
+                               12'(next_count), TAG_PAUSE_AHEAD, 12'(boundary)));
+        end
+        start_feeder(STYLE_HITS);
+        wait (quad_valid);
+        @(negedge gpu_clk);
+        next_count = scoreboard.accepted;
+      end
+      if (paused && !quad_valid) begin
+        bench_fail("no quad offered while the port approached the tag stall");
+      end
+      if (quad_valid && quad_ready) begin
+        last_accept = next_count;
+      end
+      if (quad_ready) begin
+        stall_start = 0;
+      end else if (stall_start == 0) begin
+        stall_start = scoreboard.cycle;
+      end
+      if (quad_ready && next_count + TAG_LOOKAHEAD > boundary) begin
+        bench_fail($sformatf("quad_ready high with tag %0d next while the quad of tag %0d (block %h) is inside",
+                             12'(next_count), 12'(slow_count), slow));
+      end
+      if (texel_valid && texel_ready && texel_quad_tag == 12'(slow_count)) begin
+        returned = 1'b1;
+      end
+    end
+    if (!paused || stall_start == 0) begin
+      bench_fail($sformatf("the slow quad returned with tag %0d next and quad_ready %b, before the stall ahead of tag %0d",
+                           12'(next_count), quad_ready, 12'(boundary)));
+    end
+    if (last_accept != boundary - TAG_LOOKAHEAD) begin
+      bench_fail($sformatf("last tag accepted before the stall was %0d, expected %0d (three short of tag %0d)",
+                           12'(last_accept), 12'(boundary - TAG_LOOKAHEAD), 12'(boundary)));
+    end
+
+    // resume
+    resume_cycle = 0;
+    for (int i = 0; i < TAG_RESUME_BOUND && resume_cycle == 0; i++) begin
+      @(negedge gpu_clk);
+      if (quad_ready) begin
+        resume_cycle = scoreboard.cycle;
+      end
+    end
+    if (resume_cycle == 0) begin
+      bench_fail($sformatf("quad_ready still low %0d cycles after the slow quad returned", TAG_RESUME_BOUND));
+    end
+    stall_cycles = int'(resume_cycle - stall_start);
+    $display("tag stall: tag %0d inside, last tag accepted %0d, port low for %0d cycles", 12'(slow_count),
+             12'(last_accept), stall_cycles);
+    $display("FIGURE tag_stall_cycles %0d", stall_cycles);
+    for (int i = 0; i < TAG_RESUME_WINDOW; i++) begin
+      if (!(quad_valid && quad_ready)) begin
+        bench_fail($sformatf("intake after the tag stall: no quad accepted %0d cycles after quad_ready rose", i));
+      end
+      @(negedge gpu_clk);
+    end
+    stop_feeder();
+    wait_drained();
+    if (l1.request_count - requests != 1) begin
+      bench_fail($sformatf("one miss among resident hits made %0d L1 requests", l1.request_count - requests));
+    end
+    l1.block_latency.delete();
   endtask
 
   // DR-5: each reset alone in mid-traffic, with an access in the first cycle after it
@@ -2551,6 +2738,9 @@ module tb_texture_cache;
     end
     if (test == "resets") begin
       cycle_limit = 120000;
+    end
+    if (test == "starvation") begin
+      cycle_limit = 60000;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
