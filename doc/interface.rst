@@ -161,12 +161,15 @@ Quad tags
 reset has tag 0. Texels return in an order that the block chooses, and the
 filter matches them to its quads by tag. Two quads inside the block never share a
 tag. The block counts the quads inside for each eighth of the tag space (512
-tags), and ``quad_ready`` falls three tags before an eighth whose tags from the
-previous round are still inside, until those quads have returned. A quad that
-waits long also makes the block hold its lookup one cycle in four once its tag is
-two eighths behind the next tag (the tag age hold of the specification's Cache
-protocol section), so the port stops for this reason only behind an L1 fill that
-takes thousands of cycles.
+tags). While quads with tags of the next eighth from the previous round are still
+inside, at most the tags up to three short of that eighth are given: with the
+port open, the last quad accepted has the tag three short of it (``quad_ready``
+is registered, so it falls one edge after the next tag comes within three). The
+port opens again at the edge after the last of those quads leaves the texel port.
+A quad that waits long also makes the block hold its lookup, with at most three
+pops between two holds, once its tag is two eighths behind the next tag (the tag
+age hold of the specification's Cache protocol section), so the port stops for
+this reason only behind an L1 fill that takes thousands of cycles.
 
 Normal operation
 ----------------

@@ -229,9 +229,10 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   quad take the tag of one still inside. Two rules prevent it. The tag space is
   read in eighths of 512 tags. First, intake counts the quads inside for each
   eighth, adding at acceptance and subtracting at the texel port, and
-  ``quad_ready`` falls when the next tag is three or fewer tags short of an eighth
-  whose count is not zero (the tags of that eighth from the previous round), so
-  no tag is ever given twice. Second, the tag age hold keeps that stall away: a
+  ``quad_ready`` (a register) is cleared at the edge after the next tag comes
+  within three tags of an eighth whose count is not zero (the tags of that eighth
+  from the previous round), so the last tag given is at most three short of that
+  eighth and no tag is ever given twice. Second, the tag age hold keeps that stall away: a
   waiting or retried quad is old when (eighth of the next tag - eighth of its
   tag) mod 8 is 2 or more, which first happens 513 to 1,024 accepted quads after
   it was accepted and stops again 3,585 to 4,096 quads after. While any quad is
