@@ -241,10 +241,12 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   queue that follows three cycles without a hold, and at most three pops come
   between two holds. A quad that replays from a buffer is then served within about
   4 x 68 = 272 cycles, and one that reads the line store within 32 cycles per line
-  store quad ahead of it, so a ready quad returns within about 1,024 + 68 x 36 =
-  3,472 accepted quads and never meets the stall. Only a fill that the L1 keeps
-  for thousands of cycles under full traffic reaches it. In the five orders at the
-  bound the longest wait measured is 170 cycles (recent order), so neither rule acts there. An L1 that
+  store quad ahead of it. A quad that is ready by the time it becomes old
+  therefore returns before 1,024 + 68 x 36 = 3,472 more quads have been accepted
+  after it, and never meets the stall. Only a fill that the L1 keeps for
+  thousands of cycles under full traffic reaches it. In the orders at the bound
+  the longest wait measured is 170 cycles (recent order), so neither rule acts
+  there. An L1 that
   keeps a fill for more than about 500 cycles under full traffic costs a hold
   every fourth cycle until the fill returns.
 - Tag reads and writes share the single port of each tag macro. A lookup reads
