@@ -53,6 +53,7 @@ module tb_scoreboard (
   int unsigned returned_total = 0;
   int unsigned last_progress_cycle = 0;
   int unsigned longest_latency = 0;
+  int unsigned longest_wait_quads = 0;
   int outstanding = 0;
   int most_outstanding = 0;
   bit in_reset = 1'b1;
@@ -98,6 +99,7 @@ module tb_scoreboard (
     logic [511:0] newest;
     bit matched;
     record_t record;
+    int unsigned wait_quads;
 
     entry = entries[tag];
     if (!entry.busy) begin
@@ -124,6 +126,12 @@ module tb_scoreboard (
     last_progress_cycle = cycle;
     if (cycle - entry.accept_cycle > longest_latency) begin
       longest_latency = cycle - entry.accept_cycle;
+    end
+
+    // a quad taken at the return edge counts as accepted before the return
+    wait_quads = accepted - entry.count - 1 + ((quad_valid && quad_ready) ? 1 : 0);
+    if (wait_quads > longest_wait_quads) begin
+      longest_wait_quads = wait_quads;
     end
     if (recording) begin
       record.count = entry.count;

@@ -71,6 +71,11 @@ module tb_texture_cache;
   localparam int TAG_RESUME_BOUND = 2;
   localparam int TAG_RESUME_WINDOW = 256;
 
+  // A quad that is ready by the time it becomes old must return before this many more quads are
+  // accepted. Its eighth is then empty at least 110 tags before the port would stop three short
+  // of it, so the same bound also shows that the tag stall never acts.
+  localparam int TAG_WAIT_QUADS = 2 * TAG_EIGHTH + 68 * 36;
+
   // quads that the block can hold while the filter stalls: intake, both sorting arrays,
   // lookup and replay stages, output queue, wait list and retry buffer
   localparam int INSIDE_LIMIT = 2 + 2 * BATCH_QUADS + 7 + OUTPUT_PLACES + WAIT_ENTRIES + 4;
@@ -1416,6 +1421,8 @@ module tb_texture_cache;
     end
   endtask
 
+  int unsigned sparse_longest_wait_quads = 0;
+
   // an invalidate first, so that a stream can be sent again with the same misses
   task automatic run_sparse_stream(input logic [30:0] resident [$], input logic [30:0] burst [$],
                                    input quad_t stream [$], input int misses, input int drain_limit,
@@ -1440,6 +1447,7 @@ module tb_texture_cache;
     end
 
     scoreboard.longest_latency = 0;
+    scoreboard.longest_wait_quads = 0;
     scoreboard.most_outstanding = 0;
     requests = l1.request_count;
     push_batch(stream);
@@ -1455,6 +1463,13 @@ module tb_texture_cache;
     if (scoreboard.longest_latency > SPARSE_WAITING_BOUND) begin
       bench_fail($sformatf("a quad waited %0d cycles behind hits with sparse free slots, more than %0d",
                            scoreboard.longest_latency, SPARSE_WAITING_BOUND));
+    end
+    if (scoreboard.longest_wait_quads >= TAG_WAIT_QUADS) begin
+      bench_fail($sformatf("a quad returned with %0d quads accepted after it behind sparse free slots, not below %0d",
+                           scoreboard.longest_wait_quads, TAG_WAIT_QUADS));
+    end
+    if (scoreboard.longest_wait_quads > sparse_longest_wait_quads) begin
+      sparse_longest_wait_quads = scoreboard.longest_wait_quads;
     end
   endtask
 
@@ -1643,6 +1658,7 @@ module tb_texture_cache;
 
     step("the same with texel_ready low one cycle in four, at each phase");
     sparse_free_slots_ready_phases();
+    $display("FIGURE sparse_longest_wait_quads %0d", sparse_longest_wait_quads);
   endtask
 
   // DR-6: sets whose reads keep the tag write buffers full, and one set under random traffic
