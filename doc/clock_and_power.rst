@@ -70,11 +70,12 @@ Results
 ~~~~~~~
 
 The figures come from the sign-off run on the routed block, with parasitics
-extracted by the sign-off's own rules (the release run of commit 10bcbe1 in the
-run records, Release run at the bound). The SRAM arrivals and hold slacks rest on the macros' typical view, so
+extracted by the sign-off's own rules (the sign-off run of commit e768a31 in the
+run records, Sign-off run with the tag rules), and the tree sizes from the layout
+run of commit 2c95cbc. The SRAM arrivals and hold slacks rest on the macros' typical view, so
 they are estimates.
 
-.. list-table:: ``gpu_clk`` at the port registers (4,856)
+.. list-table:: ``gpu_clk`` at the port registers (4,940)
    :header-rows: 1
 
    * - Figure
@@ -82,13 +83,13 @@ they are estimates.
      - TT
      - FF
    * - Mean arrival
-     - 296 ps
+     - 294 ps
      - 223 ps
-     - 182 ps
+     - 181 ps
    * - Port skew, largest distance from the mean
-     - 9.3 ps
-     - 6.5 ps
-     - 5.2 ps
+     - 34.4 ps
+     - 28.2 ps
+     - 24.7 ps
 
 .. list-table:: Sign-off figures of both trees
    :header-rows: 1
@@ -96,15 +97,15 @@ they are estimates.
    * - Figure
      - Value
    * - Register skew, ``gpu_clk``
-     - 56.4 ps
+     - 62.8 ps
    * - Largest clock slew at a register, TT
-     - 45.2 ps (limit 60 ps)
+     - 46.4 ps (limit 60 ps)
    * - Worst setup slack, ``func`` at SS
-     - +60.2 ps
+     - +39.0 ps
    * - Worst hold slack, FF
-     - +4.3 ps
+     - +6.3 ps
    * - ``fabric_clk`` port skew at SS
-     - 0.8 ps
+     - 0.7 ps
 
 .. list-table:: Tree size
    :header-rows: 1
@@ -115,15 +116,15 @@ they are estimates.
      - Levels
      - Skew at the tree stage
    * - ``gpu_clk``
-     - 24,796
-     - 1,111 and 10 for the SRAMs
+     - 24,878
+     - 1,117 and 10 for the SRAMs
      - 7
-     - 13.2 ps
+     - 18.1 ps
    * - ``fabric_clk``
      - 130
-     - 6
+     - 15
      - 2
-     - 0.9 ps
+     - 0.7 ps
 
 Latencies include the 5% derate (late at SS, early at FF). Timing repair after the
 tree aims at 10 ps of setup margin and 10 ps of hold margin at both corners. The

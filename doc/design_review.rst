@@ -213,6 +213,16 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   which quads returned. The miss is listed in ``signoff/pending``. A sixth
   survivor, the written-first priority of one entry, made a quad of the recent
   order wait until its tag came round, and ``test=orders`` now catches it.
+- The sign-off run of commit e768a31 drew the same five survivors over all
+  modules. In control logic it found one more, the tag age hold's flag stuck at
+  0, which the sparse-slot step now catches through the hold's bound in accepted
+  quads. The repeats of that step with ``texel_ready`` low one cycle in four send
+  only 3,136 quads each, so that bound cannot fail there.
+- The plan gives the priority in cycle 0 as a drain hold, then a retry, then a
+  pop, and the pipeline model follows it, but in the RTL a woken retry goes ahead
+  of a drain hold and takes the held cycle. The model also repeats the hold for
+  full line buffers in every cycle, where the RTL makes it at most one cycle in
+  four. Neither was changed.
 - The case of R-11 reaches its target (four to eight quads replay from the line
   store while others are ready in buffers), but a copy of the RTL without the
   32-cycle line store wait also passes it, because the older rule that a line

@@ -317,10 +317,13 @@ tag column give.
 Measured
 ~~~~~~~~
 
-The sign-off's static drop check ran on the routed block of the release run of
-commit 10bcbe1, in the rerun of commit 18a8f4f, at the typical corner (103.0 mW at
-0.7 V), fed at the points that ``scripts/power_sources.py`` writes from the routed
-DEF, 630 for each rail. The limit is 3% (21 mV).
+The sign-off's static drop check ran on the routed block in the sign-off run of
+commit e768a31, at the typical corner (102.6 mW at 0.7 V), fed at the points that
+``scripts/power_sources.py`` writes from the routed DEF, 630 for each rail. The
+limit is 3% (21 mV). The worst and average drops below are from that run. The
+rows for the worst standard cell and the macro pins are from the earlier block of
+commit 10bcbe1 (rerun of commit 18a8f4f), whose worst and average drops were the
+same to within 0.01 mV.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +333,7 @@ DEF, 630 for each rail. The limit is 3% (21 mV).
      - VSS
    * - Worst drop, at tag macro 3
      - 6.99 mV (1.00%)
-     - 6.93 mV (0.99%)
+     - 6.92 mV (0.99%)
    * - Average drop reported by the analysis
      - 1.34 mV
      - 1.34 mV

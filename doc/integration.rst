@@ -63,7 +63,7 @@ every group they cross. The block's grid estimate assumes that the M8 straps of 
 net cross at least every 20 um, and the block is signed off for static IR drop with
 its feed points where M8 would cross. The block's own limit is 3% of the supply,
 measured from those points, so the drop of the top's grid down to M8 adds to it
-and must fit what remains of the chip's budget. The release run of commit 10bcbe1
+and must fit what remains of the chip's budget. The sign-off run of commit e768a31
 measured 1.00% on VDD and 0.99% on VSS inside the block. The SRAM power used at sign-off is
 1.6 mW for each 256x128 macro, 0.9 mW for each 128x64 register file and 0.3 mW for
 each 64x28 macro, which are estimates.
@@ -75,8 +75,8 @@ Clocks and resets
 The block builds its own clock trees from the pins, so the top should balance its
 ``gpu_clk`` arrival at the pin against the insertion delay in the block's Liberty
 view. Port budgets count from the mean clock arrival at the port registers, which
-the release run of commit 10bcbe1 measured at 296 ps (SS), 223 ps (TT) and
-182 ps (FF) for ``gpu_clk`` and 76, 56 and 45 ps for ``fabric_clk``.
+the sign-off run of commit e768a31 measured at 294 ps (SS), 223 ps (TT) and
+181 ps (FF) for ``gpu_clk`` and 68, 51 and 42 ps for ``fabric_clk``.
 
 ``gpu_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously. Each is released
 inside the block through a two-stage synchronizer. The L1 must drop the block's

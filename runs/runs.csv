@@ -19,3 +19,4 @@ release_10bcbe1,10bcbe1,signoff,32,124696,60.2,0,4.3,5,0,19201.1,release run fro
 signoff_8941bcd,8941bcd,signoff,32,124696,60.2,0,4.3,5,0,19201.1,sign-off run with the recent order; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); rtl passed; same routed DEF as the release run
 synth_2c95cbc,2c95cbc,synthesis,32,109681,-145,,,,,22546.9,tag stall and tag age hold; slack by the synthesis layout estimate; area with the macros
 route_2c95cbc,2c95cbc,final,32,126371,41.9,0,6.5,17,0,19420.3,router's timer; ECO with stale sign-off parasitics first (-562.9 ps before and 5537 cells changed) then with its own extraction (nothing repaired); outline kept at 653 rows
+signoff_e768a31,e768a31,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run with the tag rules; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 95% (tag age hold flag survives); rtl passed

@@ -9,8 +9,8 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit 8941bcd (`make signoff`, recorded as
-[Sign-off run with the recent order](runs/signoff_recent.rst) in the run records)
+**Not signed off.** The sign-off run of commit e768a31 (`make signoff`, recorded as
+[Sign-off run with the tag rules](runs/signoff_tags.rst) in the run records)
 ended in SIGNOFF OPEN: every check of the sign-off command passed, the RTL check
 included, but the mutant check, which caught 25 of 30 mutants (83.3%, against
 85%). It is listed in `signoff/pending`. The project's own checks passed on the
@@ -18,29 +18,29 @@ same database. The throughput goals are met on every order at the bound.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 8941bcd. Its routed DEF is byte for byte
-the one of the release run of commit 10bcbe1 ([Release run at the
-bound](runs/release_bound.rst)), so the layout figures are those of both runs.
+Figures from the sign-off run of commit e768a31, on the block routed from the RTL
+of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
+freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| `gpu_clk` setup, `func` at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | +60.2 ps | met |
-| `fabric_clk` (asynchronous) and scan shift | 400 MHz, 100 MHz | shift setup +274.0 ps at SS | met |
-| Hold at FF, both modes | 8 ps uncertainty | +4.3 ps | met |
-| Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 9.3 ps of 50 ps | met |
-| Clock slew at TT | 60 ps | 45.2 ps | met |
+| `gpu_clk` setup, `func` at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | +39.0 ps | met |
+| `fabric_clk` (asynchronous) and scan shift | 400 MHz, 100 MHz | shift setup +281.9 ps at SS | met |
+| Hold at FF, both modes | 8 ps uncertainty | +6.3 ps | met |
+| Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 34.4 ps of 50 ps | met |
+| Clock slew at TT | 60 ps | 46.4 ps | met |
 | Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps and recent orders 1,000; tile-shuffled order, over the bound, 999) | met |
 | Hit latency after the sort-buffer read | at most 7 cycles | 6 cycles | met |
-| SLVT share of cells | at most 28% | 5.03% | met (own check) |
-| Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% | met (own check) |
-| Placed cells | about 48,000 estimated; 108,313 at RTL freeze | 124,696 placed, 107,922 logic cells by the sign-off | frozen count is the corrected planned size |
+| SLVT share of cells | at most 28% | 3.32% | met (own check) |
+| Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% at the freeze, 52.43% with the tag rules | met (own check) |
+| Placed cells | about 48,000 estimated; 109,681 synthesized with the tag rules | 126,371 placed, 109,059 logic cells by the sign-off | frozen count is the corrected planned size |
 | Static IR drop per rail | at most 3% | 1.00% VDD, 0.99% VSS | met |
 | Keep-out, pin edges, macro orientation, routing layers M1 to M7 | as specified | as specified | met (own check, sign-off routing) |
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
 | Coverage, lines and branches | at least 90% | 99.8%, 98.7% | met |
-| Mutants caught, all and control logic | 85%, 70% | 83.3%, 100% | **open** |
-| Power on the workload at TT | none | 103.0 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
+| Mutants caught, all and control logic | 85%, 70% | 83.3%, 95% | **open** |
+| Power on the workload at TT | none | 102.6 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
 
@@ -59,21 +59,28 @@ Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
 modules, against 26. The survivors change only which line buffer a new block takes
 back or which ready quad replays first from the line store, each for one wait-list
 entry that only a deep wait list reaches, which the specification leaves free, or
-a reset that no output shows (the design review's Known weaknesses).
+a reset that no output shows (the design review's Known weaknesses). In control
+logic the check caught 19 of 20. The one survivor there turns off the tag age
+hold, which the bench could not see because the tag stall still kept every tag
+unique; the bench now checks the hold's bound in accepted quads.
 
 The RTL check and the mutant proofs need much memory: the RTL check's reader held
 up to 25 GB, and the mutant check converts the design twice side by side, at up
 to 28 GB each, before its proofs. On a 48 GB machine shared with other checks
 they were killed or ran out of time in earlier runs. The machine of the sign-off
-run had 32 GB of swap added, of which the run used up to 13 GB, and the configuration gives the tools six times their time-outs
-(`patience`). Where the proofs do not finish, two mutants that change no output
+run had 32 GB of swap added, of which up to 13 GB were seen in use, and the
+configuration gives the tools six times their time-outs (`patience`). Where the proofs do not finish, two mutants that change no output
 stay in the draw and the check reports 24 of 30.
 
 The RTL is frozen (the RTL freeze section of the specification) with
 `SORT_ENTRIES` = 32, 20 line buffers and 64 wait entries, and the die of
 47,777.3 um2 is fixed in the floorplan script. The freeze moved once, because the
-first frozen sizes missed the throughput goals. Every later RTL change needs a
-reason from a report, a review or a failing test.
+first frozen sizes missed the throughput goals. After it, a bench run of hits with
+sparse misses behind a burst found a quad still inside when its 12-bit tag was
+given to a new quad, so the RTL gained a per-eighth count of quads inside that
+stops the quad port short of a tag still in use, and a hold that drains old quads
+first (the Cache protocol section of the specification). The outline was kept.
+Every later RTL change needs a reason from a report, a review or a failing test.
 
 The SRAM timing views are typical only and the SRAM power is the specification's
 estimate, so the figures that involve the macros are estimates. The trunk layer
