@@ -33,13 +33,13 @@ freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 | Hit latency after the sort-buffer read | at most 7 cycles | 6 cycles | met |
 | SLVT share of cells | at most 28% | 3.32% | met (own check) |
 | Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% at the freeze, 52.43% with the tag rules | met (own check) |
-| Placed cells | about 48,000 estimated; 109,681 synthesized with the tag rules | 126,371 placed, 109,059 logic cells by the sign-off | frozen count is the corrected planned size |
+| Placed cells | about 48,000 estimated; 109,681 synthesized with the tag rules | 126,371 placed, 109,059 logic cells by the sign-off | the count with the tag rules is the corrected planned size |
 | Static IR drop per rail | at most 3% | 1.00% VDD, 0.99% VSS | met |
 | Keep-out, pin edges, macro orientation, routing layers M1 to M7 | as specified | as specified | met (own check, sign-off routing) |
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
 | Coverage, lines and branches | at least 90% | 99.8%, 98.7% | met |
-| Mutants caught, all and control logic | 85%, 70% | 83.3%, 95% | **open** |
+| Mutants caught, all and control logic | 85%, 70% | 83.3%, 95% (20 of 20 in control logic with the bench of commit 029f209, in CI) | **open** |
 | Power on the workload at TT | none | 102.6 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
@@ -89,14 +89,16 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 8941bcd, the last commit that changed what it runs, in 20 minutes, with
-the mutant check at 25 of 30 as in the sign-off run. The function checks now run
-beside the placement chain, which ends in the early sign-off run, one 13-minute
-timing session. Before that change CI took 40 minutes (commit b497393). The
-machine had swap then, so the mutant proofs finished. On a 48 GB machine without
-swap one of the two conversions was killed for memory in earlier runs, and the
-check then reports 24 of 30; how long the other then takes was not measured with
-the present time-outs.
+commit 029f209, the last commit that changed what it runs, in 25 minutes 30
+seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
+control logic. It took 20 minutes on commit 8941bcd. The bench now runs about
+8 seconds of simulation instead of 6 (the fabric reset sweeps, the sparse-slot
+steps and the tag stall), and the mutant check repeats the bench for every
+mutant. The function checks run beside the placement chain, which ends in the
+early sign-off run, one timing session. The machine had swap, so the mutant
+proofs finished. On a 48 GB machine without swap one of the two conversions was
+killed for memory in earlier runs, and the check then reports 24 of 30; how long
+the other then takes was not measured with the present time-outs.
 
 ## Building and testing
 
