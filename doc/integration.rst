@@ -78,6 +78,12 @@ view. Port budgets count from the mean clock arrival at the port registers, whic
 the sign-off run of commit e768a31 measured at 294 ps (SS), 223 ps (TT) and
 181 ps (FF) for ``gpu_clk`` and 68, 51 and 42 ps for ``fabric_clk``.
 
+Hold inside the block had 6.3 ps of slack at FF after the 8 ps uncertainty in the
+same run. A top that times the block flat, with its own clock tree in front of
+the pins, can read hold inside the block a few picoseconds worse than the block
+alone, so the top should check hold into the block's registers at FF in a flat
+run, and not only against the Liberty view, whose arcs hide the internal paths.
+
 ``gpu_rst_n`` and ``fabric_rst_n`` may be asserted asynchronously. Each is released
 inside the block through a two-stage synchronizer. The L1 must drop the block's
 outstanding requests when ``gpu_rst_n`` is asserted.
