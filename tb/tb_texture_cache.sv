@@ -23,6 +23,7 @@ module tb_texture_cache;
   localparam int LINE_BUFFERS = 20;
   localparam int WAIT_ENTRIES = 64;
   localparam int HOLD_AGE = 128;
+  localparam int STORE_WAIT = 32;
   localparam int OUTPUT_PLACES = 8;
   localparam int L1_LATENCY = 24;
 
@@ -96,8 +97,8 @@ module tb_texture_cache;
   real period_ns = 1.0;
   logic gpu_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic gpu_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic gpu_rst_n;
+  logic fabric_rst_n;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -381,7 +382,8 @@ module tb_texture_cache;
     STYLE_ONE_SET,
     STYLE_CLUSTERED,
     STYLE_GAPS,
-    STYLE_SHARED
+    STYLE_SHARED,
+    STYLE_COUNTED
   } style_t;
 
   int batch_number = 0;
@@ -616,6 +618,16 @@ module tb_texture_cache;
       STYLE_RANDOM: begin
         make_random_batch(batch);
       end
+      STYLE_COUNTED: begin
+        for (int i = 0; i < BATCH_QUADS - 8; i++) begin
+          batch.push_back(make_quad(pick(warm_pool)));
+        end
+        for (int i = 0; i < 8; i++) begin
+          batch.push_back(make_quad(fresh_block({4'($urandom), 6'(32 + $urandom_range(31))})));
+        end
+        batch.shuffle();
+        batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+      end
       STYLE_HITS: begin
         for (int i = 0; i < 64; i++) begin
           batch.push_back(make_quad(pick(warm_pool)));
@@ -798,7 +810,11 @@ module tb_texture_cache;
     fabric_rst_n = 1'b1;
   endtask
 
+  // The resets fall from unknown just after time 0, so that the synchronizers see an asynchronous
+  // assertion. From an initial 0 they would only reset at the first edge, which leaves the first
+  // macro enables unknown in a four-state simulator.
   task automatic initial_reset();
+    #(period_ns / 10.0);
     gpu_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     wait_cycles(10);
@@ -1507,6 +1523,112 @@ module tb_texture_cache;
     $display("FIGURE sparse_ready_longest_wait_cycles %0d", longest);
   endtask
 
+  // L1 requests by block, while the scoreboard records
+  int request_edge [logic [30:0]];
+
+  always @(posedge gpu_clk) begin
+    if (scoreboard.recording && gpu_rst_n && l1_req_valid && l1_req_ready) begin
+      request_edge[l1_req_address] = int'($realtime / period_ns + 0.5);
+    end
+  end
+
+  // Quads left in written lines whose buffers have all gone to new blocks read the line store.
+  // Old blocks of several quads decode behind resident hits, then twenty single-quad misses pop
+  // together. Their free slots write every old line and replay some of the old quads, and their
+  // blocks then take every line buffer, the old ones last. Hits leave no free slot until the hold
+  // age runs out, and the first hold finds the new quads ready in buffers and the old ones ready
+  // in the line store for more than STORE_WAIT cycles, so it must replay an old quad.
+  task automatic store_quads_at_first_hold(input int old_count, input int old_quads);
+    logic [30:0] old_blocks [$];
+    logic [30:0] new_blocks [$];
+    bit old_block [logic [30:0]];
+    quad_t batch [$];
+    int cycles;
+    int unsigned responses;
+    int last_request;
+    int last_response;
+    int first_return;
+    int bound;
+
+    invalidate(INVALIDATE_BOUND, cycles);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    filter.set_random(100);
+    warm_up(1);
+    for (int i = 0; i < old_count; i++) begin
+      old_blocks.push_back(next_set_block(4'($urandom)));
+      old_block[old_blocks[i]] = 1'b1;
+    end
+
+    // the new blocks answer two cycles apart, after the last of them has popped, so that each
+    // enters the decoder as it arrives
+    for (int i = 0; i < LINE_BUFFERS; i++) begin
+      new_blocks.push_back(next_set_block(4'($urandom)));
+      l1.block_latency[new_blocks[i]] = 40 + 2 * i;
+    end
+
+    foreach (old_blocks[i]) begin
+      repeat (old_quads) batch.push_back(make_quad(old_blocks[i]));
+      if (batch.size() + old_quads > BATCH_QUADS || i == old_blocks.size() - 1) begin
+        batch.shuffle();
+        batch[batch.size() - 1].end_of_batch = 1'b1;
+        push_batch(batch);
+        batch.delete();
+      end
+    end
+    for (int i = 0; i < 2 * BATCH_QUADS; i++) begin
+      batch.push_back(make_quad(pick(warm_pool), i % BATCH_QUADS == BATCH_QUADS - 1));
+    end
+    foreach (new_blocks[i]) begin
+      batch.push_back(make_quad(new_blocks[i], i == new_blocks.size() - 1));
+    end
+
+    scoreboard.clear_records();
+    scoreboard.recording = 1'b1;
+    request_edge.delete();
+    responses = l1.response_count;
+    push_batch(batch);
+    start_feeder(STYLE_HITS);
+    wait (l1.response_count >= responses + old_count + LINE_BUFFERS);
+    last_response = int'(scoreboard.cycle);
+    wait_cycles(2 * HOLD_AGE);
+    stop_feeder();
+    wait_drained();
+    scoreboard.recording = 1'b0;
+    l1.block_latency.delete();
+
+    last_request = 0;
+    foreach (new_blocks[i]) begin
+      if (request_edge[new_blocks[i]] > last_request) begin
+        last_request = request_edge[new_blocks[i]];
+      end
+    end
+    first_return = 0;
+    foreach (scoreboard.return_records[i]) begin
+      if (first_return == 0 && old_block.exists(scoreboard.return_records[i].address)
+          && int'(scoreboard.return_records[i].return_cycle) > last_response) begin
+        first_return = int'(scoreboard.return_records[i].return_cycle);
+      end
+    end
+    if (first_return == 0) begin
+      bench_fail($sformatf("no quad of %0d old blocks was left to read the line store", old_count));
+    end
+
+    // The age runs from the slot of the last miss, which comes before its L1 request. Three hold
+    // periods cover the start of the age count, the hold and its slot, and the replay then takes
+    // the hit latency.
+    bound = last_request + HOLD_AGE;
+    if (last_response + FILL_CYCLES + STORE_WAIT > bound) begin
+      bound = last_response + FILL_CYCLES + STORE_WAIT;
+    end
+    bound = bound + 3 * 4 + HIT_LATENCY_LIMIT;
+    $display("%0d old blocks of %0d quads: the first quad left to read the line store returned %0d cycles after the last miss's request",
+             old_count, old_quads, first_return - last_request);
+    if (first_return > bound) begin
+      bench_fail($sformatf("the first quad left in %0d old lines returned %0d cycles after the last miss's L1 request, more than %0d, while quads ready in buffers took the hold slots",
+                           old_count, first_return - last_request, bound - last_request));
+    end
+  endtask
+
   // DR-10: a miss burst, then a long run of hits
 
   task automatic test_starvation();
@@ -1652,6 +1774,10 @@ module tb_texture_cache;
                              last_return - release_cycle, FILL_CYCLES + DRAIN_BOUND + HIT_LATENCY_LIMIT));
       end
     end
+
+    step("quads left in lines whose buffers went to new blocks, at the first hold");
+    store_quads_at_first_hold(10, 4);
+    store_quads_at_first_hold(16, 2);
 
     step("wait list behind hits with a free slot every 40 to 120 pops");
     sparse_free_slots();
@@ -2077,6 +2203,321 @@ module tb_texture_cache;
     end
   endtask
 
+  // counter clears across a fabric reset
+
+  // The bench's view of the counted events. A resident hit is counted in its lookup, before it
+  // reaches the texel port. A new block is counted after its L1 response and before its one quad
+  // returns.
+  bit resident_block [logic [30:0]];
+  logic [30:0] line_block [256];
+  bit tally_on = 1'b0;
+  int tally_first;
+  int tally_last;
+  int tally_records;
+  int tally_hits;
+  int unsigned tally_responses;
+  int hits_returned_by [int];
+  int response_edge [logic [30:0]];
+  int return_edge [logic [30:0]];
+
+  always @(posedge gpu_clk) begin
+    int edge_number;
+    edge_number = int'($realtime / period_ns + 0.5);
+    if (gpu_rst_n && l1_req_valid && l1_req_ready) begin
+      line_block[l1_req_tag] = l1_req_address;
+    end
+    if (tally_on && gpu_rst_n && l1_rsp_valid && l1_rsp_ready) begin
+      response_edge[line_block[l1_rsp_tag]] = edge_number;
+    end
+  end
+
+  always @(negedge gpu_clk) begin
+    if (tally_on) begin
+      for (; tally_records < scoreboard.return_records.size(); tally_records++) begin
+        if (resident_block.exists(scoreboard.return_records[tally_records].address)) begin
+          tally_hits++;
+        end else begin
+          return_edge[scoreboard.return_records[tally_records].address] = int'(scoreboard.return_records[tally_records].return_cycle);
+        end
+      end
+      hits_returned_by[int'(scoreboard.cycle)] = tally_hits;
+      tally_last = int'(scoreboard.cycle);
+    end
+  end
+
+  task automatic start_tally();
+    tally_on = 1'b0;
+    scoreboard.clear_records();
+    scoreboard.recording = 1'b1;
+    hits_returned_by.delete();
+    response_edge.delete();
+    return_edge.delete();
+    tally_records = 0;
+    tally_hits = 0;
+    tally_responses = l1.response_count;
+    @(negedge gpu_clk);
+    tally_first = int'(scoreboard.cycle);
+    tally_on = 1'b1;
+    @(negedge gpu_clk);
+  endtask
+
+  task automatic stop_tally();
+    tally_on = 1'b0;
+    scoreboard.recording = 1'b0;
+    scoreboard.clear_records();
+  endtask
+
+  function automatic int hits_by(input int cycle);
+    if (cycle > tally_last) begin
+      bench_fail($sformatf("hits asked for at cycle %0d, counted only up to %0d", cycle, tally_last));
+    end
+    return (cycle < tally_first) ? 0 : hits_returned_by[cycle];
+  endfunction
+
+  // fewest and most events that the counter can have counted at the edges after one edge, up to
+  // and including another
+  function automatic void counted_between(input bit decodes, input int after, input int upto,
+                                          output int fewest, output int most);
+    int returned;
+    if (!decodes) begin
+      fewest = hits_by(upto) - hits_by(after + HIT_LATENCY_LIMIT);
+      most = hits_by(upto + HIT_LATENCY_LIMIT) - hits_by(after);
+    end else begin
+      fewest = 0;
+      most = 0;
+      foreach (response_edge[block]) begin
+        returned = return_edge.exists(block) ? return_edge[block] : tally_last + 1;
+        if (response_edge[block] >= after && returned <= upto) begin
+          fewest++;
+        end
+        if (response_edge[block] < upto && returned > after) begin
+          most++;
+        end
+      end
+    end
+    if (fewest < 0) begin
+      fewest = 0;
+    end
+  endfunction
+
+  function automatic int counted_total(input bit decodes);
+    return decodes ? int'(l1.response_count - tally_responses) : tally_hits;
+  endfunction
+
+  function automatic string counter_name(input bit decodes);
+    return decodes ? "DECODE_COUNT" : "HIT_COUNT";
+  endfunction
+
+  function automatic logic [11:0] counter_address(input bit decodes);
+    return decodes ? DECODE_COUNT : HIT_COUNT;
+  endfunction
+
+  // A clear that a fabric reset caught in flight can be followed by up to two more, each a round
+  // of the handshake after the domain has left reset: the request edge, two gpu stages and the
+  // clear, and two fabric stages for the acknowledgement.
+  function automatic int clear_settle_cycles();
+    return int'($ceil(8.0 * FABRIC_PERIOD_NS / period_ns)) + 6;
+  endfunction
+
+  // the request leaves at the first fabric edge after the data phase, clears the counter after
+  // two gpu stages and returns through two fabric stages
+  function automatic int clear_end_cycles();
+    return int'($ceil(4.0 * FABRIC_PERIOD_NS / period_ns)) + 3;
+  endfunction
+
+  task automatic read_both_counters(output logic [1:0][31:0] counts);
+    read_counters(counts[0], counts[1]);
+  endtask
+
+  function automatic void expect_kept(input bit decodes, input logic [31:0] value, input logic [31:0] earlier,
+                                      input string what);
+    if (value != earlier + 32'(counted_total(decodes))) begin
+      bench_fail($sformatf("%s reads %0d %s, expected %0d before and %0d counted since",
+                           counter_name(decodes), value, what, earlier, counted_total(decodes)));
+    end
+  endfunction
+
+  // resident hits in sets 0 to 31 and single-quad new blocks in sets 32 to 63, so that no new
+  // block takes the line of a resident one
+  task automatic prepare_counted_traffic();
+    int cycles;
+    stop_feeder();
+    wait_drained(8000);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    l1.set_ready_random(100);
+    filter.set_random(100);
+    ahb.write(CONTROL, 32'h3);
+    invalidate(INVALIDATE_BOUND, cycles);
+    warm_pool.delete();
+    resident_block.delete();
+    for (int way = 0; way < 2; way++) begin
+      for (int set = 0; set < 32; set++) begin
+        warm_pool.push_back(fresh_block({4'(1 + way), 6'(set)}));
+        resident_block[warm_pool[warm_pool.size() - 1]] = 1'b1;
+      end
+    end
+    push_blocks(warm_pool);
+    wait_drained();
+  endtask
+
+  // a clear with the block quiet
+  task automatic quiet_clear(input bit decodes, input logic [1:0][31:0] earlier, output logic [1:0][31:0] after,
+                             input string what);
+    ahb.write(counter_address(decodes), $urandom);
+    read_both_counters(after);
+    if (after[decodes] != 32'h0 || after[!decodes] != earlier[!decodes]) begin
+      bench_fail($sformatf("%s written with the block quiet %s: it reads %0d, and %s reads %0d after %0d",
+                           counter_name(decodes), what, after[decodes], counter_name(!decodes),
+                           after[!decodes], earlier[!decodes]));
+    end
+  endtask
+
+  // A fabric reset long after the last clear must clear nothing. Both counters are cleared before
+  // each reset, so that their request toggles are odd in one round and even in the next.
+  task automatic fabric_reset_after_settled_clears();
+    logic [1:0][31:0] earlier;
+    logic [1:0][31:0] after;
+    logic [31:0] reads [$];
+    int release_edge;
+    int fewest;
+    int most;
+    int published;
+    bit polled;
+
+    prepare_counted_traffic();
+    read_both_counters(earlier);
+    for (int length = 1; length <= 4; length += 3) begin
+      for (int round = 0; round < 2; round++) begin
+        quiet_clear(1'b0, earlier, after, "before a fabric reset");
+        earlier = after;
+        quiet_clear(1'b1, earlier, after, "before a fabric reset");
+        earlier = after;
+        start_tally();
+        start_feeder(STYLE_COUNTED);
+        wait_cycles(128);
+
+        polled = round[0];
+        @(posedge fabric_clk);
+        #0.4;
+        fabric_rst_n = 1'b0;
+        #(FABRIC_PERIOD_NS * real'(length));
+        fabric_rst_n = 1'b1;
+        release_edge = int'(scoreboard.cycle);
+        ahb.burst(counter_address(polled), 1'b0, 32'h0, 16, reads);
+        published = -1;
+        foreach (reads[i]) begin
+          if (published < 0 && reads[i] != 32'h0) begin
+            published = i;
+          end
+          if (published >= 0 && i > 0 && reads[i] < reads[i - 1]) begin
+            bench_fail($sformatf("%s fell from %0d to %0d after a fabric reset with no clear pending: %p",
+                                 counter_name(polled), reads[i - 1], reads[i], reads));
+          end
+        end
+        wait_cycles(64);
+        counted_between(polled, tally_first, release_edge, fewest, most);
+        if (fewest > 0 && reads[reads.size() - 1] == 32'h0) begin
+          bench_fail($sformatf("%s still reads 0 %0d fabric cycles after a fabric reset, with %0d counted before it",
+                               counter_name(polled), reads.size(), fewest));
+        end
+
+        stop_feeder();
+        wait_drained(8000);
+        read_both_counters(after);
+        expect_kept(1'b0, after[0], earlier[0], $sformatf("after a fabric reset of %0d cycles", length));
+        expect_kept(1'b1, after[1], earlier[1], $sformatf("after a fabric reset of %0d cycles", length));
+        $display("fabric reset of %0d cycles after settled clears: HIT_COUNT %0d, DECODE_COUNT %0d, %s published after %0d reads",
+                 length, after[0], after[1], counter_name(polled), published);
+        stop_tally();
+        earlier = after;
+      end
+    end
+  endtask
+
+  // a clear, then a fabric reset a given time after its data phase, resident hits running
+  task automatic clear_then_fabric_reset(input bit decodes, input int length, input real delay_ns,
+                                         input string when, inout logic [1:0][31:0] counts);
+    logic [1:0][31:0] after;
+    int write_edge;
+    int release_edge;
+    int end_edge;
+    int fewest;
+    int most;
+    int unused;
+    logic [31:0] kept;
+    string outcome;
+
+    start_tally();
+    start_feeder(STYLE_COUNTED);
+    wait_cycles(128);
+
+    ahb.write(counter_address(decodes), $urandom);
+    write_edge = int'(scoreboard.cycle);
+    #(delay_ns);
+    fabric_rst_n = 1'b0;
+    #(FABRIC_PERIOD_NS * real'(length));
+    fabric_rst_n = 1'b1;
+    release_edge = int'(scoreboard.cycle);
+    wait_cycles(64);
+    stop_feeder();
+    wait_drained(8000);
+    end_edge = int'(scoreboard.cycle);
+    read_both_counters(after);
+
+    counted_between(decodes, tally_first, write_edge, fewest, unused);
+    if (fewest == 0) begin
+      bench_fail($sformatf("no %s event counted before the clear under test", counter_name(decodes)));
+    end
+    counted_between(decodes, release_edge + clear_settle_cycles(), end_edge, fewest, unused);
+    counted_between(decodes, write_edge, end_edge, unused, most);
+    kept = counts[decodes] + 32'(counted_total(decodes));
+    if (int'(after[decodes]) >= fewest && int'(after[decodes]) <= most) begin
+      outcome = "carried out";
+    end else if (after[decodes] == kept && delay_ns < 3.0 * FABRIC_PERIOD_NS) begin
+      outcome = "lost";
+    end else if (after[decodes] == kept) begin
+      bench_fail($sformatf("%s kept its count (%0d) across a fabric reset %s its clear, by which time the clear had crossed (cleared, it would read %0d to %0d)",
+                           counter_name(decodes), kept, when, fewest, most));
+    end else begin
+      bench_fail($sformatf("%s reads %0d after a fabric reset %s its clear: neither cleared (%0d to %0d) nor kept (%0d)",
+                           counter_name(decodes), after[decodes], when, fewest, most, kept));
+    end
+    expect_kept(!decodes, after[!decodes], counts[!decodes],
+                $sformatf("after a fabric reset %s a clear of %s", when, counter_name(decodes)));
+    $display("fabric reset of %0d cycles, %s a %s write: reads %0d, clear %s", length, when,
+             counter_name(decodes), after[decodes], outcome);
+    stop_tally();
+    quiet_clear(decodes, after, counts, "after a fabric reset");
+  endtask
+
+  task automatic fabric_reset_after_clear();
+    logic [1:0][31:0] counts;
+    prepare_counted_traffic();
+    read_both_counters(counts);
+    for (int target = 0; target < 2; target++) begin
+      for (int length = 1; length <= 4; length += 3) begin
+        for (int k = 0; k <= 5; k++) begin
+          clear_then_fabric_reset(target[0], length, FABRIC_PERIOD_NS * real'(k) + 0.4,
+                                  $sformatf("%0d fabric cycles after", k), counts);
+        end
+      end
+    end
+  endtask
+
+  // resets from the write to just past the acknowledgement, where the two sides of the handshake
+  // can pass each other
+  task automatic fabric_reset_near_clear_end();
+    logic [1:0][31:0] counts;
+    prepare_counted_traffic();
+    read_both_counters(counts);
+    for (int length = 1; length <= 3; length += 2) begin
+      for (int j = 0; j <= clear_end_cycles() + 3; j++) begin
+        clear_then_fabric_reset(1'((j + length / 2) % 2), length, period_ns * (real'(j) + 0.3),
+                                $sformatf("%0d gpu cycles after", j), counts);
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] reads [$];
     int unsigned accepted;
@@ -2456,6 +2897,15 @@ module tb_texture_cache;
 
     step("fabric reset near the end of an idle invalidate");
     fabric_reset_near_invalidate_end();
+
+    step("fabric reset behind an odd and an even number of counter clears, resident hits running");
+    fabric_reset_after_settled_clears();
+
+    step("fabric reset 0 to 5 fabric cycles after a counter clear, resident hits running");
+    fabric_reset_after_clear();
+
+    step("fabric reset from a counter clear to just past its acknowledgement");
+    fabric_reset_near_clear_end();
   endtask
 
   // registers and counters
@@ -2753,7 +3203,7 @@ module tb_texture_cache;
       cycle_limit = 80000;
     end
     if (test == "resets") begin
-      cycle_limit = 120000;
+      cycle_limit = 140000;
     end
     if (test == "starvation") begin
       cycle_limit = 60000;
