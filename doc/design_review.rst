@@ -143,7 +143,7 @@ its fix and of the new Resets paragraphs in the same way.
      - A quad whose buffer was taken back must read the line store, but every slot carries a quad that replays from a buffer, so it waits as long as fills go on.
      - serious
      - Such a quad takes the next slot's port after 32 cycles without one.
-     - bench run ``test=starvation`` (line store quads behind buffer replays); see Known weaknesses
+     - bench run ``test=starvation`` (line store quads behind buffer replays, and old quads left on the line store when new blocks take every line buffer)
    * - R-12
      - A ``gpu_clk`` reset alone with eight L1 requests outstanding: a stale response fills a line allocated after the reset.
      - serious
@@ -163,7 +163,7 @@ its fix and of the new Resets paragraphs in the same way.
      - A ``fabric_clk`` reset alone while an invalidate is pending: the specification does not say what INVALIDATE reads afterwards or whether the invalidate still runs.
      - minor
      - The interface's Resets section states both outcomes (carried out once its request has crossed, else lost), that INVALIDATE reads 0 after the reset, and the extra invalidates when the reset comes at the end of one. The RTL was not changed.
-     - bench run ``test=resets`` (resets 0 to 5 fabric cycles after the write with fills held, and 0 to 17 ``gpu_clk`` cycles after the write of an idle invalidate); counter clears are not tested
+     - bench run ``test=resets`` (resets 0 to 5 fabric cycles after the write with fills held, and 0 to 17 ``gpu_clk`` cycles after the write of an idle invalidate; counter clears followed by a reset 0 to 5 fabric cycles or 0 to 16 ``gpu_clk`` cycles later, after which the cleared counter lies between the events counted after the reset settled and those counted after the write, keeps every count only when the reset came within two fabric cycles of the write, and the other counter keeps every count)
    * - R-16
      - A burst of 64 quads on slow fills, then resident hits with a miss every 40 to 120 pops: each miss frees one slot and joins the wait list, so the list stays 58 deep, a quad waits about 4,700 cycles, and its 12-bit tag is given to a new quad while it is still inside.
      - serious
@@ -172,13 +172,13 @@ its fix and of the new Resets paragraphs in the same way.
    * - R-17
      - Behind the deep wait list of R-16, ``texel_ready`` low one cycle in four keeps the output queue full at one phase, so a hold tied to that phase is never made and an old quad waits about 4,640 pops.
      - serious as reported
-     - None needed: a hold is not tied to a phase. It is made in the first cycle with a place in the output queue after three cycles without a hold, and a pop never takes that cycle from it. The specification now says so.
+     - None needed: a hold is not tied to a phase. It is made in the first cycle with a place in the output queue after three cycles in which the drain allowed a pop, and a pop never takes that cycle from it. The specification now says so.
      - bench run ``test=starvation`` (the sparse step with ``texel_ready`` low one cycle in four)
    * - R-18
      - A counter clear or an invalidate written an odd number of times, then a ``fabric_clk`` reset alone: if the reset returned the request toggles to 0, the ``gpu_clk`` side would see a change and run an operation that nobody asked for.
      - serious as reported
      - None in the RTL: during a ``fabric_clk`` reset each request toggle takes the value that the ``gpu_clk`` side returns (invalidate completion, clear acknowledgement), so the reset requests nothing. The specification's Control section now states it.
-     - bench run ``test=resets`` (invalidates); counter clears across a ``fabric_clk`` reset are not tested
+     - bench run ``test=resets`` (invalidates; and a reset long after one or two clears of each counter, with traffic running, which must clear neither counter, with the copies at 0 from the first cycle after it until they are published again and never falling after that). Both counters are read with the block quiet before and after each reset and compared exactly. A copy of the RTL whose ``fabric_clk`` reset returns the clear request toggles to 0 fails the step.
    * - R-19
      - The old test of the tag age hold is taken modulo eight eighths, so it stops 3,585 to 4,096 quads after a quad's acceptance, and with an L1 fill near 1,000 cycles and 68 line store quads ahead the margin to the tag's next use is 113 quads. The statement that orders at the bound never make a quad old was not measured.
      - minor
@@ -218,16 +218,41 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   0, which the sparse-slot step now catches through the hold's bound in accepted
   quads. The repeats of that step with ``texel_ready`` low one cycle in four send
   only 3,136 quads each, so that bound cannot fail there.
-- The plan gives the priority in cycle 0 as a drain hold, then a retry, then a
-  pop, and the pipeline model follows it, but in the RTL a woken retry goes ahead
-  of a drain hold and takes the held cycle. The model also repeats the hold for
-  full line buffers in every cycle, where the RTL makes it at most one cycle in
-  four. Neither was changed.
-- The case of R-11 reaches its target (four to eight quads replay from the line
-  store while others are ready in buffers), but a copy of the RTL without the
-  32-cycle line store wait also passes it, because the older rule that a line
-  store quad goes first after losing a slot to a lone write serves them within the
-  bound there.
+- The specification gave the priority in cycle 0 as a drain hold, then a retry,
+  then a pop, and the hold spacing as three cycles without a hold, but in the RTL
+  a woken retry takes the held cycle and a hold waits for three cycles that each
+  allowed a pop. The specification now states the RTL's rules, and the pipeline
+  model runs them as ``pipeline_holds`` (every invariant at four quads, with
+  invalidate and the tag age hold, no liveness property) and
+  ``pipeline_holds_hits`` (every invariant and liveness at five quads in two sets,
+  without invalidate and the tag age hold). With the RTL's rules the liveness
+  property is not proved with invalidate or the tag age hold, and nothing is
+  checked at five quads in three sets. The drain bound grew from 384 to 387
+  cycles by the spacing before the first hold; the bench's limits for the drain
+  (``HOLD_AGE`` + 4 x ``WAIT_ENTRIES``) and for the recent order (524 cycles) still
+  use 384, three cycles stricter than the specification, and pass.
+- The first case of R-11 (four to eight quads replay from the line store while
+  others are ready in buffers) is also passed by a copy of the RTL without the
+  32-cycle line store wait, because the older rule that a line store quad goes
+  first after losing a slot to a lone write serves them within the bound there.
+  A second case now lets twenty new blocks take every line buffer behind 10 or 16
+  old blocks, so that the old blocks' waiting quads must read the line store, and
+  requires one of them to return within 147 cycles of the last new block's L1
+  request (the hold age, three hold periods and the hit latency). The RTL
+  returned the first at 136 cycles on seeds 1 to 4, and the copy without the wait
+  at 212, which fails.
+- The interface gives no number for several times that the counter steps of
+  ``test=resets`` rely on: when a hit or a decode reaches its counter, how long
+  after a reset the extra operations near the end of a clear have run, where the
+  "fabric cycle or two" after a write is counted from, and how soon the copies are
+  published again after a ``fabric_clk`` reset. The bench counts a hit after its
+  pop and before its texels leave, a decode between the L1 response and the
+  quad's return, the extra clears within 26 ``gpu_clk`` cycles of the release
+  (from the handshake), the write from the end of its data phase, and allows 16
+  fabric cycles for the copies, which came back after 4.
+- The invalidate step of ``test=resets`` prints "invalidate lost" when two of four
+  resident blocks are fetched again; the line only reports and checks nothing,
+  and its label is wrong for that outcome.
 - A one-cycle reset pulse cannot show a fault of its own in the functional mode,
   because the two-stage reset synchronizer stretches every pulse to at least two
   edges. The bench runs such pulses in both domains, in mid-traffic, with an

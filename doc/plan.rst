@@ -217,8 +217,13 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   for one cycle to make a free slot, and again every fourth cycle (the hold's slot
   reaches cycle 2 three cycles later) until nothing waits, since the slots that
   holds make do not reset the age. A hold is made only while the output queue has
-  a place for it, like a pop. Behind traffic that leaves no free slot, a full wait
-  list of 64 therefore empties within 128 + 4 x 64 = 384 cycles. Behind traffic
+  a place for it, like a pop, and never in the three cycles after a cycle in which
+  the drain allowed no pop, whatever closed it: a hold, a woken retry, a full wait
+  list or retry buffer, or an invalidate. A cycle in which the drain had no key
+  still allowed a pop. The age restarts one cycle after the served slot reaches
+  cycle 2. Behind traffic that leaves no free slot, a full wait list of 64
+  therefore empties within 128 + 3 + 4 x 64 = 387 cycles, and four cycles later
+  for each woken retry that takes a held cycle and hits. Behind traffic
   whose popped quads leave a free slot less often than every 128 cycles, each such
   slot replays one quad and resets the age. This favours the input rate over the
   wait of a quad behind long stretches of hits. When the quads that leave those
@@ -238,7 +243,7 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   it was accepted and stops again 3,585 to 4,096 quads after. While any quad is
   old, the drain is held as for a starving waiter. The hold shares the starving
   waiter's schedule, so it is made in the first cycle with a place in the output
-  queue that follows three cycles without a hold, and at most three pops come
+  queue that follows three cycles in which the drain allowed a pop, and at most three pops come
   between two holds. A quad that replays from a buffer is then served within about
   4 x 68 = 272 cycles, and one that reads the line store within 32 cycles per line
   store quad ahead of it. A quad that is ready by the time it becomes old
@@ -267,8 +272,11 @@ open. Each has a counterexample when it is left out or changed.
 - Every quad in cycles 0 to 2 counts against the room of both the wait list and
   the retry buffer. A retry is counted as the quad of cycle 0, and it needs no
   room in the retry buffer, since it frees its own entry.
-- Priority in cycle 0: a drain hold for a free slot, then a retry, then a pop.
-  Retries go on while an invalidate is pending.
+- Priority in cycle 0: a woken retry, then a drain hold for a free slot, then a
+  pop. A retry takes the cycle of a hold that is due, and the hold follows in the
+  first cycle that the spacing of holds allows. Retries go on while an invalidate
+  is pending. The models pass with either order of retry and hold, and with the
+  spacing of holds a slot is served within six cycles of the age being reached.
 - A quad entering the wait list is ready at once if its line is in a decoded line
   buffer, if its decode completes in that cycle, or if its line store write falls
   in that or the previous cycle.
@@ -363,7 +371,8 @@ written, and wait. Its wait list swings by a few quads more from one end of a
 window to the other, so its rate is taken over 32,768 cycles. No quad of it may
 take longer than 524 cycles from acceptance to return: three batches of pops, 34
 cycles of request, L1 round trip and decode, the drain bound of 384 cycles and the
-hit latency. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
+hit latency. That limit leaves out the three cycles of spacing before the first
+hold, which the drain bound of 387 cycles includes. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
 tile, so about half of its 32-quad batches are over the bound. Its rate is
 reported without a goal. Each rate is the lower of the input and output rates over
 8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per

@@ -8,8 +8,10 @@ the tables that cycles 1 and 2 read and write and the choices of each free
 slot. Both are run with rumur by ``make model``, which calls
 ``model/murphi/run_models.sh``. The pipeline model is run with every feature
 at four quads, at five quads, where the requests of a free slot collide, and at
-four quads without the tag age hold. The script also runs each review fix
-removed, and fails if a fixed model fails or a variant without its fix passes.
+four quads without the tag age hold. These runs use the hold rules that the
+specification gave first (the earlier rules), which differ from the design's. Three more runs use the hold rules of ``tag_lookup``, which the
+specification now states. The script also runs each review fix removed, and fails if a
+fixed model fails or a variant without its fix passes.
 Build products and logs are placed in ``build/murphi``.
 
 Message model
@@ -80,31 +82,26 @@ from its source. The slot follows these rules:
 * Among waiters that read a line buffer, those of written lines become the
   buffer candidate first.
 
-The only stalls and holds are the ones in the design:
+The stalls and holds are these:
 
 * A key is popped only while the wait list and the retry buffer have room for
   every quad in cycles 0 to 2.
 * No stage after cycle 0 stalls.
 * The drain is held for one cycle when an unwritten line or ready waiter has
-  gone ``HOLD_AGE`` cycles without a served slot, and in every cycle in which
-  every line buffer holds a complete unwritten line.
-* A retry takes cycle 1 of a held slot.
+  gone ``HOLD_AGE`` cycles without a served slot, and when every line buffer
+  holds a complete unwritten line.
 * The drain can be held for one cycle for an old quad tag (the tag age hold).
-  The environment may request it in any cycle in which the drain is not held
-  for another reason and no retry is woken. A woken retry goes ahead of it, as
-  in ``tag_lookup``, where ``retry_go`` does not look at ``free_hold``.
+* A woken retry takes the place of a pop in cycle 0.
 * An invalidate holds the drain until it completes.
 
-Every hold restarts the ``HOLD_AGE`` count, the tag age hold included. The
-design makes the tag age hold only while a waiting or retried quad is old, and
-like its other holds at most one cycle in four. The model has no quad tags and
-allows the hold in every cycle that the design could use and in many more, so
-each property that passes with it also holds for the design's rule. Setting
-``TAG_HOLD`` to false removes the hold, and ``pipeline_no_tag`` runs that copy.
-A copy that kept the design's spacing of one hold in four cycles needed a count
-of the cycles since the drain last made no pop. It had 1.6 million states and
-did not finish its liveness proof in five minutes, so the spacing is left out.
-This only adds holds.
+The order of holds and retries and the spacing of holds are given under Hold
+rules.
+
+The design makes the tag age hold only while a waiting or retried quad is old.
+The model has no quad tags and lets the environment request the hold in every
+cycle in which the design could make it, and in many more, so each property
+that passes with it also holds for the design's rule. Setting ``TAG_HOLD`` to
+false removes the hold, and ``pipeline_no_tag`` runs that copy.
 
 Each review fix is a constant in ``pipeline.m``. The script builds a copy with
 the constant set to false.
@@ -129,6 +126,110 @@ the constant set to false.
      - a retry is woken whenever its set has a usable way, not only when a line
        of the set is unlocked
 
+Hold rules
+----------
+
+The order of the holds, their spacing and the restart of the hold age are
+chosen by ``DESIGN_HOLDS``. When it is false the model follows the earlier
+rules, and when it is true it follows ``tag_lookup``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - earlier rules (``pipeline``, ``pipeline_slots``, ``pipeline_no_tag``)
+     - ``tag_lookup`` (``pipeline_holds`` and its variants)
+   * - order in cycle 0
+     - hold, then retry, then pop
+     - retry, then hold, then pop. A woken retry takes the held cycle, because
+       ``retry_go`` does not look at ``free_hold``.
+   * - spacing
+     - the ``HOLD_AGE`` and full line buffer holds in every cycle in which they
+       are due
+     - no hold in the three cycles after a cycle that allowed no pop
+       (``hold_slot0`` to ``hold_slot2``). The drain may have been closed by a
+       hold, a retry, a full wait list or retry buffer, or an invalidate. A
+       cycle with no key still allowed a pop.
+   * - restart of the hold age
+     - at every served slot and at every hold, the tag age hold included
+     - one cycle after a served slot that a quad left in cycle 2
+       (``slot_served``), and whenever nothing waits. The slots that holds make
+       do not restart it, so the holds repeat every fourth cycle.
+   * - tag age hold
+     - any cycle without another hold or a woken retry
+     - only in a cycle in which a pop would be allowed and the three cycles
+       before it allowed a pop, since in any other cycle it changes nothing
+
+The model keeps the design's hold age only up to ``HOLD_AGE``, because every
+larger value holds the drain alike. Above ``HOLD_AGE`` the count is the number of
+cycles since the last served slot of any kind, and an invariant bounds it by
+``HOLD_AGE + SLOT_BOUND``. With the earlier rules the count never
+passes ``HOLD_AGE``.
+
+With the design's rules a hold can come late. In the shortest trace of
+``pipeline_holds_bound`` the age becomes old in the cycle in which a woken
+retry takes the drain. The retry hits a resident line, so its slot carries
+nothing. The spacing allows no hold in the next three cycles, and the keys
+popped in them hit as well. The hold comes in the fourth cycle and its slot
+three cycles later, so six cycles pass without a served slot, and
+``SLOT_BOUND`` is 6. A retry in the cycle before the age becomes old delays the
+hold in the same way, so a copy with the earlier order and the
+design's spacing also needs 6. In the design each retry that takes a held cycle
+and hits puts the next hold four cycles later. The specification's drain bound of 128 + 3 + 4 x 64 cycles for a full wait
+list behind hits therefore adds four cycles for each such retry.
+
+At four quads a waiter and three hits in cycles 1 to 3 use up the quad count,
+so the drain has no key at least every fourth cycle and a free slot follows
+without any hold. There the age never passes ``HOLD_AGE + 4``, and a copy that
+makes no hold after the first cycle without a pop still passes.
+``pipeline_holds_hits`` therefore has two sets, four blocks and five quads, so
+that hits on one set can take every slot while a quad waits on the other. The
+same copy fails there, and so does ``SLOT_BOUND`` set to 5
+(``pipeline_holds_bound``). ``pipeline_holds_hits`` leaves out invalidate and
+the tag age hold to finish its liveness proof within five minutes.
+``pipeline_holds`` has every feature at four quads and leaves out the liveness
+property, because with the design's rules it has five times the states of
+``pipeline``.
+
+With the design's rules the models therefore prove every invariant at four
+quads with invalidate and the tag age hold, and every invariant and the
+liveness property at five quads in two sets without them. They do not prove
+the liveness property with invalidate or with the tag age hold, and they check
+nothing with the design's rules at five quads in three sets.
+
+.. list-table:: Copies with other hold rules
+   :header-rows: 1
+
+   * - copy
+     - settings
+     - result
+     - states
+   * - ``SLOT_BOUND`` 3
+     - ``pipeline_holds`` settings
+     - fails, the age passes ``HOLD_AGE + 3``
+     - 3,692,297
+   * - no hold after the first cycle without a pop (``hold_gap`` never counts
+       down)
+     - ``pipeline_holds`` settings
+     - pass
+     - 3,325,438
+   * - no hold after the first cycle without a pop
+     - ``pipeline_holds_hits`` settings without the liveness property
+     - fails, the age passes ``HOLD_AGE + 6``
+     - 1,328,396
+   * - the earlier order with the design's spacing
+     - ``pipeline_holds_hits`` settings without the liveness property,
+       ``SLOT_BOUND`` 5
+     - fails, the age passes ``HOLD_AGE + 5``
+     - 1,255,587
+   * - the earlier order with the design's spacing
+     - ``pipeline_holds_hits`` settings without the liveness property
+     - pass
+     - 1,294,457
+
+These copies were edited by hand and run in the same way as the script's runs.
+``pipeline_holds_bound`` is the one that the script runs.
+
 Sizes
 -----
 
@@ -141,15 +242,16 @@ Sizes
      - design
    * - sets x ways
      - 2 x 2
-     - 3 x 1
+     - 3 x 1, 2 x 1 in ``pipeline_holds_hits``
      - 64 x 4
    * - block addresses
      - 4 (3 in set 0)
-     - 5 (2 in sets 0 and 1, 1 in set 2)
+     - 5 (2 in sets 0 and 1, 1 in set 2), 4 in ``pipeline_holds_hits`` (2 per
+       set)
      - 2^31
    * - quads between pop and replay
      - 3
-     - 4, 5 in ``pipeline_slots``
+     - 4, 5 in ``pipeline_slots`` and ``pipeline_holds_hits``
      - up to 71 (64 waiting, 4 retrying, 3 in cycles 1 to 3)
    * - line buffers
      - 2
@@ -157,7 +259,7 @@ Sizes
      - 20
    * - wait list entries
      - 2
-     - 4, 5 in ``pipeline_slots``
+     - 4, 5 in ``pipeline_slots`` and ``pipeline_holds_hits``
      - 64
    * - retry buffer entries
      - 1
@@ -177,8 +279,12 @@ Sizes
      - 32
    * - tag age hold
      - not modelled
-     - any cycle without another hold or a woken retry
-     - one cycle in four while a waiting or retried quad is old
+     - any cycle in which the hold rules allow it
+     - while a waiting or retried quad is old
+   * - hold spacing
+     - not modelled
+     - none, one hold in four cycles with ``DESIGN_HOLDS``
+     - one hold in four cycles
 
 The pipeline model needs three sets because the DR-6 overflow takes three
 allocations to one way in three sets. It needs four quads and a 3-entry retry
@@ -227,16 +333,18 @@ Invariants
        INVALIDATE was written
    * - progress
      - a waiter whose line has been decoded is ready, a retry with a usable way
-       is woken within 3 cycles, rumur's deadlock check, and the liveness
-       property that from every state all quads can be replayed
+       is woken within 3 cycles, a slot is served within ``SLOT_BOUND`` cycles
+       of an old hold age, rumur's deadlock check, and the liveness property
+       that from every state all quads can be replayed
 
 Results
 -------
 
-The models were run with 4 threads on a shared machine, with a load of about
-6 to 7. Each one must finish in five minutes. A failing run stops at its first
-error, so its state count depends on thread timing and changes a little from
-run to run.
+The models were run one at a time with 4 threads on a shared machine with 15
+cores. The load average was 6 to 14 during the runs. For part of the time a
+second 4-thread model run shared the machine. Each run must finish in five
+minutes. A failing run stops at its first error, so its state count depends on
+thread timing and changes a little from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -250,53 +358,73 @@ run to run.
      -
      - pass
      - 572,614
-     - 32
+     - 22
    * - ``pipeline``
      - 4 quads, 4 wait entries
      - pass
      - 826,457
-     - 266
+     - 273
    * - ``pipeline_slots``
      - 5 quads, 5 wait entries, no invalidate, no liveness property
      - pass
-     - 2,788,810
-     - 162
+     - 2,790,762
+     - 175
    * - ``pipeline_no_tag``
      - 4 quads, 4 wait entries, ``TAG_HOLD`` off
      - pass
      - 797,751
-     - 169
+     - 172
+   * - ``pipeline_holds``
+     - ``DESIGN_HOLDS``, 4 quads, 4 wait entries, no liveness property
+     - pass
+     - 3,964,710
+     - 175
+   * - ``pipeline_holds_hits``
+     - ``DESIGN_HOLDS``, 2 sets, 4 blocks, 5 quads, 5 wait entries, no
+       invalidate, ``TAG_HOLD`` off
+     - pass
+     - 1,279,625
+     - 217
+   * - ``pipeline_holds_bound``
+     - as ``pipeline_holds_hits`` with ``SLOT_BOUND`` 5, no liveness property
+     - fails, the age passes ``HOLD_AGE + 5``
+     - 1,215,890
+     - 39
    * - ``pipeline_no_dr3``
      - ``FIX_DR3`` off
      - fails, a waiter on a decoded line is not ready
-     - 45,048
-     - 1
+     - 47,100
+     - 0
    * - ``pipeline_no_dr4``
      - ``FIX_DR4`` off
      - fails, a resident line holds another block
-     - 167,212
-     - 2
+     - 170,010
+     - 3
    * - ``pipeline_no_dr6``
      - ``FIX_DR6`` off
      - fails, the tag macro loses a tag write
-     - 54,512
-     - 1
+     - 52,682
+     - 0
    * - ``pipeline_no_d4``
      - ``FIX_D4`` off
      - fails, a waiter's line is cleared while its fill is outstanding
-     - 922
+     - 1,233
      - 0
    * - ``pipeline_no_d6``
      - ``FIX_D6`` off
      - fails, a retry with a usable way is never woken
-     - 828,414
+     - 837,948
      - 39
 
-The tag age hold adds 4% to the states of ``pipeline`` and 3% to those of
-``pipeline_slots``, and a third to a half to the rules fired. In ``pipeline``
-the search takes 46 s and the liveness proof the rest, because rumur proves
-liveness on one thread after the search. This run has the least margin to the
-five-minute limit. Without the hold its proof takes 140 s.
+The count behind the retry invariant does not restart in a cycle in which a
+hold keeps a woken retry back. It used to, which gave ``pipeline_slots`` 1,952
+fewer states. ``pipeline`` and ``pipeline_no_tag`` are not affected.
+
+The tag age hold adds 4% to the states of ``pipeline`` and a half to the rules
+fired. In ``pipeline`` the search takes 45 s and the liveness proof the rest,
+because rumur proves liveness on one thread after the search. This run has the
+least margin to the five-minute limit. Without the tag age hold the search
+takes 29 s. In ``pipeline_holds_hits`` the search takes 41 s.
 
 The table shows which requests of a free slot meet in each pipeline run. A case
 counts as reached when a copy of the run with an assertion that the case never
@@ -611,10 +739,12 @@ The models fix the following points. The specification must state them.
   against the retry buffer. With the 4-entry retry buffer, pops stop while two
   or more quads are in it.
 * A retry uses the same room rule as a pop, with the retry counted as the
-  cycle 0 quad. The drain hold of ``HOLD_AGE`` and the full line buffer hold
-  come before a retry, a retry comes before the tag age hold, and every hold
-  comes before a pop. Retries continue while an invalidate is pending, because
-  the invalidate waits for the retry buffer to empty.
+  cycle 0 quad. A woken retry goes ahead of every hold and takes the held
+  cycle, and every hold goes ahead of a pop. The models pass with this order,
+  which ``tag_lookup`` has, and with the earlier order, in which the
+  ``HOLD_AGE`` and full line buffer holds come before a retry. Retries continue
+  while an invalidate is pending, because the invalidate waits for the retry
+  buffer to empty.
 * An entering waiter is ready if a line buffer holds its line decoded, written
   or not, if the decode of its line completes in this cycle, or if its line is
   written to the line store in this or the previous cycle.
@@ -642,11 +772,13 @@ The models fix the following points. The specification must state them.
 * A written buffer that no waiter reads is emptied two cycles after its write.
   From then on no entering waiter can look for its line, so it differs from an
   empty buffer only in its place in the order.
-* The ``HOLD_AGE`` count is one counter of cycles without a served slot (a
-  write or a replay) while an unwritten line or ready waiter exists. It holds
-  the drain when it reaches the limit and restarts at the hold. The full line
-  buffer hold repeats in every cycle while every line buffer holds a complete
-  unwritten line.
+* The hold age is one counter of the cycles in which an unwritten line or
+  ready waiter exists. It restarts one cycle after a served slot (a write or a
+  replay) that a quad left in cycle 2, and holds the drain while it is at least
+  ``HOLD_AGE``. No hold of any kind is made in the three cycles after a cycle
+  that allowed no pop. This is the rule of ``tag_lookup``. The models also pass
+  with the earlier rule, in which every served slot and every hold
+  restart the count and the full line buffer hold repeats in every cycle.
 * The ``STORE_WAIT`` count runs in every cycle with a store candidate and
   restarts when a quad replays from the line store.
 * An L1 response is accepted only while a line buffer can be taken and the
@@ -664,14 +796,16 @@ Not modelled
   any block, at any cycle the room rule allows)
 * the age of a quad tag, so the model cannot tell when a quad is old and the
   tag age hold is a free choice of the environment
-* the spacing of one hold in four cycles. The design counts every cycle in which
-  the drain made no pop (a hold, a retry, a full wait list or retry buffer, an
-  invalidate) and makes no hold in the three cycles after it. The model leaves
-  this out for the tag age hold, which only adds holds, and repeats the full
-  line buffer hold in every cycle.
-* the order of a retry and the ``HOLD_AGE`` and full line buffer holds as the
-  design has it. The design lets a woken retry take a held cycle, and the model
-  gives these two holds the cycle and wakes the retry in a later one.
+* the design's hold rules in ``pipeline``, ``pipeline_slots`` and
+  ``pipeline_no_tag``, which use the earlier rules
+* the retry scan of the design, which looks at one retry entry per cycle
+  through a register. The model wakes the oldest entry in the first cycle in
+  which its set has a usable way. The design's retry room also counts an entry
+  that is being retried both as an entry and as a quad in cycles 0 to 2.
+* the pop in the cycle in which an invalidate completes. The design allows it,
+  and the model pops from the next cycle, so with the design's rules one more
+  cycle counts as a cycle without a pop. Nothing waits at that point, so no
+  hold can fall due in the next three cycles.
 * texel data, texel select, the output queue and ``texel_ready``
   back-pressure, so replay ends at the cycle 3 read and a free slot never lacks
   an output place
@@ -687,17 +821,10 @@ Not modelled
   (every valid way of the set is read)
 * victim choice among several ways in the pipeline model, which has one way
   per set (the message model has two)
-* a bound on the wait for a served slot. The hold count restarts at each hold,
-  so its invariant holds by construction, and the liveness property is the
-  only check that waiting quads are replayed.
+* a bound on the wait for a served slot with the earlier rules. The
+  hold count restarts at each hold, so its invariant holds by construction
+  there.
 * the hold age of 128 and the store wait of 32, which are 4 and 2 in the model
   to keep the run within five minutes
-* the hold age as the design counts it. The design restarts the count only at
-  a served slot that a popped quad left, and holds again every fourth cycle
-  until nothing waits. The model restarts the count at every served slot and
-  at the hold. The design's count doubles the state space of ``pipeline``,
-  which then no longer finishes in five minutes. A hold only stops pops and
-  retries for a cycle, so the count changes how often the drain is held, not
-  what a hold does.
 * more than four quads between pop and replay with invalidate and the
   liveness property, and more than five at all

@@ -9,6 +9,8 @@ const
   LINE_BUFFERS: 2;
   TAG_BUFFER_DEPTH: 2;
   HOLD_AGE: 4;
+  -- cycles from an old hold age to a served slot, derived at the invariant
+  SLOT_BOUND: 6;
   STORE_WAIT: 2;
   RETRY_LIMIT: 3;
 
@@ -19,12 +21,15 @@ const
   FIX_D4: true;
   FIX_D6: true;
 
-  -- the run at five quads switches these off to finish in time
+  -- some runs switch these off to finish in time
   INVALIDATE: true;
   CHECK_LIVENESS: true;
 
   -- holds for an old quad tag, requested by the environment
   TAG_HOLD: true;
+
+  -- true takes the hold rules of tag_lookup, false those of the specification
+  DESIGN_HOLDS: false;
 
 type
   set_t: 0..SETS-1;
@@ -36,7 +41,7 @@ type
   buffer_index_t: 0..LINE_BUFFERS-1;
   tag_index_t: 0..TAG_BUFFER_DEPTH-1;
   count_t: 0..QUADS;
-  age_t: 0..HOLD_AGE+4;
+  age_t: 0..HOLD_AGE+SLOT_BOUND+1;
 
   line_state_t: enum { invalid, in_flight, resident };
   buffer_state_t: enum { decoding, full, held };
@@ -89,6 +94,9 @@ var
   l1_outstanding: array [line_t] of block_t;
 
   wait_age: age_t;
+  hold_gap: 0..3;
+  slot_left: boolean;
+  slot_served: boolean;
   store_priority: boolean;
   store_wait: 0..STORE_WAIT;
   retry_age: 0..RETRY_LIMIT+1;
@@ -434,9 +442,10 @@ begin
   return retry_count() + n <= RETRY_ENTRIES;
 end;
 
+-- none in the three cycles after a cycle that allowed no pop
 function drain_hold(): boolean;
 begin
-  return wait_age = HOLD_AGE | buffers_full();
+  return (wait_age >= HOLD_AGE | buffers_full()) & hold_gap = 0;
 end;
 
 function retry_wake(): boolean;
@@ -450,16 +459,30 @@ begin
   return usable_way(set_of(retry_buffer[0])) & unlocked_now(set_of(retry_buffer[0]));
 end;
 
-function pop_allowed(): boolean;
+function retry_go(): boolean;
 begin
-  return !drain_hold() & !retry_wake() & !invalidate_pending
-         & outstanding < QUADS & pop_room() & retry_room();
+  return retry_wake() & (DESIGN_HOLDS | !drain_hold());
 end;
 
--- a tag hold gives way to a retry, which takes a held cycle in the design
+-- pop_allow of tag_lookup, which does not look at the quads left to pop
+function drain_open(): boolean;
+begin
+  return !drain_hold() & !retry_go() & !invalidate_pending & pop_room() & retry_room();
+end;
+
+function pop_allowed(): boolean;
+begin
+  return drain_open() & outstanding < QUADS;
+end;
+
+-- the design makes it only where the drain is otherwise open, since elsewhere it
+-- changes nothing
 function tag_hold_allowed(): boolean;
 begin
-  return TAG_HOLD & !drain_hold() & !retry_wake();
+  if DESIGN_HOLDS then
+    return TAG_HOLD & hold_gap = 0 & drain_open();
+  end;
+  return TAG_HOLD & !drain_hold() & !retry_go();
 end;
 
 procedure cycle(pop: 0..BLOCKS+1; response: 0..LINES; request_invalidate: boolean;
@@ -499,6 +522,7 @@ var
   tag_hold: boolean;
   hold: boolean;
   wake: boolean;
+  open: boolean;
   retry_usable: boolean;
   s: set_t;
   l: line_t;
@@ -542,7 +566,8 @@ begin
   popping := pop < BLOCKS & pop_allowed();
   tag_hold := pop = BLOCKS + 1;
   hold := drain_hold() | tag_hold;
-  wake := retry_wake();
+  wake := retry_go();
+  open := drain_open() & !tag_hold;
   retry_usable := false;
   if !isundefined(retry_buffer[0]) then
     retry_usable := usable_way(set_of(retry_buffer[0]));
@@ -877,9 +902,7 @@ begin
   end;
 
   -- cycle 0
-  if hold then
-    wait_age := 0;
-  elsif wake then
+  if wake then
     next1 := retry_buffer[0];
     retry_pop();
   elsif popping then
@@ -914,13 +937,29 @@ begin
     invalidate_pending := true;
   end;
 
-  -- free slot counter for the drain hold
-  if !hold then
-    if served | !isundefined(written) | !waiting_before then
+  -- drain hold age and spacing
+  -- Only a served slot that a quad left restarts the design's age, one cycle late through the
+  -- slot_served register. Any other served slot brings an old age back to HOLD_AGE, so the count
+  -- above HOLD_AGE is the wait for a served slot while the hold still sees an old age.
+  if DESIGN_HOLDS then
+    if !waiting_before | slot_served then
       wait_age := 0;
+    elsif (served | !isundefined(written)) & wait_age >= HOLD_AGE then
+      wait_age := HOLD_AGE;
     else
       wait_age := wait_age + 1;
     end;
+    slot_served := slot_left & (served | !isundefined(written));
+    slot_left := !isundefined(stage2.block) & isundefined(next3.block);
+    if !open then
+      hold_gap := 3;
+    elsif hold_gap > 0 then
+      hold_gap := hold_gap - 1;
+    end;
+  elsif hold | served | !isundefined(written) | !waiting_before then
+    wait_age := 0;
+  else
+    wait_age := wait_age + 1;
   end;
 
   -- a store waiter goes first after STORE_WAIT cycles without a store slot
@@ -1024,6 +1063,9 @@ ruleset start: 0..26 do
     undefine line_buffer;
     undefine l1_outstanding;
     wait_age := 0;
+    hold_gap := 0;
+    slot_left := false;
+    slot_served := false;
     store_priority := false;
     store_wait := 0;
     retry_age := 0;
@@ -1103,8 +1145,11 @@ invariant "every quad is held in exactly one place"
     + (isundefined(stage2.block) ? 0 : 1)
     + (isundefined(stage3.block) ? 0 : 1);
 
+-- With the design's holds a woken retry can take the cycle in which the age becomes old and then
+-- hit a resident line. The spacing puts the hold four cycles after the retry, and the hold's slot
+-- comes three cycles later.
 invariant "a decoded line or ready waiter gets a free slot in time"
-  wait_age <= HOLD_AGE + 3;
+  wait_age <= HOLD_AGE + SLOT_BOUND;
 
 invariant "a retry with a usable way is woken in time"
   retry_age <= RETRY_LIMIT;

@@ -71,14 +71,21 @@ if ! command -v rumur > /dev/null; then
     exit 1
 fi
 
-run message           "$models/message.m"  pass
-run pipeline          "$models/pipeline.m" pass
-run pipeline_slots    "$models/pipeline.m" pass QUADS=5 WAIT_ENTRIES=5 INVALIDATE CHECK_LIVENESS
-run pipeline_no_tag   "$models/pipeline.m" pass TAG_HOLD
-run pipeline_no_dr3   "$models/pipeline.m" fail FIX_DR3
-run pipeline_no_dr4   "$models/pipeline.m" fail FIX_DR4
-run pipeline_no_dr6   "$models/pipeline.m" fail FIX_DR6
-run pipeline_no_d4    "$models/pipeline.m" fail FIX_D4
-run pipeline_no_d6    "$models/pipeline.m" fail FIX_D6
+run message              "$models/message.m"  pass
+run pipeline             "$models/pipeline.m" pass
+run pipeline_slots       "$models/pipeline.m" pass QUADS=5 WAIT_ENTRIES=5 INVALIDATE CHECK_LIVENESS
+run pipeline_no_tag      "$models/pipeline.m" pass TAG_HOLD
+
+# two sets and five quads, so that hits can take every slot behind a waiter
+hits="SETS=2 LINES=2 BLOCKS=4 QUADS=5 WAIT_ENTRIES=5"
+run pipeline_holds       "$models/pipeline.m" pass DESIGN_HOLDS=true CHECK_LIVENESS
+run pipeline_holds_hits  "$models/pipeline.m" pass DESIGN_HOLDS=true $hits INVALIDATE TAG_HOLD
+run pipeline_holds_bound "$models/pipeline.m" fail DESIGN_HOLDS=true $hits INVALIDATE TAG_HOLD CHECK_LIVENESS SLOT_BOUND=5
+
+run pipeline_no_dr3      "$models/pipeline.m" fail FIX_DR3
+run pipeline_no_dr4      "$models/pipeline.m" fail FIX_DR4
+run pipeline_no_dr6      "$models/pipeline.m" fail FIX_DR6
+run pipeline_no_d4       "$models/pipeline.m" fail FIX_D4
+run pipeline_no_d6       "$models/pipeline.m" fail FIX_D6
 
 exit $status
