@@ -5,8 +5,9 @@ texture_cache,bench_hit_latency_cycles,6
 texture_cache,bench_quads_per_kcycle,1000
 texture_cache,bench_recent_longest_wait_cycles,170
 texture_cache,bench_recent_quads_per_kcycle,1000
-texture_cache,bench_sparse_longest_wait_cycles,1103
-texture_cache,bench_sparse_ready_longest_wait_cycles,1578
+texture_cache,bench_sparse_longest_wait_cycles,986
+texture_cache,bench_sparse_longest_wait_quads,961
+texture_cache,bench_sparse_ready_longest_wait_cycles,1428
 texture_cache,bench_tag_stall_cycles,2527
 texture_cache,bench_tile_shuffled_quads_per_kcycle,999
 texture_cache,bench_unequal_tiles_quads_per_kcycle,1000

@@ -9,16 +9,18 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit e768a31 (`make signoff`, recorded as
-[Sign-off run with the tag rules](runs/signoff_tags.rst) in the run records)
-ended in SIGNOFF OPEN: every check of the sign-off command passed, the RTL check
-included, but the mutant check, which caught 25 of 30 mutants (83.3%, against
-85%). It is listed in `signoff/pending`. The project's own checks passed on the
-same database. The throughput goals are met on every order at the bound.
+**Not signed off.** The sign-off run of commit 4f8e449 (`make signoff` from a clean
+clone on a new machine, recorded as [Sign-off run on a new machine](runs/signoff_rebuilt.rst)
+in the run records) ended in SIGNOFF OPEN: every check of the sign-off command
+passed, the RTL check included, but the mutant check, which caught 25 of 30
+mutants (83.3%, against 85%). It is listed in `signoff/pending`. The project's own
+checks passed on the same database. The throughput goals are met on every order
+at the bound. The layout figures equal those of the earlier sign-off run of
+commit e768a31, since the committed files rebuilt the same routed block.
 
 ## Targets and results
 
-Figures from the sign-off run of commit e768a31, on the block routed from the RTL
+Figures from the sign-off run of commit 4f8e449, on the block routed from the RTL
 of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
 freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
@@ -39,7 +41,7 @@ freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
 | Coverage, lines and branches | at least 90% | 99.8%, 98.7% | met |
-| Mutants caught, all and control logic | 85%, 70% | 83.3%, 95% (20 of 20 in control logic with the bench of commit 029f209, in CI) | **open** |
+| Mutants caught, all and control logic | 85%, 70% | 83.3%, 100% | **open** |
 | Power on the workload at TT | none | 102.6 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
@@ -53,22 +55,22 @@ the same database: the manufacturability check, the SLVT share, utilization, a
 scan shift simulation through all 17 chains of the placed netlist and a
 four-state reset simulation in which no control output stays unknown, and their
 bad-input cases failed as they must. The design has one level, so there is no
-flat-timing script.
+flat-timing script. The protocol models (`make model`) gave their expected
+result in all 12 runs on commit 3c14daa, three of them with the RTL's rules for
+drain holds and retries (the Protocol models document).
 
 Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
 modules, against 26. The survivors change only which line buffer a new block takes
 back or which ready quad replays first from the line store, each for one wait-list
 entry that only a deep wait list reaches, which the specification leaves free, or
 a reset that no output shows (the design review's Known weaknesses). In control
-logic the check caught 19 of 20. The one survivor there turns off the tag age
-hold, which the bench could not see because the tag stall still kept every tag
-unique; the bench now checks the hold's bound in accepted quads.
+logic the check caught 20 of 20.
 
 The RTL check and the mutant proofs need much memory: the RTL check's reader held
 up to 25 GB, and the mutant check converts the design twice side by side, at up
 to 28 GB each, before its proofs. On a 48 GB machine shared with other checks
 they were killed or ran out of time in earlier runs. The machine of the sign-off
-run had 32 GB of swap added, of which up to 13 GB were seen in use, and the
+run had 56 GB of swap added, of which up to 29 GB were seen in use, and the
 configuration gives the tools six times their time-outs (`patience`). Where the proofs do not finish, two mutants that change no output
 stay in the draw and the check reports 24 of 30.
 
