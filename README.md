@@ -91,16 +91,16 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 029f209, the last commit that changed what it runs, in 25 minutes 30
-seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
-control logic. It took 20 minutes on commit 8941bcd. The bench now runs about
-8 seconds of simulation instead of 6 (the fabric reset sweeps, the sparse-slot
-steps and the tag stall), and the mutant check repeats the bench for every
-mutant. The function checks run beside the placement chain, which ends in the
-early sign-off run, one timing session. The machine had swap, so the mutant
-proofs finished. On a 48 GB machine without swap one of the two conversions was
-killed for memory in earlier runs, and the check then reports 24 of 30; how long
-the other then takes was not measured with the present time-outs.
+commit 3c14daa in 13 minutes 42 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
+control logic. On commit db93561 it took 17 minutes 30 seconds on the same
+machine while other runs shared it, and 25 minutes 30 seconds on commit 029f209 on
+an earlier machine. The mutant check repeats the bench for every mutant after
+converting the design twice, and is the longest part. The function checks run
+beside the placement chain, which ends in the early sign-off run, one timing
+session. The machine had swap, so the mutant proofs finished. On a 48 GB machine
+without swap one of the two conversions was killed for memory in earlier runs,
+and the check then reports 24 of 30; how long the other then takes was not
+measured with the present time-outs.
 
 ## Building and testing
 
