@@ -91,7 +91,8 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 3c14daa in 13 minutes 42 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
+commit 3c14daa in 13 minutes 42 seconds, and on commit c36a177, which changed only
+the README and the run records after it, in 13 minutes 37 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
 control logic. On commit db93561 it took 17 minutes 30 seconds on the same
 machine while other runs shared it, and 25 minutes 30 seconds on commit 029f209 on
 an earlier machine. The mutant check repeats the bench for every mutant after
