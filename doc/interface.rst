@@ -232,14 +232,47 @@ answers OKAY. Offsets not listed read 0 and ignore writes.
      - blocks decoded; any write clears it
 
 STATUS, HIT_COUNT and DECODE_COUNT are copies that cross from the ``gpu_clk``
-domain and are a few cycles old when read. Idle means that no quad is inside the
-block and no fill is outstanding. Batch in progress means that intake or a sorting
-array holds a quad. Fill outstanding means that a line is in flight. The counters
-count while counter enable is 1 and wrap at 2^32.
+domain and are some cycles old when read (see Register timing). Idle means that
+no quad is inside the block and no fill is outstanding. Batch in progress means
+that intake or a sorting array holds a quad. Fill outstanding means that a line is
+in flight. The counters count while counter enable is 1 and wrap at 2^32.
 
 With intake enable at 0, ``quad_ready`` falls within four ``gpu_clk`` cycles and
 the filling batch closes as soon as the draining batch is empty, so that every
 accepted quad still returns.
+
+Register timing
+---------------
+
+A write takes effect at the ``fabric_clk`` edge that ends its data phase, called W
+below. A read returns the value taken at the edge that ends its address phase,
+called A. F is one ``fabric_clk`` cycle and G one ``gpu_clk`` cycle, so 8F + 4G is
+24 ns at the functional clocks. The ranges allow for a synchronizer that resolves a
+changing input one cycle late. The times hold in normal operation, and after a
+reset from the times given under Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - a quad that hits a resident line, also on a retry, is counted
+     - two ``gpu_clk`` edges before the first edge at which its texels can be presented, which is the fourth edge after cycle 0 for a quad that is not retried
+   * - a decoded block is counted
+     - one ``gpu_clk`` edge after the decoder takes it, which is after the L1 response that carries it and before any quad that reads its line is presented
+   * - CONTROL counter enable applies
+     - events counted up to the second ``gpu_clk`` edge after W follow the old value, and those from the fourth edge on the new one
+   * - a write to HIT_COUNT or DECODE_COUNT clears the counter
+     - at the third or fourth ``gpu_clk`` edge after W + F; an event counted at that edge is lost, and later events count
+   * - HIT_COUNT or DECODE_COUNT read at A
+     - holds every event counted more than 8F + 4G before A, and none counted at A - 2F or later
+   * - STATUS read at A
+     - shows the value that a bit held throughout A - 2F - 3G to A - 2F, if it held one
+
+A quad is inside the block from the edge that accepts it to the edge at which its
+texels are taken, and a line is in flight from its L1 request until its decoded
+line has been written. A read of a cleared counter holds no event from before the
+clear when A is more than 9F + 8G (30.5 ns) after the write's W.
 
 Requests that meet
 ------------------
@@ -282,25 +315,26 @@ invalidate that was pending completes, either at the reset or by a run just afte
 it. Because the ``gpu_clk`` side of the invalidate handshake restarts from its
 reset value, INVALIDATE may also read 1 for a few cycles after a ``gpu_clk``
 reset that no write preceded, and the block then runs one invalidate of its
-already empty lines. STATUS reads idle once the copy has crossed. The counter
-copies are republished within about 15 ``gpu_clk`` cycles of the domain leaving
-reset.
+already empty lines. STATUS reads idle once the copy has crossed. Until 8F + 3G
+(23 ns) after the block leaves reset, HIT_COUNT and DECODE_COUNT may return the
+counts from before the reset. From then on, Register timing holds.
 
 A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
-register copies to their reset values, and texture traffic keeps running. While
-``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
+register copies to their reset values, and texture traffic keeps running. The
+domain leaves reset two or three ``fabric_clk`` cycles after ``fabric_rst_n``
+rises. While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
 writes have no effect and reads return 0. The counters themselves live in the
 ``gpu_clk`` domain and keep counting, and their copies read 0 until they are
-published again, a few cycles after the domain leaves reset. Apart from a reset
+published again, at most 3F + 4G (11.5 ns) after the domain leaves reset. The
+first copy can hold the counts from when the reset began. Register timing holds
+from 7F + 8G (25.5 ns) after the domain leaves reset. Apart from a reset
 at the end of an operation (below), the reset requests no invalidate or clear,
 because each request toggle takes the value that the ``gpu_clk`` side has
 returned.
 
 An invalidate or counter clear written shortly before a ``fabric_clk`` reset is
-carried out if its request reached the ``gpu_clk`` domain before the reset took
-it back, and is lost otherwise. The request leaves the ``fabric_clk`` domain at
-the first edge after the write's data phase and crosses in about two ``gpu_clk``
-cycles, so only a reset within a fabric cycle or two of the write can lose it.
+carried out when ``fabric_rst_n`` is still high at W + F, the edge at which its
+request leaves the ``fabric_clk`` domain, and lost when it falls before that edge.
 Software that needs the operation writes the register again after the reset.
 INVALIDATE reads 0 after the reset, also while an invalidate that did cross is
 still waiting for fills and quads, and lookup stays held until that invalidate
@@ -312,5 +346,6 @@ counter clear, the two sides of the handshake can pass each other. The block
 then carries out one or two more of the same operation, and INVALIDATE can read
 1 again for as long as they run, even after it has read 0 once. Each waits, like
 any invalidate, for the fills and quads then in flight, so INVALIDATE reads 0
-for good once two such waits have passed after the reset's end. Texture traffic
-keeps running throughout.
+for good once two such waits have passed after the reset's end. An extra counter
+clear takes place no later than the fourth ``gpu_clk`` edge after the
+``fabric_clk`` domain leaves reset. Texture traffic keeps running throughout.

@@ -369,10 +369,10 @@ uses the workload's windows with hits to blocks that were new one and two window
 earlier, so that its hits find their lines in flight, in a line buffer or just
 written, and wait. Its wait list swings by a few quads more from one end of a
 window to the other, so its rate is taken over 32,768 cycles. No quad of it may
-take longer than 524 cycles from acceptance to return: three batches of pops, 34
-cycles of request, L1 round trip and decode, the drain bound of 384 cycles and the
-hit latency. That limit leaves out the three cycles of spacing before the first
-hold, which the drain bound of 387 cycles includes. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
+take longer than 527 cycles from acceptance to return: three batches of pops, 34
+cycles of request, L1 round trip and decode, the drain bound of 387 cycles and the
+hit latency. That limit leaves out the four cycles for each woken retry that takes
+a held cycle, which the ports do not show. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
 tile, so about half of its 32-quad batches are over the bound. Its rate is
 reported without a goal. Each rate is the lower of the input and output rates over
 8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per
