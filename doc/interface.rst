@@ -265,9 +265,9 @@ reset from the times given under Resets.
    * - a write to HIT_COUNT or DECODE_COUNT clears the counter
      - at the third or fourth ``gpu_clk`` edge after W + F; an event counted at that edge is lost, and later events count
    * - HIT_COUNT or DECODE_COUNT read at A
-     - holds every event counted more than 8F + 4G before A, and none counted at A - 2F or later
+     - holds every event counted more than 8F + 4G before A, and none counted at A - 3F or later
    * - STATUS read at A
-     - shows the value that a bit held throughout A - 2F - 3G to A - 2F, if it held one
+     - shows the value that a bit held throughout A - 2F - 4G to A - 2F - G, if it held one
 
 A quad is inside the block from the edge that accepts it to the edge at which its
 texels are taken, and a line is in flight from its L1 request until its decoded
