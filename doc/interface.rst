@@ -257,9 +257,9 @@ reset from the times given under Resets.
    * - Event
      - Time
    * - a quad that hits a resident line, also on a retry, is counted
-     - two ``gpu_clk`` edges before the first edge at which its texels can be presented, which is the fourth edge after cycle 0 for a quad that is not retried
+     - three ``gpu_clk`` edges before the first edge at which its texels can be transferred, which is the third edge after cycle 0 for a quad that is not retried
    * - a decoded block is counted
-     - one ``gpu_clk`` edge after the decoder takes it, which is after the L1 response that carries it and before any quad that reads its line is presented
+     - one ``gpu_clk`` edge after the decoder takes it, which is after the L1 response that carries it and before any quad that reads its line is transferred
    * - CONTROL counter enable applies
      - events counted up to the second ``gpu_clk`` edge after W follow the old value, and those from the fourth edge on the new one
    * - a write to HIT_COUNT or DECODE_COUNT clears the counter
@@ -326,7 +326,8 @@ rises. While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hres
 writes have no effect and reads return 0. The counters themselves live in the
 ``gpu_clk`` domain and keep counting, and their copies read 0 until they are
 published again, at most 3F + 4G (11.5 ns) after the domain leaves reset. The
-first copy can hold the counts from when the reset began. Register timing holds
+first copy can be as old as a read whose address phase ended when
+``fabric_rst_n`` fell. Register timing holds
 from 7F + 8G (25.5 ns) after the domain leaves reset. Apart from a reset
 at the end of an operation (below), the reset requests no invalidate or clear,
 because each request toggle takes the value that the ``gpu_clk`` side has
