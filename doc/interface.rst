@@ -257,7 +257,7 @@ reset from the times given under Resets.
    * - Event
      - Time
    * - a quad that hits a resident line, also on a retry, is counted
-     - three ``gpu_clk`` edges before the first edge at which its texels can be transferred, which is the third edge after cycle 0 for a quad that is not retried
+     - at the third ``gpu_clk`` edge after its cycle 0, or after the cycle 0 of its retry, so three edges before a transfer at the sixth edge
    * - a decoded block is counted
      - one ``gpu_clk`` edge after the decoder takes it, which is after the L1 response that carries it and before any quad that reads its line is transferred
    * - CONTROL counter enable applies
