@@ -40,11 +40,13 @@ module tb_texture_cache;
   // cycles cover response capture, decode latency and the hold's slot before the replay
   localparam int BLOCKED_HOLD_BOUND = 2 * LINE_BUFFERS + 32 + HIT_LATENCY_LIMIT;
 
-  // A full wait list empties within HOLD_AGE + 4 x WAIT_ENTRIES cycles of the last popped quad
-  // that left a free slot. Counted from acceptance, a waiting quad also spends up to three
-  // batches of pops before that pop, the request, L1 round trip and decode of the line before
-  // the age counts, and the replay pipeline to the texel port.
-  localparam int DRAIN_BOUND = HOLD_AGE + 4 * WAIT_ENTRIES;
+  // A full wait list empties within HOLD_AGE + HOLD_SPACING + 4 x WAIT_ENTRIES cycles of the
+  // last popped quad that left a free slot, where HOLD_SPACING is the three cycles with a pop
+  // that the first hold waits for. Counted from acceptance, a waiting quad also spends up to
+  // three batches of pops before that pop, the request, L1 round trip and decode of the line
+  // before the age counts, and the replay pipeline to the texel port, 527 cycles in all.
+  localparam int HOLD_SPACING = 3;
+  localparam int DRAIN_BOUND = HOLD_AGE + HOLD_SPACING + 4 * WAIT_ENTRIES;
   localparam int FILL_CYCLES = 6;
   localparam int WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + L1_LATENCY + FILL_CYCLES) + DRAIN_BOUND
                                  + HIT_LATENCY_LIMIT;
@@ -107,8 +109,18 @@ module tb_texture_cache;
 
   localparam real FABRIC_PERIOD_NS = 2.5;
 
+  // the low phase after a falling edge is stretched once by fabric_lag_ns, which moves the
+  // fabric edges against the gpu edges between register timing trials
+  real fabric_lag_ns = 0.0;
+
   initial begin
-    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+      if (!fabric_clk && fabric_lag_ns > 0.0) begin
+        #(fabric_lag_ns);
+        fabric_lag_ns = 0.0;
+      end
+    end
   end
 
   // design ports
@@ -2036,16 +2048,40 @@ module tb_texture_cache;
     cycles = int'(scoreboard.cycle - start);
   endtask
 
-  // the request crosses one fabric cycle after the data phase, so a reset at k = 0 loses it and a
-  // later one leaves it in the gpu domain waiting for the held fills. either outcome is allowed,
-  // and four resident blocks that the traffic never uses only report which one came
+  // lines of the L1 requests, for telling an invalidate from an eviction
+  int line_of_block [logic [30:0]];
+  int requests_on_line [256];
+
+  always @(posedge gpu_clk) begin
+    if (gpu_rst_n && l1_req_valid && l1_req_ready) begin
+      line_of_block[l1_req_address] = int'(l1_req_tag);
+      requests_on_line[l1_req_tag]++;
+    end
+  end
+
+  function automatic string outcome_name(input bit lost);
+    string name;
+    name = "carried out";
+    if (lost) begin
+      name = "lost";
+    end
+    return name;
+  endfunction
+
+  // The request leaves at W + F, so a reset at k = 0 loses it and a later one leaves it in the
+  // gpu domain, waiting for the held fills. Four resident blocks that the traffic never asks for
+  // show the outcome, unless a miss of the traffic takes one of their lines first.
   task automatic fabric_reset_after_invalidate();
     logic [31:0] reads [$];
     logic [30:0] probes [$];
+    int lines [$];
+    int line_requests [$];
     int requests [$];
+    bit evicted [$];
     int refetched;
+    int taken;
     int cycles;
-    string outcome;
+    bit lost;
 
     for (int length = 1; length <= 5; length += 4) begin
       for (int k = 0; k <= 5; k++) begin
@@ -2057,6 +2093,10 @@ module tb_texture_cache;
         end
         push_blocks(probes);
         wait_drained();
+        foreach (probes[i]) begin
+          lines[i] = line_of_block[probes[i]];
+          line_requests[i] = requests_on_line[lines[i]];
+        end
         start_feeder(STYLE_RANDOM);
         wait_cycles(100);
 
@@ -2088,18 +2128,31 @@ module tb_texture_cache;
         ahb.write(CONTROL, 32'h3);
 
         // outcome of the first invalidate
+        lost = (k == 0);
+        taken = 0;
         foreach (probes[i]) begin
           requests[i] = l1.requests_for(probes[i]);
+          evicted[i] = (requests_on_line[lines[i]] > line_requests[i]);
+          taken += evicted[i] ? 1 : 0;
         end
         push_blocks(probes);
         wait_drained();
         refetched = 0;
         foreach (probes[i]) begin
-          refetched += (l1.requests_for(probes[i]) > requests[i]) ? 1 : 0;
+          if (l1.requests_for(probes[i]) > requests[i]) begin
+            refetched++;
+            if (lost && !evicted[i]) begin
+              bench_fail($sformatf("block %h kept its line across an invalidate lost to a fabric reset before W + F, yet it was fetched again",
+                                   probes[i]));
+            end
+          end
         end
-        outcome = (refetched == 4) ? "carried out" : "lost";
-        $display("fabric reset of %0d cycles, %0d fabric cycles after the invalidate write: %0d of 4 resident blocks fetched again, invalidate %s",
-                 length, k, refetched, outcome);
+        if (!lost && refetched != 4) begin
+          bench_fail($sformatf("only %0d of 4 resident blocks fetched again after an invalidate whose request left before a fabric reset",
+                               refetched));
+        end
+        $display("fabric reset of %0d cycles, %0d fabric cycles after the invalidate write: %0d of 4 resident blocks fetched again, %0d of their lines taken by other misses, invalidate %s",
+                 length, k, refetched, taken, outcome_name(lost));
 
         start_feeder(STYLE_RANDOM);
         wait_cycles(100);
@@ -2203,105 +2256,240 @@ module tb_texture_cache;
     end
   endtask
 
-  // counter clears across a fabric reset
+  // register timing at the ports
 
-  // The bench's view of the counted events. A resident hit is counted in its lookup, before it
-  // reaches the texel port. A new block is counted after its L1 response and before its one quad
-  // returns.
+  // While a trial records, texel_ready stays high, so a hit on a resident line is counted
+  // exactly three edges before its texels are taken. A decode is only known to be counted
+  // after its L1 response and before its quad is taken, so every event keeps the earliest
+  // and the latest time at which it can have been counted.
+  typedef struct {
+    real earliest;
+    real latest;
+  } counted_t;
+
+  typedef struct {
+    logic [30:0] address;
+    int          accept;
+    int          taken;
+    bit          hit;
+  } visit_t;
+
+  typedef struct {
+    logic [30:0] address;
+    int          offered;
+    int          request;
+    int          response;
+  } fill_t;
+
+  typedef struct {
+    real         at;
+    logic [11:0] address;
+    logic [31:0] value;
+  } timed_read_t;
+
   bit resident_block [logic [30:0]];
-  logic [30:0] line_block [256];
-  bit tally_on = 1'b0;
-  int tally_first;
-  int tally_last;
-  int tally_records;
-  int tally_hits;
-  int unsigned tally_responses;
-  int hits_returned_by [int];
-  int response_edge [logic [30:0]];
-  int return_edge [logic [30:0]];
+  bit timing_on = 1'b0;
+  real gpu_rises [$];
+  real fabric_rises [$];
+  visit_t visits [$];
+  fill_t fills [$];
+  counted_t hit_counts [$];
+  counted_t decode_counts [$];
+  timed_read_t timed_reads [$];
+  int visit_of_tag [int];
+  int fill_of_line [int];
+  int response_of_block [logic [30:0]];
+  int unsigned timing_accepted;
+  int request_offered;
+
+  always @(posedge fabric_clk) begin
+    if (timing_on) begin
+      fabric_rises.push_back($realtime);
+    end
+  end
 
   always @(posedge gpu_clk) begin
-    int edge_number;
-    edge_number = int'($realtime / period_ns + 0.5);
-    if (gpu_rst_n && l1_req_valid && l1_req_ready) begin
-      line_block[l1_req_tag] = l1_req_address;
-    end
-    if (tally_on && gpu_rst_n && l1_rsp_valid && l1_rsp_ready) begin
-      response_edge[line_block[l1_rsp_tag]] = edge_number;
-    end
-  end
-
-  always @(negedge gpu_clk) begin
-    if (tally_on) begin
-      for (; tally_records < scoreboard.return_records.size(); tally_records++) begin
-        if (resident_block.exists(scoreboard.return_records[tally_records].address)) begin
-          tally_hits++;
-        end else begin
-          return_edge[scoreboard.return_records[tally_records].address] = int'(scoreboard.return_records[tally_records].return_cycle);
+    int now;
+    int index;
+    counted_t counted;
+    visit_t visit;
+    fill_t fill;
+    if (timing_on) begin
+      gpu_rises.push_back($realtime);
+      now = gpu_rises.size() - 1;
+      if (!gpu_rst_n) begin
+        timing_accepted = 0;
+        visit_of_tag.delete();
+        fill_of_line.delete();
+        response_of_block.delete();
+        request_offered = -1;
+      end else begin
+        if (texel_valid && !texel_ready) begin
+          bench_fail("texel_ready low in a register timing trial");
+        end
+        if (texel_valid && texel_ready && visit_of_tag.exists(int'(texel_quad_tag))) begin
+          index = visit_of_tag[int'(texel_quad_tag)];
+          visit_of_tag.delete(int'(texel_quad_tag));
+          visits[index].taken = now;
+          if (visits[index].hit) begin
+            counted.earliest = gpu_rises[now - 3];
+            counted.latest = gpu_rises[now - 3];
+            hit_counts.push_back(counted);
+          end else if (response_of_block.exists(visits[index].address)) begin
+            counted.earliest = gpu_rises[response_of_block[visits[index].address] + 1];
+            counted.latest = gpu_rises[now - 1];
+            decode_counts.push_back(counted);
+            response_of_block.delete(visits[index].address);
+          end
+        end
+        if (quad_valid && quad_ready) begin
+          visit.address = quad_block_address;
+          visit.accept = now;
+          visit.taken = -1;
+          visit.hit = resident_block.exists(quad_block_address);
+          visit_of_tag[int'(timing_accepted % 4096)] = visits.size();
+          visits.push_back(visit);
+          timing_accepted++;
+        end
+        if (l1_req_valid && request_offered < 0) begin
+          request_offered = now;
+        end
+        if (l1_req_valid && l1_req_ready) begin
+          fill.address = l1_req_address;
+          fill.offered = request_offered;
+          fill.request = now;
+          fill.response = -1;
+          fill_of_line[int'(l1_req_tag)] = fills.size();
+          fills.push_back(fill);
+          request_offered = -1;
+        end
+        if (l1_rsp_valid && l1_rsp_ready && fill_of_line.exists(int'(l1_rsp_tag))) begin
+          index = fill_of_line[int'(l1_rsp_tag)];
+          fill_of_line.delete(int'(l1_rsp_tag));
+          fills[index].response = now;
+          response_of_block[fills[index].address] = now;
         end
       end
-      hits_returned_by[int'(scoreboard.cycle)] = tally_hits;
-      tally_last = int'(scoreboard.cycle);
     end
   end
 
-  task automatic start_tally();
-    tally_on = 1'b0;
-    scoreboard.clear_records();
-    scoreboard.recording = 1'b1;
-    hits_returned_by.delete();
-    response_edge.delete();
-    return_edge.delete();
-    tally_records = 0;
-    tally_hits = 0;
-    tally_responses = l1.response_count;
+  task automatic start_timing();
+    wait_drained(8000);
     @(negedge gpu_clk);
-    tally_first = int'(scoreboard.cycle);
-    tally_on = 1'b1;
-    @(negedge gpu_clk);
+    gpu_rises.delete();
+    fabric_rises.delete();
+    visits.delete();
+    fills.delete();
+    hit_counts.delete();
+    decode_counts.delete();
+    timed_reads.delete();
+    visit_of_tag.delete();
+    fill_of_line.delete();
+    response_of_block.delete();
+    timing_accepted = scoreboard.accepted;
+    request_offered = -1;
+    timing_on = 1'b1;
   endtask
 
-  task automatic stop_tally();
-    tally_on = 1'b0;
-    scoreboard.recording = 1'b0;
-    scoreboard.clear_records();
+  task automatic stop_timing();
+    timing_on = 1'b0;
   endtask
 
-  function automatic int hits_by(input int cycle);
-    if (cycle > tally_last) begin
-      bench_fail($sformatf("hits asked for at cycle %0d, counted only up to %0d", cycle, tally_last));
+  // moves the next fabric rise to a given offset after a gpu rise
+  task automatic set_fabric_phase(input real offset_ns);
+    real offset;
+    real lag;
+    @(posedge fabric_clk);
+    offset = $realtime - period_ns / 2.0 + FABRIC_PERIOD_NS;
+    lag = offset_ns - offset;
+    lag = lag - period_ns * $floor(lag / period_ns);
+    fabric_lag_ns = lag;
+    repeat (2) @(posedge fabric_clk);
+  endtask
+
+  // the nth recorded rise after a time, n = 1 for the first
+  function automatic real gpu_edge_after(input real time_ns, input int n);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = gpu_rises.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (gpu_rises[middle] > time_ns + 0.0001) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
     end
-    return (cycle < tally_first) ? 0 : hits_returned_by[cycle];
+    if (low + n - 1 >= gpu_rises.size()) begin
+      bench_fail($sformatf("gpu edge %0d after %0.3f ns not recorded", n, time_ns));
+    end
+    return gpu_rises[low + n - 1];
   endfunction
 
-  // fewest and most events that the counter can have counted at the edges after one edge, up to
-  // and including another
-  function automatic void counted_between(input bit decodes, input int after, input int upto,
-                                          output int fewest, output int most);
-    int returned;
-    if (!decodes) begin
-      fewest = hits_by(upto) - hits_by(after + HIT_LATENCY_LIMIT);
-      most = hits_by(upto + HIT_LATENCY_LIMIT) - hits_by(after);
-    end else begin
-      fewest = 0;
-      most = 0;
-      foreach (response_edge[block]) begin
-        returned = return_edge.exists(block) ? return_edge[block] : tally_last + 1;
-        if (response_edge[block] >= after && returned <= upto) begin
-          fewest++;
-        end
-        if (response_edge[block] < upto && returned > after) begin
-          most++;
-        end
+  function automatic int gpu_cycle_at(input real time_ns);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = gpu_rises.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (gpu_rises[middle] > time_ns) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
       end
     end
-    if (fewest < 0) begin
-      fewest = 0;
+    return low - 1;
+  endfunction
+
+  function automatic real fabric_edge_after(input real time_ns, input int n);
+    int index;
+    index = 0;
+    while (index < fabric_rises.size() && fabric_rises[index] <= time_ns + 0.0001) begin
+      index++;
     end
+    if (index + n - 1 >= fabric_rises.size()) begin
+      bench_fail($sformatf("fabric edge %0d after %0.3f ns not recorded", n, time_ns));
+    end
+    return fabric_rises[index + n - 1];
+  endfunction
+
+  // events whose earliest, or latest, time lies before a time
+  function automatic int counted_before(input bit decodes, input bit by_latest, input real time_ns);
+    int count;
+    count = 0;
+    if (decodes) begin
+      foreach (decode_counts[i]) begin
+        count += ((by_latest ? decode_counts[i].latest : decode_counts[i].earliest) < time_ns) ? 1 : 0;
+      end
+    end else begin
+      foreach (hit_counts[i]) begin
+        count += ((by_latest ? hit_counts[i].latest : hit_counts[i].earliest) < time_ns) ? 1 : 0;
+      end
+    end
+    return count;
   endfunction
 
   function automatic int counted_total(input bit decodes);
-    return decodes ? int'(l1.response_count - tally_responses) : tally_hits;
+    return decodes ? decode_counts.size() : hit_counts.size();
+  endfunction
+
+  function automatic real sorted_time(input bit decodes, input bit by_latest, input int rank);
+    real times [$];
+    if (decodes) begin
+      foreach (decode_counts[i]) begin
+        times.push_back(by_latest ? decode_counts[i].latest : decode_counts[i].earliest);
+      end
+    end else begin
+      foreach (hit_counts[i]) begin
+        times.push_back(by_latest ? hit_counts[i].latest : hit_counts[i].earliest);
+      end
+    end
+    times.sort();
+    return times[rank];
   endfunction
 
   function automatic string counter_name(input bit decodes);
@@ -2312,17 +2500,234 @@ module tb_texture_cache;
     return decodes ? DECODE_COUNT : HIT_COUNT;
   endfunction
 
-  // A clear that a fabric reset caught in flight can be followed by up to two more, each a round
-  // of the handshake after the domain has left reset: the request edge, two gpu stages and the
-  // clear, and two fabric stages for the acknowledgement.
-  function automatic int clear_settle_cycles();
-    return int'($ceil(8.0 * FABRIC_PERIOD_NS / period_ns)) + 6;
+  // reads back to back from the next fabric rise, each with the rise that ends its address phase
+  task automatic timed_burst(input logic [11:0] address, input int count);
+    logic [31:0] values [$];
+    timed_read_t read;
+    int first;
+    @(negedge fabric_clk);
+    first = fabric_rises.size();
+    ahb.burst(address, 1'b0, 32'h0, count, values);
+    foreach (values[i]) begin
+      read.at = fabric_rises[first + i];
+      read.address = address;
+      read.value = values[i];
+      timed_reads.push_back(read);
+    end
+  endtask
+
+  // the edge at which a write takes effect is the rise that ends its data phase
+  task automatic timed_write(input logic [11:0] address, input logic [31:0] data, output real write_edge);
+    ahb.write(address, data);
+    write_edge = $realtime;
+  endtask
+
+  // closest margins, in ns, over every check of a statement
+  real margin_read_old = 1.0e9;
+  real margin_read_new = 1.0e9;
+  int checked_reads = 0;
+
+  function automatic void keep_smallest(inout real margin, input real value);
+    if (value < margin) begin
+      margin = value;
+    end
   endfunction
 
-  // the request leaves at the first fabric edge after the data phase, clears the counter after
-  // two gpu stages and returns through two fabric stages
-  function automatic int clear_end_cycles();
-    return int'($ceil(4.0 * FABRIC_PERIOD_NS / period_ns)) + 3;
+  // a counter read holds every event counted more than 8F + 4G before A and none from A - 3F
+  function automatic void check_counter_read(input bit decodes, input logic [31:0] base, input timed_read_t read,
+                                             input string what);
+    real older;
+    real newer;
+    int held;
+    int fewest;
+    int most;
+    older = read.at - 8.0 * FABRIC_PERIOD_NS - 4.0 * period_ns;
+    newer = read.at - 3.0 * FABRIC_PERIOD_NS;
+    held = int'(read.value - base);
+    fewest = counted_before(decodes, 1'b1, older);
+    most = counted_before(decodes, 1'b0, newer);
+    checked_reads++;
+    if (held < fewest) begin
+      bench_fail($sformatf("%s %s read at %0.3f ns holds %0d events, but %0d were counted more than 8F + 4G before, the oldest missing at %0.3f ns",
+                           counter_name(decodes), what, read.at, held, fewest, sorted_time(decodes, 1'b1, held)));
+    end
+    if (held > most) begin
+      bench_fail($sformatf("%s %s read at %0.3f ns holds %0d events, but only %0d can have been counted before A - 3F = %0.3f ns",
+                           counter_name(decodes), what, read.at, held, most, newer));
+    end
+    if (held < counted_total(decodes)) begin
+      keep_smallest(margin_read_old, sorted_time(decodes, 1'b1, held) - older);
+    end
+    if (held > 0) begin
+      keep_smallest(margin_read_new, newer - sorted_time(decodes, 1'b0, held - 1));
+    end
+  endfunction
+
+  function automatic void check_counter_reads(input bit decodes, input logic [31:0] base, input real from_ns,
+                                              input string what);
+    foreach (timed_reads[i]) begin
+      if (timed_reads[i].address == counter_address(decodes) && timed_reads[i].at > from_ns) begin
+        check_counter_read(decodes, base, timed_reads[i], what);
+      end
+    end
+  endfunction
+
+  // The state of each STATUS bit in every recorded gpu cycle, as the ports show it: 0, 1, or 2
+  // where they do not tell. A hit leaves its sorting array in its cycle 0, the seventh cycle
+  // before it is taken. A line is in flight from its request, and its write after the response
+  // is not seen, so the fill bit is unknown from the first response on.
+  int status_state [3][$];
+
+  function automatic void build_status_states();
+    int cycles;
+    int quads_inside [$];
+    int batch_known [$];
+    int batch_unknown [$];
+    int fill_known [$];
+    int fill_unknown [$];
+    int last;
+    cycles = gpu_rises.size();
+    for (int k = 0; k < cycles; k++) begin
+      quads_inside.push_back(0);
+      batch_known.push_back(0);
+      batch_unknown.push_back(0);
+      fill_known.push_back(0);
+      fill_unknown.push_back(0);
+    end
+    foreach (visits[i]) begin
+      last = (visits[i].taken < 0) ? cycles - 1 : visits[i].taken - 1;
+      for (int k = visits[i].accept; k <= last; k++) begin
+        quads_inside[k]++;
+      end
+      if (visits[i].hit && visits[i].taken >= 0) begin
+        for (int k = visits[i].accept; k <= visits[i].taken - 8; k++) begin
+          batch_known[k]++;
+        end
+        batch_unknown[visits[i].taken - 7]++;
+      end else begin
+        batch_known[visits[i].accept]++;
+        for (int k = visits[i].accept + 1; k <= last; k++) begin
+          batch_unknown[k]++;
+        end
+      end
+    end
+    foreach (fills[i]) begin
+      for (int k = (fills[i].offered > 0 ? fills[i].offered - 1 : 0); k < fills[i].request; k++) begin
+        fill_unknown[k]++;
+      end
+      last = (fills[i].response < 0) ? cycles - 1 : fills[i].response - 1;
+      for (int k = fills[i].request; k <= last; k++) begin
+        fill_known[k]++;
+      end
+      if (fills[i].response >= 0) begin
+        for (int k = fills[i].response; k < cycles; k++) begin
+          fill_unknown[k]++;
+        end
+      end
+    end
+    for (int b = 0; b < 3; b++) begin
+      status_state[b].delete();
+    end
+    for (int k = 0; k < cycles; k++) begin
+      int fill;
+      fill = (fill_known[k] > 0) ? 1 : (fill_unknown[k] > 0) ? 2 : 0;
+      status_state[0].push_back((quads_inside[k] > 0 || fill == 1) ? 0 : (fill == 0) ? 1 : 2);
+      status_state[1].push_back((batch_known[k] > 0) ? 1 : (batch_unknown[k] > 0) ? 2 : 0);
+      status_state[2].push_back(fill);
+    end
+  endfunction
+
+  function automatic string status_bit_name(input int b);
+    string name;
+    case (b)
+      0: name = "idle";
+      1: name = "batch in progress";
+      default: name = "fill outstanding";
+    endcase
+    return name;
+  endfunction
+
+  real margin_status [3];
+  int checked_status [3];
+
+  // a STATUS read at A shows the value that a bit held throughout A - 2F - 4G to A - 2F - G
+  function automatic void check_status_reads();
+    real start;
+    real finish;
+    int first;
+    int last;
+    int value;
+    bit held;
+    real gap;
+    build_status_states();
+    foreach (timed_reads[i]) begin
+      if (timed_reads[i].address != STATUS) begin
+        continue;
+      end
+      finish = timed_reads[i].at - 2.0 * FABRIC_PERIOD_NS - period_ns;
+      start = finish - 3.0 * period_ns;
+      first = gpu_cycle_at(start);
+      last = gpu_cycle_at(finish);
+      if (first < 0) begin
+        continue;
+      end
+      for (int b = 0; b < 3; b++) begin
+        value = status_state[b][first];
+        held = (value != 2);
+        for (int k = first + 1; k <= last; k++) begin
+          held = held && (status_state[b][k] == value);
+        end
+        if (!held) begin
+          continue;
+        end
+        checked_status[b]++;
+        if (timed_reads[i].value[b] != value[0]) begin
+          bench_fail($sformatf("STATUS read at %0.3f ns shows %s = %0d, which held %0d throughout %0.3f to %0.3f ns",
+                               timed_reads[i].at, status_bit_name(b), timed_reads[i].value[b], value, start, finish));
+        end
+        for (int k = first - 1; k >= 0; k--) begin
+          if (status_state[b][k] != value) begin
+            gap = start - gpu_rises[k + 1];
+            margin_status[b] = (gap < margin_status[b]) ? gap : margin_status[b];
+            break;
+          end
+        end
+        for (int k = last + 1; k < status_state[b].size(); k++) begin
+          if (status_state[b][k] != value) begin
+            gap = gpu_rises[k] - finish;
+            margin_status[b] = (gap < margin_status[b]) ? gap : margin_status[b];
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // the edges at which enable or a clear acted, for hits, whose times are exact
+  function automatic void acting_edges(input int held, input real reference, input bit clear, input bit turn_on,
+                                       inout int earliest_edge, inout int latest_edge);
+    int total;
+    int kept;
+    total = counted_total(1'b0);
+    for (int j = 1; j <= 8; j++) begin
+      real edge_time;
+      edge_time = gpu_edge_after(reference, j);
+      if (clear) begin
+        kept = total - counted_before(1'b0, 1'b1, edge_time + period_ns / 2.0);
+      end else if (turn_on) begin
+        kept = total - counted_before(1'b0, 1'b1, edge_time - period_ns / 2.0);
+      end else begin
+        kept = counted_before(1'b0, 1'b1, edge_time - period_ns / 2.0);
+      end
+      if (kept == held) begin
+        if (j < earliest_edge) begin
+          earliest_edge = j;
+        end
+        if (j > latest_edge) begin
+          latest_edge = j;
+        end
+      end
+    end
   endfunction
 
   task automatic read_both_counters(output logic [1:0][31:0] counts);
@@ -2346,6 +2751,7 @@ module tb_texture_cache;
     l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
     l1.set_ready_random(100);
     filter.set_random(100);
+    valid_percent = 100;
     ahb.write(CONTROL, 32'h3);
     invalidate(INVALIDATE_BOUND, cycles);
     warm_pool.delete();
@@ -2359,6 +2765,342 @@ module tb_texture_cache;
     push_blocks(warm_pool);
     wait_drained();
   endtask
+
+  function automatic logic [30:0] new_counted_block();
+    return fresh_block({4'($urandom), 6'(32 + $urandom_range(31))});
+  endfunction
+
+  // reads in mid-traffic, the fabric edges at a new phase in every trial
+  task automatic counter_read_ages();
+    logic [1:0][31:0] base;
+    int hits;
+    int decodes;
+    int narrowest;
+    int widest;
+    hits = 0;
+    decodes = 0;
+    narrowest = 1000;
+    widest = 0;
+    prepare_counted_traffic();
+    for (int trial = 0; trial < 8; trial++) begin
+      set_fabric_phase(0.04 + 0.057 * real'(trial));
+      read_both_counters(base);
+      start_timing();
+      valid_percent = (trial % 3 == 0) ? 40 : 100;
+      start_feeder(STYLE_COUNTED);
+      wait_cycles(20 + 7 * trial);
+      repeat (3) begin
+        timed_burst(HIT_COUNT, 14);
+        timed_burst(DECODE_COUNT, 14);
+      end
+      stop_feeder();
+      wait_drained();
+      valid_percent = 100;
+      wait_cycles(40);
+      timed_burst(HIT_COUNT, 1);
+      timed_burst(DECODE_COUNT, 1);
+      stop_timing();
+      check_counter_reads(1'b0, base[0], 0.0, "in mid-traffic");
+      check_counter_reads(1'b1, base[1], 0.0, "in mid-traffic");
+      hits += hit_counts.size();
+      decodes += decode_counts.size();
+      foreach (decode_counts[i]) begin
+        int window;
+        window = int'((decode_counts[i].latest - decode_counts[i].earliest) / period_ns);
+        narrowest = (window < narrowest) ? window : narrowest;
+        widest = (window > widest) ? window : widest;
+      end
+    end
+    $display("counted events: %0d hits three edges before their texels, %0d decodes known to windows of %0d to %0d gpu cycles",
+             hits, decodes, narrowest, widest);
+    $display("counter reads: %0d checked, closest margins %0.3f ns to 8F + 4G and %0.3f ns to 3F",
+             checked_reads, margin_read_old, margin_read_new);
+  endtask
+
+  // single resident quads a few cycles apart for the idle and batch bits, single new blocks
+  // behind a slow L1 for the fill bit
+  task automatic status_windows();
+    for (int b = 0; b < 3; b++) begin
+      margin_status[b] = 1.0e9;
+      checked_status[b] = 0;
+    end
+    prepare_counted_traffic();
+    for (int trial = 0; trial < 8; trial++) begin
+      bit misses;
+      misses = (trial >= 5);
+      l1.set_latency(misses ? 40 : L1_LATENCY, misses ? 40 : L1_LATENCY, 1'b0);
+      set_fabric_phase(0.03 + 0.061 * real'(trial));
+      expect_status(STATUS_IDLE, "STATUS before a timing trial");
+      start_timing();
+      fork
+        begin
+          for (int i = 0; i < (misses ? 10 : 24); i++) begin
+            if (misses) begin
+              push_one(new_counted_block());
+              wait_cycles($urandom_range(60, 12));
+            end else begin
+              repeat ($urandom_range(2, 1)) begin
+                push_one(pick(warm_pool));
+              end
+              wait_cycles($urandom_range(14, 1));
+            end
+          end
+        end
+        begin
+          repeat (misses ? 16 : 10) begin
+            timed_burst(STATUS, 16);
+          end
+        end
+      join
+      wait_drained();
+      stop_timing();
+      check_status_reads();
+    end
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    for (int b = 0; b < 3; b++) begin
+      $display("STATUS %s: %0d reads checked, closest margin %0.3f ns", status_bit_name(b), checked_status[b],
+               margin_status[b]);
+    end
+  endtask
+
+  // Counting follows the old enable up to the second gpu edge after W and the new one from the
+  // fourth. Each trial switches once, since a copy that moves both switches by one edge would
+  // keep a count that spans both.
+  task automatic counter_enable_edges();
+    int earliest_edge [2] = '{99, 99};
+    int latest_edge [2] = '{0, 0};
+    prepare_counted_traffic();
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [1:0][31:0] start_counts;
+      logic [1:0][31:0] after;
+      bit decodes;
+      bit turn_on;
+      real write_edge;
+      real second;
+      real third;
+      real fourth;
+      int total;
+      int held;
+      int fewest;
+      int most;
+
+      decodes = (trial >= 8);
+      turn_on = trial[0];
+      set_fabric_phase(0.02 + 0.047 * real'(trial));
+      ahb.write(CONTROL, turn_on ? 32'h1 : 32'h3);
+      read_both_counters(start_counts);
+      start_timing();
+      start_feeder(decodes ? STYLE_COUNTED : STYLE_HITS);
+      wait_cycles(40 + 3 * trial);
+      timed_write(CONTROL, turn_on ? 32'h3 : 32'h1, write_edge);
+      wait_cycles(40);
+      stop_feeder();
+      wait_drained();
+      read_both_counters(after);
+      stop_timing();
+
+      second = gpu_edge_after(write_edge, 2);
+      third = gpu_edge_after(write_edge, 3);
+      fourth = gpu_edge_after(write_edge, 4);
+      total = counted_total(decodes);
+      held = int'(after[decodes] - start_counts[decodes]);
+      if (turn_on) begin
+        fewest = total - counted_before(decodes, 1'b0, fourth - period_ns / 2.0);
+        most = total - counted_before(decodes, 1'b1, third - period_ns / 2.0);
+      end else begin
+        fewest = counted_before(decodes, 1'b1, second + period_ns / 2.0);
+        most = counted_before(decodes, 1'b0, third + period_ns / 2.0);
+      end
+      if (held < fewest || held > most) begin
+        bench_fail($sformatf("counter enable written %0d at W = %0.3f ns: %s counted %0d events, expected %0d to %0d (edges 2, 3, 4 after W at %0.3f, %0.3f, %0.3f ns)",
+                             turn_on, write_edge, counter_name(decodes), held, fewest, most, second, third, fourth));
+      end
+      if (!decodes) begin
+        acting_edges(held, write_edge, 1'b0, turn_on, earliest_edge[turn_on], latest_edge[turn_on]);
+      end
+      ahb.write(CONTROL, 32'h3);
+    end
+    for (int on = 0; on < 2; on++) begin
+      $display("counter enable written %0d: hits follow the new value from gpu edge %0d to %0d after W (old up to edge 2, new from edge 4)",
+               on, earliest_edge[on], latest_edge[on]);
+    end
+  endtask
+
+  // The clear acts at the third or fourth gpu edge after W + F. Reads from W + F on may show
+  // the old count until 9F + 8G after W, and never after.
+  task automatic counter_clear_edges();
+    int earliest_edge = 99;
+    int latest_edge = 0;
+    real latest_stale = -1.0e9;
+    prepare_counted_traffic();
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [1:0][31:0] start_counts;
+      logic [1:0][31:0] after;
+      bit decodes;
+      real write_edge;
+      real request_edge;
+      real third;
+      real fourth;
+      int total;
+      int fewest;
+      int most;
+
+      decodes = (trial >= 7);
+      set_fabric_phase(0.01 + 0.043 * real'(trial));
+      read_both_counters(start_counts);
+      start_timing();
+      start_feeder(decodes ? STYLE_COUNTED : STYLE_HITS);
+      wait_cycles(decodes ? 200 : 100);
+      timed_write(counter_address(decodes), $urandom, write_edge);
+      timed_burst(counter_address(decodes), 18);
+      wait_cycles(20);
+      stop_feeder();
+      wait_drained();
+      read_both_counters(after);
+      stop_timing();
+
+      request_edge = fabric_edge_after(write_edge, 1);
+      third = gpu_edge_after(request_edge, 3);
+      fourth = gpu_edge_after(request_edge, 4);
+      total = counted_total(decodes);
+      fewest = total - counted_before(decodes, 1'b0, fourth + period_ns / 2.0);
+      most = total - counted_before(decodes, 1'b1, third + period_ns / 2.0);
+      if (int'(after[decodes]) < fewest || int'(after[decodes]) > most) begin
+        bench_fail($sformatf("%s written at W = %0.3f ns reads %0d when quiet, but a clear at gpu edge 3 or 4 after W + F (%0.3f or %0.3f ns) leaves %0d to %0d",
+                             counter_name(decodes), write_edge, after[decodes], third, fourth, fewest, most));
+      end
+      expect_kept(!decodes, after[!decodes], start_counts[!decodes], "beside a clear of the other counter");
+      if (!decodes) begin
+        acting_edges(int'(after[0]), request_edge, 1'b1, 1'b0, earliest_edge, latest_edge);
+      end
+
+      foreach (timed_reads[i]) begin
+        int after_clear;
+        after_clear = counted_before(decodes, 1'b0, timed_reads[i].at - 3.0 * FABRIC_PERIOD_NS)
+                      - counted_before(decodes, 1'b1, third + period_ns / 2.0);
+        after_clear = (after_clear < 0) ? 0 : after_clear;
+        if (int'(timed_reads[i].value) > after_clear) begin
+          if (timed_reads[i].at - write_edge > 9.0 * FABRIC_PERIOD_NS + 8.0 * period_ns) begin
+            bench_fail($sformatf("%s read at %0.3f ns, %0.3f ns after the clear's W, reads %0d, more than the %0d events that can follow the clear",
+                                 counter_name(decodes), timed_reads[i].at, timed_reads[i].at - write_edge,
+                                 timed_reads[i].value, after_clear));
+          end
+          if (timed_reads[i].at - write_edge > latest_stale) begin
+            latest_stale = timed_reads[i].at - write_edge;
+          end
+        end
+      end
+    end
+    $display("counter clear: hits lost up to gpu edge %0d to %0d after W + F (clear at edge 3 or 4)",
+             earliest_edge, latest_edge);
+    $display("counter clear: the last read with events from before the clear came %0.3f ns after W, margin %0.3f ns to 9F + 8G",
+             latest_stale, 9.0 * FABRIC_PERIOD_NS + 8.0 * period_ns - latest_stale);
+  endtask
+
+  // counter copies across a gpu reset: they may hold the old counts until 8F + 3G after the
+  // block leaves reset, at most three cycles after the pin rises, and follow the register
+  // timing after that. Only new blocks are offered after the reset, so the new hit count is 0.
+  task automatic gpu_reset_counter_copies();
+    real latest_old = -1.0e9;
+    real closest = 1.0e9;
+    prepare_counted_traffic();
+    for (int trial = 0; trial < 4; trial++) begin
+      real release_time;
+      real settled;
+      set_fabric_phase(0.05 + 0.11 * real'(trial));
+      start_timing();
+      start_feeder(STYLE_COUNTED);
+      wait_cycles(150);
+      fork
+        begin
+          repeat (7) begin
+            timed_burst(HIT_COUNT, 6);
+            timed_burst(DECODE_COUNT, 6);
+          end
+        end
+        begin
+          wait_cycles(8 + 3 * trial);
+          stop_feeder();
+          gpu_reset(1 + trial);
+          release_time = $realtime;
+          hit_counts.delete();
+          decode_counts.delete();
+          resident_block.delete();
+          if (quad_valid) begin
+            send_queue = send_queue[0:0];
+          end else begin
+            send_queue.delete();
+          end
+          for (int i = 0; i < 24; i++) begin
+            push_one(new_counted_block());
+          end
+        end
+      join
+      wait_drained();
+      stop_timing();
+      settled = release_time + 3.0 * period_ns + 8.0 * FABRIC_PERIOD_NS + 3.0 * period_ns;
+      for (int decodes = 0; decodes < 2; decodes++) begin
+        foreach (timed_reads[i]) begin
+          if (timed_reads[i].address != counter_address(decodes[0]) || timed_reads[i].at <= release_time) begin
+            continue;
+          end
+          if (timed_reads[i].at > settled) begin
+            check_counter_read(decodes[0], 32'h0, timed_reads[i], "after a gpu reset");
+            keep_smallest(closest, timed_reads[i].at - settled);
+          end else if (int'(timed_reads[i].value) > counted_before(decodes[0], 1'b0, timed_reads[i].at - 3.0 * FABRIC_PERIOD_NS)
+                       && timed_reads[i].at - release_time > latest_old) begin
+            latest_old = timed_reads[i].at - release_time;
+          end
+        end
+      end
+    end
+    $display("gpu reset: old counts read up to %0.3f ns after the release, margin %0.3f ns to 3G + 8F + 3G; first checked read %0.3f ns after that bound",
+             latest_old, 3.0 * period_ns + 8.0 * FABRIC_PERIOD_NS + 3.0 * period_ns - latest_old, closest);
+    $display("counter reads with resets: %0d checked, closest margins %0.3f ns to 8F + 4G and %0.3f ns to 3F",
+             checked_reads, margin_read_old, margin_read_new);
+  endtask
+
+  // After a fabric reset a copy reads 0 until published, within 3F + 4G of the domain leaving
+  // reset, which is at most three fabric cycles after the pin rises. The first copy may be as
+  // old as a read whose address phase ended at the fall of fabric_rst_n, and from 7F + 8G on
+  // the register timing holds. Nothing bounds how new a copy is before 7F + 8G.
+  real margin_publish = 1.0e9;
+  real margin_first_copy = 1.0e9;
+  real margin_settle = 1.0e9;
+
+  function automatic void check_published_reads(input bit decodes, input logic [31:0] base, input real fall_time,
+                                                input real release_time, input string what);
+    real left;
+    real published;
+    real settled;
+    int oldest;
+    left = release_time + 3.0 * FABRIC_PERIOD_NS;
+    published = left + 3.0 * FABRIC_PERIOD_NS + 4.0 * period_ns;
+    settled = left + 7.0 * FABRIC_PERIOD_NS + 8.0 * period_ns;
+    oldest = counted_before(decodes, 1'b1, fall_time - 8.0 * FABRIC_PERIOD_NS - 4.0 * period_ns);
+    foreach (timed_reads[i]) begin
+      int held;
+      if (timed_reads[i].address != counter_address(decodes) || timed_reads[i].at <= release_time) begin
+        continue;
+      end
+      held = int'(timed_reads[i].value - base);
+      if (timed_reads[i].value == 32'h0) begin
+        if (timed_reads[i].at > published && base + 32'(oldest) != 32'h0) begin
+          bench_fail($sformatf("%s reads 0 at %0.3f ns, %0.3f ns after a fabric reset %s rose, past 3F + 4G after the latest exit at %0.3f ns",
+                               counter_name(decodes), timed_reads[i].at, timed_reads[i].at - release_time, what, left));
+        end
+        keep_smallest(margin_publish, published - timed_reads[i].at);
+      end else if (timed_reads[i].at > settled) begin
+        check_counter_read(decodes, base, timed_reads[i], what);
+        keep_smallest(margin_settle, timed_reads[i].at - settled);
+      end else if (held < oldest) begin
+        bench_fail($sformatf("%s holds %0d events at %0.3f ns after a fabric reset %s, fewer than the %0d that a read at the fall (%0.3f ns) holds",
+                             counter_name(decodes), held, timed_reads[i].at, what, oldest, fall_time));
+      end else if (held < counted_total(decodes)) begin
+        keep_smallest(margin_first_copy, sorted_time(decodes, 1'b1, held) - (fall_time - 8.0 * FABRIC_PERIOD_NS - 4.0 * period_ns));
+      end
+    end
+  endfunction
 
   // a clear with the block quiet
   task automatic quiet_clear(input bit decodes, input logic [1:0][31:0] earlier, output logic [1:0][31:0] after,
@@ -2377,11 +3119,8 @@ module tb_texture_cache;
   task automatic fabric_reset_after_settled_clears();
     logic [1:0][31:0] earlier;
     logic [1:0][31:0] after;
-    logic [31:0] reads [$];
-    int release_edge;
-    int fewest;
-    int most;
-    int published;
+    real fall_time;
+    real release_time;
     bit polled;
 
     prepare_counted_traffic();
@@ -2392,101 +3131,107 @@ module tb_texture_cache;
         earlier = after;
         quiet_clear(1'b1, earlier, after, "before a fabric reset");
         earlier = after;
-        start_tally();
+        set_fabric_phase(0.08 + 0.21 * real'(round) + 0.05 * real'(length));
+        start_timing();
         start_feeder(STYLE_COUNTED);
         wait_cycles(128);
 
         polled = round[0];
         @(posedge fabric_clk);
-        #0.4;
+        #(0.2 + 0.5 * real'(round) + 0.1 * real'(length));
+        fall_time = $realtime;
         fabric_rst_n = 1'b0;
         #(FABRIC_PERIOD_NS * real'(length));
         fabric_rst_n = 1'b1;
-        release_edge = int'(scoreboard.cycle);
-        ahb.burst(counter_address(polled), 1'b0, 32'h0, 16, reads);
-        published = -1;
-        foreach (reads[i]) begin
-          if (published < 0 && reads[i] != 32'h0) begin
-            published = i;
-          end
-          if (published >= 0 && i > 0 && reads[i] < reads[i - 1]) begin
-            bench_fail($sformatf("%s fell from %0d to %0d after a fabric reset with no clear pending: %p",
-                                 counter_name(polled), reads[i - 1], reads[i], reads));
-          end
-        end
+        release_time = $realtime;
+        timed_burst(counter_address(polled), 16);
+        wait_cycles(8);
+        timed_burst(counter_address(polled), 8);
         wait_cycles(64);
-        counted_between(polled, tally_first, release_edge, fewest, most);
-        if (fewest > 0 && reads[reads.size() - 1] == 32'h0) begin
-          bench_fail($sformatf("%s still reads 0 %0d fabric cycles after a fabric reset, with %0d counted before it",
-                               counter_name(polled), reads.size(), fewest));
-        end
-
         stop_feeder();
         wait_drained(8000);
         read_both_counters(after);
+        stop_timing();
+        check_published_reads(polled, earlier[polled], fall_time, release_time,
+                              $sformatf("of %0d cycles", length));
         expect_kept(1'b0, after[0], earlier[0], $sformatf("after a fabric reset of %0d cycles", length));
         expect_kept(1'b1, after[1], earlier[1], $sformatf("after a fabric reset of %0d cycles", length));
-        $display("fabric reset of %0d cycles after settled clears: HIT_COUNT %0d, DECODE_COUNT %0d, %s published after %0d reads",
-                 length, after[0], after[1], counter_name(polled), published);
-        stop_tally();
+        $display("fabric reset of %0d cycles after settled clears: HIT_COUNT %0d, DECODE_COUNT %0d", length,
+                 after[0], after[1]);
         earlier = after;
       end
     end
+    $display("fabric reset: copies read 0 up to %0.3f ns before 3F + 4G after the latest exit; first copies %0.3f ns newer than a read at the fall; first read checked under the register timing %0.3f ns after 7F + 8G",
+             margin_publish, margin_first_copy, margin_settle);
   endtask
 
-  // a clear, then a fabric reset a given time after its data phase, resident hits running
+  // A clear, then a fabric reset a given time after W. The clear is carried out when
+  // fabric_rst_n is still high at W + F, and lost otherwise. Extra clears end by the fourth
+  // gpu edge after the domain leaves reset.
+  real closest_lost = 1.0e9;
+  real closest_carried = 1.0e9;
+  real margin_extra_clear = 1.0e9;
+
   task automatic clear_then_fabric_reset(input bit decodes, input int length, input real delay_ns,
                                          input string when, inout logic [1:0][31:0] counts);
     logic [1:0][31:0] after;
-    int write_edge;
-    int release_edge;
-    int end_edge;
+    real write_edge;
+    real request_edge;
+    real fall_time;
+    real release_time;
+    real last_clear;
+    int total;
     int fewest;
     int most;
-    int unused;
     logic [31:0] kept;
     string outcome;
 
-    start_tally();
+    start_timing();
     start_feeder(STYLE_COUNTED);
     wait_cycles(128);
 
-    ahb.write(counter_address(decodes), $urandom);
-    write_edge = int'(scoreboard.cycle);
+    timed_write(counter_address(decodes), $urandom, write_edge);
     #(delay_ns);
+    fall_time = $realtime;
     fabric_rst_n = 1'b0;
     #(FABRIC_PERIOD_NS * real'(length));
     fabric_rst_n = 1'b1;
-    release_edge = int'(scoreboard.cycle);
+    release_time = $realtime;
     wait_cycles(64);
     stop_feeder();
     wait_drained(8000);
-    end_edge = int'(scoreboard.cycle);
     read_both_counters(after);
+    stop_timing();
 
-    counted_between(decodes, tally_first, write_edge, fewest, unused);
-    if (fewest == 0) begin
-      bench_fail($sformatf("no %s event counted before the clear under test", counter_name(decodes)));
-    end
-    counted_between(decodes, release_edge + clear_settle_cycles(), end_edge, fewest, unused);
-    counted_between(decodes, write_edge, end_edge, unused, most);
-    kept = counts[decodes] + 32'(counted_total(decodes));
-    if (int'(after[decodes]) >= fewest && int'(after[decodes]) <= most) begin
-      outcome = "carried out";
-    end else if (after[decodes] == kept && delay_ns < 3.0 * FABRIC_PERIOD_NS) begin
+    request_edge = fabric_edge_after(write_edge, 1);
+    last_clear = gpu_edge_after(release_time + 3.0 * FABRIC_PERIOD_NS, 4);
+    total = counted_total(decodes);
+    kept = counts[decodes] + 32'(total);
+    if (fall_time < request_edge) begin
       outcome = "lost";
-    end else if (after[decodes] == kept) begin
-      bench_fail($sformatf("%s kept its count (%0d) across a fabric reset %s its clear, by which time the clear had crossed (cleared, it would read %0d to %0d)",
-                           counter_name(decodes), kept, when, fewest, most));
+      keep_smallest(closest_lost, request_edge - fall_time);
+      if (after[decodes] != kept) begin
+        bench_fail($sformatf("%s reads %0d after a fabric reset that fell %0.3f ns before W + F of its clear, which must be lost (%0d kept)",
+                             counter_name(decodes), after[decodes], request_edge - fall_time, kept));
+      end
     end else begin
-      bench_fail($sformatf("%s reads %0d after a fabric reset %s its clear: neither cleared (%0d to %0d) nor kept (%0d)",
-                           counter_name(decodes), after[decodes], when, fewest, most, kept));
+      outcome = "carried out";
+      keep_smallest(closest_carried, fall_time - request_edge);
+      fewest = total - counted_before(decodes, 1'b0, last_clear + period_ns / 2.0);
+      most = total - counted_before(decodes, 1'b1, gpu_edge_after(request_edge, 3) + period_ns / 2.0);
+      if (int'(after[decodes]) < fewest || int'(after[decodes]) > most) begin
+        bench_fail($sformatf("%s reads %0d after a fabric reset that fell %0.3f ns after W + F of its clear: a clear from gpu edge 3 after W + F to edge 4 after the exit (%0.3f ns) leaves %0d to %0d, kept it would read %0d",
+                             counter_name(decodes), after[decodes], fall_time - request_edge, last_clear,
+                             fewest, most, kept));
+      end
+      if (!decodes && int'(after[0]) < total) begin
+        keep_smallest(margin_extra_clear, last_clear - sorted_time(1'b0, 1'b1, total - int'(after[0]) - 1));
+      end
     end
     expect_kept(!decodes, after[!decodes], counts[!decodes],
                 $sformatf("after a fabric reset %s a clear of %s", when, counter_name(decodes)));
     $display("fabric reset of %0d cycles, %s a %s write: reads %0d, clear %s", length, when,
              counter_name(decodes), after[decodes], outcome);
-    stop_tally();
     quiet_clear(decodes, after, counts, "after a fabric reset");
   endtask
 
@@ -2497,6 +3242,7 @@ module tb_texture_cache;
     for (int target = 0; target < 2; target++) begin
       for (int length = 1; length <= 4; length += 3) begin
         for (int k = 0; k <= 5; k++) begin
+          set_fabric_phase(0.06 + 0.079 * real'(k + 6 * target));
           clear_then_fabric_reset(target[0], length, FABRIC_PERIOD_NS * real'(k) + 0.4,
                                   $sformatf("%0d fabric cycles after", k), counts);
         end
@@ -2504,18 +3250,95 @@ module tb_texture_cache;
     end
   endtask
 
-  // resets from the write to just past the acknowledgement, where the two sides of the handshake
-  // can pass each other
-  task automatic fabric_reset_near_clear_end();
+  // fabric_rst_n falls close to either side of W + F, the edge at which the request leaves
+  task automatic fabric_reset_at_request_edge();
+    real offsets [8] = '{-0.9, -0.35, -0.1, -0.02, 0.02, 0.1, 0.35, 0.9};
     logic [1:0][31:0] counts;
     prepare_counted_traffic();
     read_both_counters(counts);
+    foreach (offsets[i]) begin
+      set_fabric_phase(0.07 + 0.053 * real'(i));
+      clear_then_fabric_reset(i[0], 1 + i % 3, FABRIC_PERIOD_NS + offsets[i],
+                              $sformatf("%0.2f ns after W + F of", offsets[i]), counts);
+    end
+    foreach (offsets[i]) begin
+      set_fabric_phase(0.31 + 0.049 * real'(i));
+      invalidate_then_fabric_reset(1 + i % 2, offsets[i]);
+    end
+    $display("fabric reset at W + F: closest fall before it %0.3f ns (lost), after it %0.3f ns (carried out)",
+             closest_lost, closest_carried);
+  endtask
+
+  // Probes in sets 48 to 51, which the resident hits in sets 0 to 31 never evict, show the
+  // outcome: every one fetched again when the invalidate is carried out, none when it is lost.
+  task automatic invalidate_then_fabric_reset(input int length, input real offset_ns);
+    logic [30:0] probes [$];
+    int requests [$];
+    int refetched;
+    real write_edge;
+    real fall_time;
+    string outcome;
+
+    stop_feeder();
+    wait_drained(8000);
+    for (int i = 0; i < 4; i++) begin
+      probes.push_back(fresh_block({4'(1 + i), 6'(48 + i)}));
+    end
+    push_blocks(probes);
+    wait_drained();
+    start_feeder(STYLE_HITS);
+    wait_cycles(60);
+    scoreboard.new_generation();
+    timed_write(INVALIDATE, 32'h1, write_edge);
+    #(FABRIC_PERIOD_NS + offset_ns);
+    fall_time = $realtime;
+    fabric_rst_n = 1'b0;
+    #(FABRIC_PERIOD_NS * real'(length));
+    fabric_rst_n = 1'b1;
+    wait_cycles(100);
+    stop_feeder();
+    wait_drained(8000);
+    foreach (probes[i]) begin
+      requests[i] = l1.requests_for(probes[i]);
+    end
+    push_blocks(probes);
+    wait_drained();
+    refetched = 0;
+    foreach (probes[i]) begin
+      refetched += (l1.requests_for(probes[i]) > requests[i]) ? 1 : 0;
+    end
+    outcome = outcome_name(offset_ns < 0.0);
+    if (offset_ns < 0.0) begin
+      keep_smallest(closest_lost, -offset_ns);
+    end else begin
+      keep_smallest(closest_carried, offset_ns);
+    end
+    $display("fabric reset of %0d cycles, %0.2f ns after W + F of an invalidate: %0d of 4 resident blocks fetched again",
+             length, offset_ns, refetched);
+    if (refetched != ((offset_ns < 0.0) ? 0 : 4)) begin
+      bench_fail($sformatf("invalidate written at W = %0.3f ns, fabric_rst_n fell at %0.3f ns, %0.3f ns from W + F: %0d of 4 resident blocks fetched again, but it must be %s",
+                           write_edge, fall_time, offset_ns, refetched, outcome));
+    end
+    prepare_counted_traffic();
+  endtask
+
+  // resets from the write to just past the acknowledgement, where the two sides of the handshake
+  // can pass each other and extra clears follow
+  task automatic fabric_reset_near_clear_end();
+    logic [1:0][31:0] counts;
+    int last_delay;
+    prepare_counted_traffic();
+    read_both_counters(counts);
+    last_delay = int'($ceil(4.0 * FABRIC_PERIOD_NS / period_ns)) + 6;
     for (int length = 1; length <= 3; length += 2) begin
-      for (int j = 0; j <= clear_end_cycles() + 3; j++) begin
+      for (int j = 0; j <= last_delay; j++) begin
+        set_fabric_phase(0.04 + 0.037 * real'(j));
         clear_then_fabric_reset(1'((j + length / 2) % 2), length, period_ns * (real'(j) + 0.3),
                                 $sformatf("%0d gpu cycles after", j), counts);
       end
     end
+    $display("extra clears after a fabric reset: closest margin %0.3f ns to gpu edge 4 after the exit",
+             margin_extra_clear);
   endtask
 
   task automatic test_resets();
@@ -2906,6 +3729,12 @@ module tb_texture_cache;
 
     step("fabric reset from a counter clear to just past its acknowledgement");
     fabric_reset_near_clear_end();
+
+    step("fabric reset just before and just after W + F of a clear or an invalidate");
+    fabric_reset_at_request_edge();
+
+    step("gpu reset with counts, copies read from the release on");
+    gpu_reset_counter_copies();
   endtask
 
   // registers and counters
@@ -3062,6 +3891,16 @@ module tb_texture_cache;
     ahb.write(CONTROL, 32'h3);
     wait_drained();
     invalidate(INVALIDATE_BOUND, cycles);
+
+    step("register timing: counter reads against the times of their events");
+    counter_read_ages();
+
+    step("register timing: STATUS against the state at the ports");
+    status_windows();
+
+    step("register timing: counter enable and clear edges");
+    counter_enable_edges();
+    counter_clear_edges();
   endtask
 
   // DR-8: clustered order
@@ -3203,7 +4042,7 @@ module tb_texture_cache;
       cycle_limit = 80000;
     end
     if (test == "resets") begin
-      cycle_limit = 140000;
+      cycle_limit = 160000;
     end
     if (test == "starvation") begin
       cycle_limit = 60000;
