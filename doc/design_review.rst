@@ -8,7 +8,8 @@ R-1 to R-6 come from a second review of the plan, and R-7 to R-15 from a review 
 the changed throughput plan (line buffers, wait list, hold age and the rules of the
 free slot), which had only the requirements and the changed sections. R-16 was
 found by a bench run after the RTL freeze, and R-17 to R-19 come from a review of
-its fix and of the new Resets paragraphs in the same way.
+its fix and of the new Resets paragraphs in the same way. R-20 was found by
+reading the interface against the control and status crossing.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +164,7 @@ its fix and of the new Resets paragraphs in the same way.
      - A ``fabric_clk`` reset alone while an invalidate is pending: the specification does not say what INVALIDATE reads afterwards or whether the invalidate still runs.
      - minor
      - The interface's Resets section states both outcomes (carried out once its request has crossed, else lost), that INVALIDATE reads 0 after the reset, and the extra invalidates when the reset comes at the end of one. The RTL was not changed.
-     - bench run ``test=resets`` (resets 0 to 5 fabric cycles after the write with fills held, and 0 to 17 ``gpu_clk`` cycles after the write of an idle invalidate; counter clears followed by a reset 0 to 5 fabric cycles or 0 to 16 ``gpu_clk`` cycles later, after which the cleared counter lies between the events counted after the reset settled and those counted after the write, keeps every count only when the reset came within two fabric cycles of the write, and the other counter keeps every count)
+     - bench run ``test=resets`` (resets 0 to 5 fabric cycles after the write with fills held, and 0 to 17 ``gpu_clk`` cycles after the write of an idle invalidate, in which four resident blocks that the traffic never uses must all be fetched again once the request has left, and none whose line no miss took when it was lost; counter clears and invalidates followed by a reset that falls 0.02 to 0.9 ns either side of W + F, lost before that edge and carried out after it, with the counters read against the register timing)
    * - R-16
      - A burst of 64 quads on slow fills, then resident hits with a miss every 40 to 120 pops: each miss frees one slot and joins the wait list, so the list stays 58 deep, a quad waits about 4,700 cycles, and its 12-bit tag is given to a new quad while it is still inside.
      - serious
@@ -184,6 +185,12 @@ its fix and of the new Resets paragraphs in the same way.
      - minor
      - The tag stall of R-16 makes uniqueness independent of that margin. The specification gives the range of the old test and the measured longest wait at the bound (170 cycles) in place of the claim.
      - bench run ``test=slow_l1`` (tag stall); the rate figures of ``test=orders`` and ``test=workload``
+
+   * - R-20
+     - Software reads HIT_COUNT right after a burst of hits, or clears a counter and reads it back: the interface said only that the copies are "a few cycles old", that they are published again "a few cycles" after a ``fabric_clk`` reset, and that a reset "within a fabric cycle or two" of a write can lose it, so neither software nor a bench could tell a correct read from a wrong one.
+     - minor
+     - The interface's Register timing section gives each time in ``fabric_clk`` and ``gpu_clk`` cycles, derived from the crossing with one cycle allowed for a synchronizer that resolves late, and the Resets section gives the times after each reset and the edge W + F that decides whether a request written before a ``fabric_clk`` reset is carried out. The RTL was not changed.
+     - bench runs ``test=registers`` (counter reads every fabric cycle in mid-traffic, STATUS windows, the counter enable and clear edges, stale reads after a clear, with the fabric clock's phase moved between trials) and ``test=resets`` (the copies after each reset, resets falling 0.02 to 0.9 ns either side of W + F, the last extra clear)
 
 Known weaknesses of the verification
 ------------------------------------
@@ -228,9 +235,7 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   without invalidate and the tag age hold). With the RTL's rules the liveness
   property is not proved with invalidate or the tag age hold, and nothing is
   checked at five quads in three sets. The drain bound grew from 384 to 387
-  cycles by the spacing before the first hold; the bench's limits for the drain
-  (``HOLD_AGE`` + 4 x ``WAIT_ENTRIES``) and for the recent order (524 cycles) still
-  use 384, three cycles stricter than the specification, and pass.
+  cycles by the spacing before the first hold, and the bench's limits follow it.
 - The first case of R-11 (four to eight quads replay from the line store while
   others are ready in buffers) is also passed by a copy of the RTL without the
   32-cycle line store wait, because the older rule that a line store quad goes
@@ -241,18 +246,16 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   request (the hold age, three hold periods and the hit latency). The RTL
   returned the first at 136 cycles on seeds 1 to 4, and the copy without the wait
   at 212, which fails.
-- The interface gives no number for several times that the counter steps of
-  ``test=resets`` rely on: when a hit or a decode reaches its counter, how long
-  after a reset the extra operations near the end of a clear have run, where the
-  "fabric cycle or two" after a write is counted from, and how soon the copies are
-  published again after a ``fabric_clk`` reset. The bench counts a hit after its
-  pop and before its texels leave, a decode between the L1 response and the
-  quad's return, the extra clears within 26 ``gpu_clk`` cycles of the release
-  (from the handshake), the write from the end of its data phase, and allows 16
-  fabric cycles for the copies, which came back after 4.
-- The invalidate step of ``test=resets`` prints "invalidate lost" when two of four
-  resident blocks are fetched again; the line only reports and checks nothing,
-  and its label is wrong for that outcome.
+- The register timing steps check bounds that allow a synchronizer to resolve a
+  cycle late, which a simulation never shows, so a copy of the RTL with one more
+  register stage in the counter enable path, or one or two more in the STATUS
+  path, still passes them. A decode is known at the ports only to lie between its
+  L1 response and its quad's transfer (9 to 165 cycles in the trials), so only a
+  gross delay of the decode count fails. The STATUS idle bit is checked only in
+  trials without misses, because the end of a fill is not seen at the ports. The
+  first copy after a ``fabric_clk`` reset was never as old as the interface
+  allows (18.6 ns short of it), and between its publication and 7F + 8G after the
+  reset only its age is checked.
 - A one-cycle reset pulse cannot show a fault of its own in the functional mode,
   because the two-stage reset synchronizer stretches every pulse to at least two
   edges. The bench runs such pulses in both domains, in mid-traffic, with an
