@@ -21,3 +21,4 @@ synth_2c95cbc,2c95cbc,synthesis,32,109681,-145,,,,,22546.9,tag stall and tag age
 route_2c95cbc,2c95cbc,final,32,126371,41.9,0,6.5,17,0,19420.3,router's timer; ECO with stale sign-off parasitics first (-562.9 ps before and 5537 cells changed) then with its own extraction (nothing repaired); outline kept at 653 rows
 signoff_e768a31,e768a31,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run with the tag rules; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 95% (tag age hold flag survives); rtl passed
 signoff_4f8e449,4f8e449,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run from a clean clone on a new machine with the counter clear and line store wait steps; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 100%; layout figures equal to those of e768a31
+signoff_32840ee,32840ee,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run from a clean clone with the register timing steps; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 100%; layout figures equal to those of e768a31

@@ -9,18 +9,18 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit 4f8e449 (`make signoff` from a clean
-clone on a new machine, recorded as [Sign-off run on a new machine](runs/signoff_rebuilt.rst)
+**Not signed off.** The sign-off run of commit 32840ee (`make signoff` from a clean
+clone, recorded as [Sign-off run with the register timing steps](runs/signoff_registers.rst)
 in the run records) ended in SIGNOFF OPEN: every check of the sign-off command
 passed, the RTL check included, but the mutant check, which caught 25 of 30
 mutants (83.3%, against 85%). It is listed in `signoff/pending`. The project's own
 checks passed on the same database. The throughput goals are met on every order
-at the bound. The layout figures equal those of the earlier sign-off run of
-commit e768a31, since the committed files rebuilt the same routed block.
+at the bound. The layout figures equal those of the sign-off runs of commits
+e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 4f8e449, on the block routed from the RTL
+Figures from the sign-off run of commit 32840ee, on the block routed from the RTL
 of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
 freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
@@ -49,7 +49,8 @@ freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 Closed in the sign-off run: timing in both modes at SS, TT and FF, the clock tree
 and port skew, electrical limits, DRC, LVS, routing, crossings, equivalence of the
 routed netlist with the synthesized netlist and with the RTL, gate-level
-simulation of the synthesized and routed netlists, the bench and its rate goals,
+simulation of the synthesized and routed netlists, the bench with its rate goals
+and the register timing of the interface,
 coverage, power, IR drop and the constraints. The project's own checks passed on
 the same database: the manufacturability check, the SLVT share, utilization, a
 scan shift simulation through all 17 chains of the placed netlist and a
@@ -91,9 +92,10 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 3c14daa in 13 minutes 42 seconds, and on commit c36a177, which changed only
-the README and the run records after it, in 13 minutes 37 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
-control logic. On commit db93561 it took 17 minutes 30 seconds on the same
+commit 010731c, which added the register timing steps to the bench, in 14 minutes
+46 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
+control logic. The later commits up to 32840ee changed only documents. Earlier
+clones of commits 3c14daa and c36a177 took 13 minutes 42 and 37 seconds. On commit db93561 it took 17 minutes 30 seconds on the same
 machine while other runs shared it, and 25 minutes 30 seconds on commit 029f209 on
 an earlier machine. The mutant check repeats the bench for every mutant after
 converting the design twice, and is the longest part. The function checks run
