@@ -94,8 +94,9 @@ would need.
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
 commit 010731c, which added the register timing steps to the bench, in 14 minutes
 46 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
-control logic. The later commits up to 32840ee changed only documents. Earlier
-clones of commits 3c14daa and c36a177 took 13 minutes 42 and 37 seconds. On commit db93561 it took 17 minutes 30 seconds on the same
+control logic, and on commit 53384f8, which changed only documents and run records
+after it, in 14 minutes 7 seconds with the same counts. Earlier clones of commits
+3c14daa and c36a177 took 13 minutes 42 and 37 seconds. On commit db93561 it took 17 minutes 30 seconds on the same
 machine while other runs shared it, and 25 minutes 30 seconds on commit 029f209 on
 an earlier machine. The mutant check repeats the bench for every mutant after
 converting the design twice, and is the longest part. The function checks run
