@@ -313,11 +313,14 @@ falls until the domain leaves reset, ``quad_ready``, ``texel_valid``,
 outstanding requests when ``gpu_rst_n`` is asserted. AHB-Lite keeps working. An
 invalidate that was pending completes, either at the reset or by a run just after
 it. Because the ``gpu_clk`` side of the invalidate handshake restarts from its
-reset value, INVALIDATE may also read 1 for a few cycles after a ``gpu_clk``
-reset that no write preceded, and the block then runs one invalidate of its
-already empty lines. STATUS reads idle once the copy has crossed. Until 8F + 3G
-(23 ns) after the block leaves reset, HIT_COUNT and DECODE_COUNT may return the
-counts from before the reset. From then on, Register timing holds.
+reset value, INVALIDATE may also read 1 from the fall of ``gpu_rst_n`` when no
+invalidate is pending, and the block then runs one invalidate of its already
+empty lines. Every read of INVALIDATE whose address phase ends more than 3F + 4G
+(11.5 ns) after the block leaves reset returns 0, up to the edge W + F of the
+first write of 1 to it after the fall. STATUS reads idle once the copy has
+crossed. Until 8F + 3G (23 ns) after the block leaves reset, HIT_COUNT and
+DECODE_COUNT may return the counts from before the reset. From then on, Register
+timing holds.
 
 A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
 register copies to their reset values, and texture traffic keeps running. The
