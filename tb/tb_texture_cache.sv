@@ -3060,6 +3060,189 @@ module tb_texture_cache;
              checked_reads, margin_read_old, margin_read_new);
   endtask
 
+  // A gpu reset can leave the invalidate handshake one request behind, so INVALIDATE may read 1
+  // from the fall while one more invalidate runs. With no write whose W + F follows the fall,
+  // every read whose A lies more than 3F + 4G after the latest exit, three cycles after the pin
+  // rises, must return 0. Each round covers an even and an odd count of invalidates, with none
+  // written since the last reset, one just completed, or one still pending at the fall (behind
+  // held fills with traffic, a few cycles into the handshake without). The counts start at the
+  // first trial because the state that earlier steps leave is not known at the ports.
+  localparam int EXTRA_INVALIDATE_ROUNDS = 3;
+  localparam int EXTRA_INVALIDATE_READS = 24;
+
+  task automatic gpu_reset_extra_invalidate();
+    bit want_odd [8] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    bit want_pending [8] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+    int written;
+    int busy_trials;
+    int pending_trials;
+    int pending_at_fall;
+    int cycles;
+    real closest;
+    real latest;
+    real nearest_edge;
+    real farthest_edge;
+
+    stop_feeder();
+    wait_drained(8000);
+    filter.set_random(100);
+    l1.set_latency(10, 40, 1'b1);
+    l1.set_ready_random(100);
+    valid_percent = 100;
+    written = 0;
+    busy_trials = 0;
+    pending_trials = 0;
+    pending_at_fall = 0;
+    closest = 1.0e9;
+    latest = -1.0e9;
+    nearest_edge = 1.0e9;
+    farthest_edge = -1.0e9;
+
+    for (int trial = 0; trial < 8 * EXTRA_INVALIDATE_ROUNDS; trial++) begin
+      int state;
+      bit traffic;
+      bit pending;
+      bit fresh;
+      bit odd;
+      int length;
+      int lead;
+      real fall_phase;
+      real rise_phase;
+      real write_edge;
+      real fall_time;
+      real release_time;
+      real exit_time;
+      real bound;
+      real last_busy;
+      real offset;
+      bit busy_after;
+      bit busy_at_fall;
+      logic [30:0] blocks [$];
+      string what;
+
+      state = trial % 8;
+      traffic = (trial + trial / 8) % 2 == 1;
+      pending = want_pending[state];
+      length = 1 + (3 * trial) % 8;
+      lead = pending && !traffic ? 1 + 3 * (trial / 8) : (7 * trial) % 5;
+      rise_phase = (trial % 2 == 0) ? 0.1 + 0.05 * real'(trial % 3) : 0.3 + 0.1 * real'((7 * trial) % 6);
+      fall_phase = (length == 1) ? rise_phase : 0.15 + 0.1 * real'((5 * trial) % 8);
+
+      set_fabric_phase(0.03 + 0.041 * real'(trial));
+      start_timing();
+      if (traffic) begin
+        start_feeder(STYLE_RANDOM);
+        wait_cycles(100);
+      end
+      fresh = written % 2 != want_odd[state];
+      if (fresh) begin
+        invalidate(INVALIDATE_BOUND, cycles);
+        written++;
+      end
+      odd = written % 2 == 1;
+
+      // the pending write, then reads from its W + F on
+      write_edge = -1.0e9;
+      if (pending) begin
+        if (traffic) begin
+          l1.hold = 1'b1;
+          wait_cycles(40);
+          if (l1.busy_count() == 0) begin
+            bench_fail("no fill outstanding to hold the invalidate before a gpu reset");
+          end
+        end
+        scoreboard.new_generation();
+        timed_write(INVALIDATE, 32'h1, write_edge);
+        written++;
+      end
+
+      fork
+        timed_burst(INVALIDATE, EXTRA_INVALIDATE_READS);
+        begin
+          @(negedge fabric_clk);
+          @(posedge fabric_clk);
+          repeat (1 + lead) @(posedge gpu_clk);
+          #(period_ns * fall_phase);
+          fall_time = $realtime;
+          gpu_rst_n = 1'b0;
+          repeat (length) @(posedge gpu_clk);
+          #(period_ns * rise_phase);
+          gpu_rst_n = 1'b1;
+          release_time = $realtime;
+          l1.hold = 1'b0;
+          if (!traffic) begin
+            for (int i = 0; i < 6; i++) begin
+              blocks.push_back(random_block());
+            end
+            blocks = {blocks, blocks};
+            push_blocks(blocks);
+          end
+        end
+      join
+      wait_cycles(20);
+      stop_feeder();
+      wait_drained(8000);
+      stop_timing();
+
+      // reads that the statement covers
+      exit_time = release_time + 3.0 * period_ns;
+      bound = exit_time + 3.0 * FABRIC_PERIOD_NS + 4.0 * period_ns;
+      what = $sformatf("gpu reset of %0d cycles after an %s number of invalidates in this step%s, %s", length,
+                       odd ? "odd" : "even", pending ? " and one written" : (fresh ? ", the last just completed" : ""),
+                       traffic ? "traffic running" : "block idle");
+      if (pending && fall_time <= fabric_edge_after(write_edge, 1)) begin
+        bench_fail($sformatf("%s: the reset fell before W + F of the invalidate write", what));
+      end
+      if (timed_reads[0].at >= fall_time || timed_reads[timed_reads.size() - 1].at < bound + 4.0 * FABRIC_PERIOD_NS) begin
+        bench_fail($sformatf("%s: reads from %0.3f to %0.3f ns do not span the fall at %0.3f ns and 4F past the bound at %0.3f ns",
+                             what, timed_reads[0].at, timed_reads[timed_reads.size() - 1].at, fall_time, bound));
+      end
+      last_busy = -1.0e9;
+      busy_after = 1'b0;
+      busy_at_fall = 1'b0;
+      foreach (timed_reads[i]) begin
+        if (timed_reads[i].at < fall_time) begin
+          busy_at_fall = timed_reads[i].value[0];
+        end
+        if (!timed_reads[i].value[0]) begin
+          continue;
+        end
+        if (timed_reads[i].at > bound) begin
+          bench_fail($sformatf("INVALIDATE reads 1 at A = %0.3f ns, %0.3f ns after the latest exit from a %s, beyond 3F + 4G (%0.3f ns) by %0.3f ns",
+                               timed_reads[i].at, timed_reads[i].at - exit_time, what,
+                               3.0 * FABRIC_PERIOD_NS + 4.0 * period_ns, timed_reads[i].at - bound));
+        end
+        last_busy = timed_reads[i].at;
+        busy_after = busy_after || timed_reads[i].at > release_time;
+      end
+      offset = fabric_edge_after(exit_time, 1) - exit_time;
+      keep_smallest(nearest_edge, offset);
+      farthest_edge = (offset > farthest_edge) ? offset : farthest_edge;
+      pending_trials += pending ? 1 : 0;
+      pending_at_fall += (pending && busy_at_fall) ? 1 : 0;
+      if (pending) begin
+        what = $sformatf("%s, the reset %0.3f ns after W + F with INVALIDATE reading %0d", what,
+                         fall_time - fabric_edge_after(write_edge, 1), busy_at_fall);
+      end
+      if (last_busy < 0.0) begin
+        $display("%s: INVALIDATE reads 0 from the fall on", what);
+      end else begin
+        keep_smallest(closest, bound - last_busy);
+        latest = (last_busy - exit_time > latest) ? last_busy - exit_time : latest;
+        busy_trials += busy_after ? 1 : 0;
+        $display("%s: INVALIDATE reads 1 up to %0.3f ns after the latest exit, margin %0.3f ns", what,
+                 last_busy - exit_time, bound - last_busy);
+      end
+    end
+
+    if (busy_trials == 0) begin
+      bench_fail("INVALIDATE never read 1 after the pin rose in any gpu reset trial, so its bound went unchecked");
+    end
+    $display("extra invalidate: INVALIDATE read 1 after the pin rose in %0d of %0d trials, at most %0.3f ns after the latest exit, margin %0.3f ns to 3F + 4G; %0d of %0d written invalidates pending at the fall; first fabric edge %0.3f to %0.3f ns after the latest exit",
+             busy_trials, 8 * EXTRA_INVALIDATE_ROUNDS, latest, closest, pending_at_fall, pending_trials,
+             nearest_edge, farthest_edge);
+  endtask
+
   // After a fabric reset a copy reads 0 until published, within 3F + 4G of the domain leaving
   // reset, which is at most three fabric cycles after the pin rises. The first copy may be as
   // old as a read whose address phase ended at the fall of fabric_rst_n, and from 7F + 8G on
@@ -3735,6 +3918,9 @@ module tb_texture_cache;
 
     step("gpu reset with counts, copies read from the release on");
     gpu_reset_counter_copies();
+
+    step("gpu reset with INVALIDATE read at every fabric edge, an even or odd count of invalidates before it");
+    gpu_reset_extra_invalidate();
   endtask
 
   // registers and counters
