@@ -8,8 +8,9 @@ R-1 to R-6 come from a second review of the plan, and R-7 to R-15 from a review 
 the changed throughput plan (line buffers, wait list, hold age and the rules of the
 free slot), which had only the requirements and the changed sections. R-16 was
 found by a bench run after the RTL freeze, and R-17 to R-19 come from a review of
-its fix and of the new Resets paragraphs in the same way. R-20 was found by
-reading the interface against the control and status crossing.
+its fix and of the new Resets paragraphs in the same way. R-20 and R-21 were
+found by reading the interface against the control and status crossing, and R-22
+by runs of the workload order at other seeds than the bench's.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +192,36 @@ reading the interface against the control and status crossing.
      - minor
      - The interface's Register timing section gives each time in ``fabric_clk`` and ``gpu_clk`` cycles, derived from the crossing with one cycle allowed for a synchronizer that resolves late, and the Resets section gives the times after each reset and the edge W + F that decides whether a request written before a ``fabric_clk`` reset is carried out. The RTL was not changed.
      - bench runs ``test=registers`` (counter reads every fabric cycle in mid-traffic, STATUS windows, the counter enable and clear edges, stale reads after a clear, with the fabric clock's phase moved between trials) and ``test=resets`` (the copies after each reset, resets falling 0.02 to 0.9 ns either side of W + F, the last extra clear)
+   * - R-21
+     - After a ``gpu_clk`` reset the invalidate handshake can be one request behind, and the interface said only that INVALIDATE may then read 1 "for a few cycles" after a reset "that no write preceded", although the extra invalidate follows the state of the handshake and not the writes.
+     - minor
+     - The interface's Resets section says that INVALIDATE may read 1 from the fall of ``gpu_rst_n`` when no invalidate is pending, and that every read whose address phase ends more than 3F + 4G (11.5 ns) after the block leaves reset returns 0, up to W + F of the next write of 1. The RTL was not changed.
+     - bench run ``test=resets`` (24 resets of 1 to 8 cycles, with and without traffic, after an even or odd number of invalidates, with one pending at the fall or not, INVALIDATE read at every fabric edge; smallest margin 4.078 ns)
+   * - R-22
+     - The workload order drawn from other seeds than the bench's: at the specified measure (8,192 cycles after 4,096 of warm-up) seeds 8, 30, 45, 57, 67, 96 and 99 of 1 to 100 give 999 quads per 1,000 cycles in Verilator (8,186 or 8,187 quads out), and seeds 32, 57, 61, 86 and 92 in the project's simulator. The unequal tiles give 999 at seeds 8 and 30 of 1 to 40. In those windows five to seven free slots find no ready quad, because every waiting quad's line is still in flight, and each such slot leaves the wait list one quad deeper. The list settles at 45 to 49 entries, against the 43 of the cycle model, and the specification's statement that the one free slot without a replay falls in the warm-up does not hold for the RTL.
+     - serious
+     - None yet. The Throughput section of the specification records the finding. The RTL, the measure and the bench's seed were not changed.
+     - open: runs of ``test=workload`` with ``+seed=N`` (for instance ``+seed=8``), which fail their rate check
 
 Known weaknesses of the verification
 ------------------------------------
 
 These were found by reasoning or by the mutant runs and are not closed by a test.
+
+- The rate goal is met by the bench's seed of each order, not by every seed of the
+  same order (R-22). In a copy of the bench that measures 60 more windows of
+  8,192 cycles after the specified one (not in the repository), seeds 8, 30 and
+  57 returned 8,191 or 8,192 quads in every later window, and the wait list grew
+  by one entry every 100,000 cycles or so. The block therefore loses its slots in
+  the warm-up and then keeps one quad per cycle, but the specified measure does
+  not separate the two, and nothing bounds the list's slow growth before it
+  reaches 64 entries.
+- The INVALIDATE step of ``test=resets`` also fails when no trial reads 1 after
+  the reset pin rises, so that its bound is known to be reached. The interface
+  only allows that read, so an RTL without the extra invalidate would fail the
+  step. Copies of the RTL that return the done toggle four cycles late, or add two
+  synchronizer stages, fail it in one trial of 24, by 0.176 ns; one extra stage or
+  a delay of one or two cycles stays inside the bound and passes.
 
 - The line buffer reuse rounds of ``test=directed`` reach their case (three buffers
   decoding or waiting to be written, the fourth written but still read) only
@@ -217,8 +243,15 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   runs were compared cycle by cycle with and without each of these four (on the
   mutated design of the sign-off run of commit 8941bcd). Those of entries 48 and
   55 changed nothing in any run, and the other two changed only the order in
-  which quads returned. The miss is listed in ``signoff/pending``. A sixth
-  survivor, the written-first priority of one entry, made a quad of the recent
+  which quads returned. Forty further orders at the bound, drawn at random (new
+  blocks and hits in any mix, groups of one to four quads, hits to earlier windows,
+  the L1 at up to 24 cycles in any order), were run on the RTL and on a copy with
+  the entry-30 mutant: the quads out and the free slots without a replay were the
+  same in all forty, although the mutant took back another buffer 4 to 101 times
+  a window. The clustered order with up to four groups of several quads, and L1
+  latencies of 1 to 24 cycles, ran at 1,000 with all four mutants. That search
+  stopped at the finding of R-22. The miss is listed in ``signoff/pending``. A
+  sixth survivor, the written-first priority of one entry, made a quad of the recent
   order wait until its tag came round, and ``test=orders`` now catches it.
 - The sign-off run of commit e768a31 drew the same five survivors over all
   modules. In control logic it found one more, the tag age hold's flag stuck at

@@ -338,7 +338,7 @@ sizes hold only for 32.
    * - Wait entries
      - 64
      - The workload: the quads of new blocks wait about 30 cycles for their L1
-       round trip and decode, and the model peaks at 43 entries
+       round trip and decode, and the model peaks at 43 entries (the RTL at 45 to 49)
    * - Buffer width
      - 384 bits
      - Sixteen texels of red, green and blue, because alpha is constant
@@ -378,6 +378,18 @@ reported without a goal. Each rate is the lower of the input and output rates ov
 8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per
 1,000 cycles, with the L1 at 24 cycles and ``texel_ready`` high. The goal is 1,000
 for the five orders at the bound.
+
+The bench draws each order from seed 1, and the goal is met there. The same
+orders drawn from other seeds do not all meet it with this measure: the workload
+gives 999 at 7 of seeds 1 to 100 in Verilator and 5 in the project's simulator,
+and the unequal tiles at 2 of 40 (Design review, R-22). At those seeds the wait
+list is still deepening in the measured window. A free slot finds no ready quad
+when every waiting quad's line is still in flight, and each such slot leaves the
+list one quad deeper for good, so it settles at 45 to 49 entries. In 60 later
+windows of three such seeds, every window returned 8,191 or 8,192 quads. The
+block therefore loses its slots during warm-up and keeps one quad per cycle after
+it, but warm-up lasts longer than 4,096 cycles at some seeds, and the specified
+measure counts it. This is open.
 
 The cycle model (``python3 model/cycle_model.py``) runs the same orders, except
 the recent one, through
