@@ -9,18 +9,19 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit 32840ee (`make signoff` from a clean
-clone, recorded as [Sign-off run with the register timing steps](runs/signoff_registers.rst)
+**Not signed off.** The sign-off run of commit d9ee917 (`make signoff` from a clean
+clone, recorded as [Sign-off run with the INVALIDATE step after a gpu_clk reset](runs/signoff_invalidate.rst)
 in the run records) ended in SIGNOFF OPEN: every check of the sign-off command
 passed, the RTL check included, but the mutant check, which caught 25 of 30
 mutants (83.3%, against 85%). It is listed in `signoff/pending`. The project's own
 checks passed on the same database. The throughput goals are met on every order
-at the bound. The layout figures equal those of the sign-off runs of commits
-e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
+at the bound as the bench draws it, but not at every seed of the same orders
+(open, below). The layout figures equal those of the sign-off runs of commits
+32840ee, e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 32840ee, on the block routed from the RTL
+Figures from the sign-off run of commit d9ee917, on the block routed from the RTL
 of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
 freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
@@ -31,7 +32,7 @@ freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 | Hold at FF, both modes | 8 ps uncertainty | +6.3 ps | met |
 | Port budgets and port skew, `gpu_clk` | quad 450 ps, texels 400 ps, L1 550 ps, AHB 1.0 ns | all ports timed; skew 34.4 ps of 50 ps | met |
 | Clock slew at TT | 60 ps | 46.4 ps | met |
-| Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps and recent orders 1,000; tile-shuffled order, over the bound, 999) | met |
+| Throughput, one quad per cycle at one new block per two quads | 1,000 quads per 1,000 cycles on the workload, clustered order, unequal tiles | 1,000, 1,000, 1,000 (gaps and recent orders 1,000; tile-shuffled order, over the bound, 999) | met at the bench's seed; **open** at 7 of 100 other seeds of the workload (999) |
 | Hit latency after the sort-buffer read | at most 7 cycles | 6 cycles | met |
 | SLVT share of cells | at most 28% | 3.32% | met (own check) |
 | Outline at RTL freeze | 1.5:1 at 52% starting utilization | 267.705 x 178.470 um, 47,777.3 um2; 52.03% at the freeze, 52.43% with the tag rules | met (own check) |
@@ -50,7 +51,8 @@ Closed in the sign-off run: timing in both modes at SS, TT and FF, the clock tre
 and port skew, electrical limits, DRC, LVS, routing, crossings, equivalence of the
 routed netlist with the synthesized netlist and with the RTL, gate-level
 simulation of the synthesized and routed netlists, the bench with its rate goals
-and the register timing of the interface,
+at the bench's seeds, the register timing of the interface and the time for which
+INVALIDATE can read 1 after a `gpu_clk` reset,
 coverage, power, IR drop and the constraints. The project's own checks passed on
 the same database: the manufacturability check, the SLVT share, utilization, a
 scan shift simulation through all 17 chains of the placed netlist and a
@@ -59,6 +61,16 @@ bad-input cases failed as they must. The design has one level, so there is no
 flat-timing script. The protocol models (`make model`) gave their expected
 result in all 12 runs on commit 3c14daa, three of them with the RTL's rules for
 drain holds and retries (the Protocol models document).
+
+Open: the throughput goal at other seeds. The bench draws each order from seed 1.
+Drawn from seeds 1 to 100, the workload gives 999 at seven of them in Verilator
+(five in the project's simulator), and the unequal tiles at two of 40, because at
+those seeds the wait list is still deepening in the measured window (the
+specification's Throughput section and the design review's R-22). In three later
+windows of each of those 100 runs every seed returned 8,188 or more quads per
+8,192 cycles (1,000), and in 60 later windows of seeds 8, 30 and 57, 8,191 or
+8,192, measured by a copy of the bench that is not in the repository. The RTL,
+the measure and the seed were not changed.
 
 Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
 modules, against 26. The survivors change only which line buffer a new block takes
@@ -92,10 +104,11 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 010731c, which added the register timing steps to the bench, in 14 minutes
-46 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
-control logic, and on commit 53384f8, which changed only documents and run records
-after it, in 14 minutes 7 seconds with the same counts. Earlier clones of commits
+commit d9ee917, which added the INVALIDATE step to the bench, in 14 minutes 53
+seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
+control logic. It passed on commit 010731c, which added the register timing steps,
+in 14 minutes 46 seconds, and on commit 53384f8 in 14 minutes 7 seconds, with the
+same counts. Earlier clones of commits
 3c14daa and c36a177 took 13 minutes 42 and 37 seconds. On commit db93561 it took 17 minutes 30 seconds on the same
 machine while other runs shared it, and 25 minutes 30 seconds on commit 029f209 on
 an earlier machine. The mutant check repeats the bench for every mutant after
