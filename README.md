@@ -106,7 +106,9 @@ would need.
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
 commit d9ee917, which added the INVALIDATE step to the bench, in 14 minutes 53
 seconds, with the mutant check at 25 of 30 over all modules and 20 of 20 in
-control logic. It passed on commit 010731c, which added the register timing steps,
+control logic, and on commit ac85c4b, which changed only documents and run records
+after it, in 13 minutes 57 seconds with the same counts. It passed on commit
+010731c, which added the register timing steps,
 in 14 minutes 46 seconds, and on commit 53384f8 in 14 minutes 7 seconds, with the
 same counts. Earlier clones of commits
 3c14daa and c36a177 took 13 minutes 42 and 37 seconds. On commit db93561 it took 17 minutes 30 seconds on the same
