@@ -4170,9 +4170,58 @@ module tb_texture_cache;
     end
   endtask
 
+  // windows after the first, for seeds whose warm-up outlasts WARM_CYCLES
+
+  task automatic measure_later_windows(input int windows);
+    int unsigned accepted_start;
+    int unsigned returned_start;
+    int unsigned requests_start;
+    int unsigned accepted;
+    int unsigned returned;
+    int input_rate;
+    int output_rate;
+    int most_inside;
+    int most_inside_all;
+    int unsigned fewest_returned;
+    int fewest_window;
+
+    // measure_rate returned at a falling edge, so the next window starts there without a wait
+    most_inside_all = 0;
+    for (int number = 2; number <= windows; number++) begin
+      accepted_start = scoreboard.accepted_total;
+      returned_start = scoreboard.returned_total;
+      requests_start = l1.request_count;
+      most_inside = 0;
+      repeat (STEADY_WINDOW) begin
+        @(negedge gpu_clk);
+        if (scoreboard.outstanding > most_inside) begin
+          most_inside = scoreboard.outstanding;
+        end
+      end
+      accepted = scoreboard.accepted_total - accepted_start;
+      returned = scoreboard.returned_total - returned_start;
+      input_rate = per_kcycle(accepted, STEADY_WINDOW);
+      output_rate = per_kcycle(returned, STEADY_WINDOW);
+      $display("workload window %0d: %0d quads in, %0d out and %0d L1 requests, %0d quads inside at the end, %0d at most",
+               number, accepted, returned, l1.request_count - requests_start, scoreboard.outstanding, most_inside);
+      check_rate($sformatf("workload window %0d", number), (input_rate < output_rate) ? input_rate : output_rate);
+
+      if (number == 2 || returned < fewest_returned) begin
+        fewest_returned = returned;
+        fewest_window = number;
+      end
+      if (most_inside > most_inside_all) begin
+        most_inside_all = most_inside;
+      end
+    end
+
+    $display("workload windows 2 to %0d: fewest quads out %0d in window %0d, %0d quads inside at most",
+             windows, fewest_returned, fewest_window, most_inside_all);
+  endtask
+
   // the workload, then the tile-shuffled order, which runs over the bound and has no goal
 
-  task automatic test_workload();
+  task automatic test_workload(input int windows = 1);
     int rate;
     int tile_rate;
     logic [30:0] recent [$];
@@ -4183,9 +4232,12 @@ module tb_texture_cache;
     start_feeder(STYLE_WORKLOAD);
     wait_cycles(WARM_CYCLES);
     measure_rate("workload", STEADY_WINDOW, rate);
-    stop_feeder();
     $display("FIGURE quads_per_kcycle %0d", rate);
     check_rate("workload", rate);
+    if (windows > 1) begin
+      measure_later_windows(windows);
+    end
+    stop_feeder();
 
     // the newest four windows hold one new block of every set
     for (int n = history.size() - 4; n < history.size(); n++) begin
@@ -4218,6 +4270,7 @@ module tb_texture_cache;
   initial begin
     string test;
     int seed;
+    int windows;
 
     if (!$value$plusargs("test=%s", test)) begin
       test = "directed";
@@ -4233,6 +4286,19 @@ module tb_texture_cache;
     if (test == "starvation") begin
       cycle_limit = 60000;
     end
+
+    // The watchdog reads its limit 1 ns into the run, so the extra workload windows must be
+    // added here, ahead of the first delay.
+    if (!$value$plusargs("windows=%d", windows)) begin
+      windows = 1;
+    end
+    if (test == "workload") begin
+      if (windows < 1) begin
+        bench_fail($sformatf("+windows=%0d, expected 1 or more", windows));
+      end
+      cycle_limit = cycle_limit + (windows - 1) * STEADY_WINDOW;
+    end
+
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -4255,7 +4321,7 @@ module tb_texture_cache;
         test_gaps();
         test_recent();
       end
-      "workload": test_workload();
+      "workload": test_workload(windows);
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
 
