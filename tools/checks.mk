@@ -12,7 +12,7 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/7_detail_place.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.json
 SIM_OPTIONS = --timescale 1ns/1ps --threads 2 --build-threads 2
 
-.PHONY: checks check-manufacturing check-vt check-utilization scan-sim reset-sim test-checks
+.PHONY: checks check-manufacturing check-vt check-utilization scan-sim reset-sim test-checks bench-run
 checks: check-manufacturing check-vt check-utilization scan-sim reset-sim
 
 check-manufacturing: $(FINAL_DEF) $(RULES_JSON)
@@ -50,6 +50,22 @@ reset-sim:
 	  > $(RESET_DIR)/sim.log 2>&1 || { grep -v "^ *Time:" $(RESET_DIR)/sim.log | tail -30; exit 1; }
 	grep "reset_x_tb:" $(RESET_DIR)/sim.log
 	grep -q "reset_x_tb: PASS" $(RESET_DIR)/sim.log
+
+# one bench run with plusargs of its own, for example BENCH_ARGS="+test=workload +seed=8 +windows=1001"
+BENCH_RUN_DIR = $(CHECKS_DIR)/bench_run
+BENCH_ARGS ?= +test=directed
+
+bench-run:
+	mkdir -p $(BENCH_RUN_DIR)
+	rtl="$$($(PYTHON) scripts/design_files.py rtl)" || exit 1; \
+	bench="$$($(PYTHON) scripts/design_files.py bench)" || exit 1; \
+	cells="$$(grep -ohE '\b\w+_ASAP7_75t_(L|R|SL)\b' $$rtl | sort -u)"; \
+	if [ -n "$$cells" ]; then $(PYTHON) scripts/scan_shift_sim.py models $$cells -o $(BENCH_RUN_DIR)/cells.v || exit 1; \
+	else : > $(BENCH_RUN_DIR)/cells.v; fi; \
+	$(SIM) sim -Itb -Irtl tb/macros/*.sv $(BENCH_RUN_DIR)/cells.v $$rtl $$bench --top tb_texture_cache $(SIM_OPTIONS) \
+	  $(BENCH_ARGS) > $(BENCH_RUN_DIR)/sim.log 2>&1; \
+	grep -E "FIGURE|window|BENCH" $(BENCH_RUN_DIR)/sim.log | tail -40; \
+	tail -1 $(BENCH_RUN_DIR)/sim.log | grep -q "^BENCH PASS"
 
 # each check on its bad inputs, which must fail for the stated reason, and on its good input
 CASES = tests/cases
