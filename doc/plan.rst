@@ -385,10 +385,13 @@ gives 999 at 7 of seeds 1 to 100 in Verilator and 5 in the project's simulator,
 and the unequal tiles at 2 of 40 (Design review, R-22). At those seeds the wait
 list is still deepening in the measured window. A free slot finds no ready quad
 when every waiting quad's line is still in flight, and each such slot leaves the
-list one quad deeper for good, so it settles at 45 to 49 entries. In 60 later
-windows of three such seeds, every window returned 8,191 or 8,192 quads. The
-block therefore loses its slots during warm-up and keeps one quad per cycle after
-it, but warm-up lasts longer than 4,096 cycles at some seeds, and the specified
+list one quad deeper for good, so it holds 45 to 49 entries at the end of the
+measured window. The workload run's ``+windows=N`` measures N - 1 windows after the
+specified one. In 1,000 later windows of five such runs, every window returned
+8,191 or 8,192 quads, and three to five slots were lost in the 8.2 million cycles
+(8,190 or more and nine slots at the bench's seed). The block therefore loses most of its slots
+during warm-up and keeps one quad per cycle after it, but warm-up lasts longer
+than 4,096 cycles at some seeds, and the specified
 measure counts it. This is open.
 
 The cycle model (``python3 model/cycle_model.py``) runs the same orders, except

@@ -1,0 +1,103 @@
+Later windows of the workload at other seeds
+============================================
+
+The workload gives 999 quads per 1,000 cycles at a few seeds other than the bench's
+own (Design review, R-22), because the measured window still contains some of the
+warm-up of the wait list. These runs measure the windows after the specified one,
+to separate a block that loses slots only while its wait list deepens from one that
+keeps losing them. They used the bench of commit 71ea2a8, whose ``+windows=N``
+measures N - 1 windows of 8,192 cycles right after the specified one and checks
+each against the rate goal, on the RTL of commit 2c95cbc (unchanged since). The
+RTL, the measure and the bench's seed were not changed.
+
+The project's simulator ran through ``make bench-run``, for example::
+
+   make bench-run BENCH_ARGS="+test=workload +seed=57 +windows=1001"
+
+The Verilator runs used a build of the same RTL and bench outside the repository,
+with the plusargs that the sign-off command gives its bench runs
+(``+verilator+seed+S +verilator+rand+reset+1 +period_ns=1``). The two simulators
+draw different orders from one seed.
+
+Seeds 1 to 100
+--------------
+
+Each seed ran with ``+windows=4``, so three windows followed the specified one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator
+     - Seeds at 999 in the specified window (quads out of 8,192)
+     - Fewest quads out in windows 2 to 4, over all seeds
+     - Later windows below 8,188 (999)
+   * - Verilator
+     - 8, 30, 45, 67, 96 (8,187), 57, 99 (8,186)
+     - 8,188 (at 4 seeds)
+     - none of 300
+   * - project's simulator
+     - 32, 61, 86, 92 (8,187), 57 (8,185)
+     - 8,188 (at 5 seeds)
+     - none of 300
+
+Every seed that failed ended in BENCH FAIL on the specified window alone, and the
+other 93 and 95 runs passed.
+
+A thousand windows
+------------------
+
+Four seeds in Verilator and two in the project's simulator ran with
+``+windows=1001``, so 1,000 windows (8,192,000 cycles) followed the specified one.
+Each run took about 150 seconds and 0.4 GB in Verilator, and 145 seconds and 2.5 GB
+in the project's simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator, seed
+     - Specified window
+     - Later windows at 8,192, 8,191, 8,190 quads out
+     - Quads inside at window 2, 501, 1001
+   * - Verilator, 1 (the bench's)
+     - 8,191 (1,000)
+     - 992, 7, 1
+     - 84, 91, 93
+   * - Verilator, 8
+     - 8,187 (999)
+     - 995, 5, 0
+     - 86, 91, 91
+   * - Verilator, 30
+     - 8,187 (999)
+     - 996, 4, 0
+     - 87, 90, 91
+   * - Verilator, 57
+     - 8,186 (999)
+     - 996, 4, 0
+     - 88, 92, 92
+   * - project's simulator, 32
+     - 8,187 (999)
+     - 997, 3, 0
+     - 88, 90, 91
+   * - project's simulator, 57
+     - 8,185 (999)
+     - 997, 3, 0
+     - 89, 91, 92
+
+The quads inside are those accepted and not yet returned, so they include the
+sorting arrays and the pipeline as well as the wait list. They grew by three to
+nine over the 8.2 million cycles, which is the wait list's slow deepening seen at
+the ports.
+
+Result
+------
+
+In all 6,000 windows after the specified one, the block returned at least 8,190
+of 8,192 quads, and in all 600 windows 2 to 4 of the sweeps at least 8,188. The
+seeds of R-22 lose five to seven slots in the specified window, while the list
+deepens, and then three to five more over the next 8.2 million cycles. The bench's
+seed loses one slot in that window and nine after it. The block therefore keeps
+one quad per cycle to within two quads a window once warm-up is over, but the
+specified measure counts the warm-up's slots at about one seed in fifteen, so R-22
+stays open. The unequal tiles, which gave 999 at seeds 8 and 30, were not run over
+later windows, because ``+windows`` applies to the workload run alone. Nothing was run beyond 8.2 million cycles, so the list's growth towards its
+64 entries is known only over that span.

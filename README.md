@@ -66,10 +66,14 @@ Open: the throughput goal at other seeds. The bench draws each order from seed 1
 Drawn from seeds 1 to 100, the workload gives 999 at seven of them in Verilator
 (five in the project's simulator), and the unequal tiles at two of 40, because at
 those seeds the wait list is still deepening in the measured window (the
-specification's Throughput section and the design review's R-22). In three later
-windows of each of those 100 runs every seed returned 8,188 or more quads per
-8,192 cycles (1,000), and in 60 later windows of seeds 8, 30 and 57, 8,191 or
-8,192, measured by a copy of the bench that is not in the repository. The RTL,
+specification's Throughput section and the design review's R-22). With
+`+windows=N`, which the bench gained in commit 71ea2a8, the workload run measures
+the windows after the specified one. In windows 2 to 4 of the 100 runs every seed
+returned 8,188 or more quads per 8,192 cycles (1,000) in both simulators, and in
+1,000 later windows in each of six runs (8.2 million cycles) every window returned 8,190
+or more ([Later windows of the workload at other seeds](runs/workload_windows.rst)).
+The block therefore loses its slots in the warm-up and keeps one quad per cycle
+after it, but the specified measure counts the warm-up at those seeds. The RTL,
 the measure and the seed were not changed.
 
 Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
@@ -135,6 +139,7 @@ with their versions in [tools/README.rst](tools/README.rst). Python packages are
 | `make signoff` | every stage, the full sign-off run and the project's own checks; a release run adds `SIGNOFF_FLAGS=--record` (about two hours with four jobs, and up to 25 GB for one check) |
 | `make units` | a synthesis run that keeps module boundaries, for the cell count of each unit |
 | `make checks` | the project's own checks on the routed block, and `make test-checks` their bad-input cases |
+| `make bench-run BENCH_ARGS="+test=workload +seed=57 +windows=4"` | one bench run in the simulator with plusargs of its own, which fails unless the run ends in BENCH PASS (this one fails its rate check, R-22) |
 | `make model` | the Murphi models of the cache protocol (needs the Debian package rumur; not run in CI) |
 
 The test command is `make ci`.
