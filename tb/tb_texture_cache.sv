@@ -1235,7 +1235,7 @@ module tb_texture_cache;
 
   // DR-1: tiles of unequal length at exactly one new block per two quads
 
-  task automatic test_batches();
+  task automatic test_batches(input int windows = 1);
     int rate;
     l1.set_latency(24, 24, 1'b0);
     filter.set_random(100);
@@ -1245,9 +1245,12 @@ module tb_texture_cache;
     start_feeder(STYLE_UNEQUAL);
     wait_cycles(WARM_CYCLES);
     measure_rate("unequal tiles", STEADY_WINDOW, rate);
-    stop_feeder();
     $display("FIGURE unequal_tiles_quads_per_kcycle %0d", rate);
     check_rate("unequal tiles", rate);
+    if (windows > 1) begin
+      measure_later_windows("unequal tiles", windows);
+    end
+    stop_feeder();
   endtask
 
   // DR-2 and the invalidate race
@@ -4172,7 +4175,7 @@ module tb_texture_cache;
 
   // windows after the first, for seeds whose warm-up outlasts WARM_CYCLES
 
-  task automatic measure_later_windows(input int windows);
+  task automatic measure_later_windows(input string name, input int windows);
     int unsigned accepted_start;
     int unsigned returned_start;
     int unsigned requests_start;
@@ -4202,9 +4205,9 @@ module tb_texture_cache;
       returned = scoreboard.returned_total - returned_start;
       input_rate = per_kcycle(accepted, STEADY_WINDOW);
       output_rate = per_kcycle(returned, STEADY_WINDOW);
-      $display("workload window %0d: %0d quads in, %0d out and %0d L1 requests, %0d quads inside at the end, %0d at most",
-               number, accepted, returned, l1.request_count - requests_start, scoreboard.outstanding, most_inside);
-      check_rate($sformatf("workload window %0d", number), (input_rate < output_rate) ? input_rate : output_rate);
+      $display("%s window %0d: %0d quads in, %0d out and %0d L1 requests, %0d quads inside at the end, %0d at most",
+               name, number, accepted, returned, l1.request_count - requests_start, scoreboard.outstanding, most_inside);
+      check_rate($sformatf("%s window %0d", name, number), (input_rate < output_rate) ? input_rate : output_rate);
 
       if (number == 2 || returned < fewest_returned) begin
         fewest_returned = returned;
@@ -4215,8 +4218,8 @@ module tb_texture_cache;
       end
     end
 
-    $display("workload windows 2 to %0d: fewest quads out %0d in window %0d, %0d quads inside at most",
-             windows, fewest_returned, fewest_window, most_inside_all);
+    $display("%s windows 2 to %0d: fewest quads out %0d in window %0d, %0d quads inside at most",
+             name, windows, fewest_returned, fewest_window, most_inside_all);
   endtask
 
   // the workload, then the tile-shuffled order, which runs over the bound and has no goal
@@ -4235,7 +4238,7 @@ module tb_texture_cache;
     $display("FIGURE quads_per_kcycle %0d", rate);
     check_rate("workload", rate);
     if (windows > 1) begin
-      measure_later_windows(windows);
+      measure_later_windows("workload", windows);
     end
     stop_feeder();
 
@@ -4287,12 +4290,12 @@ module tb_texture_cache;
       cycle_limit = 60000;
     end
 
-    // The watchdog reads its limit 1 ns into the run, so the extra workload windows must be
-    // added here, ahead of the first delay.
+    // The watchdog reads its limit 1 ns into the run, so the extra windows must be added
+    // here, ahead of the first delay.
     if (!$value$plusargs("windows=%d", windows)) begin
       windows = 1;
     end
-    if (test == "workload") begin
+    if (test == "workload" || test == "batches") begin
       if (windows < 1) begin
         bench_fail($sformatf("+windows=%0d, expected 1 or more", windows));
       end
@@ -4309,7 +4312,7 @@ module tb_texture_cache;
     case (test)
       "directed": test_directed();
       "random": test_random(seed);
-      "batches": test_batches();
+      "batches": test_batches(windows);
       "invalidate": test_invalidate();
       "starvation": test_starvation();
       "one_set": test_one_set();
