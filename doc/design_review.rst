@@ -198,7 +198,7 @@ by runs of the workload order at other seeds than the bench's.
      - The interface's Resets section says that INVALIDATE may read 1 from the fall of ``gpu_rst_n`` when no invalidate is pending, and that every read whose address phase ends more than 3F + 4G (11.5 ns) after the block leaves reset returns 0, up to W + F of the next write of 1. The RTL was not changed.
      - bench run ``test=resets`` (24 resets of 1 to 8 cycles, with and without traffic, after an even or odd number of invalidates, with one pending at the fall or not, INVALIDATE read at every fabric edge; smallest margin 4.078 ns)
    * - R-22
-     - The workload order drawn from other seeds than the bench's: at the specified measure (8,192 cycles after 4,096 of warm-up) seeds 8, 30, 45, 57, 67, 96 and 99 of 1 to 100 give 999 quads per 1,000 cycles in Verilator (8,186 or 8,187 quads out), and seeds 32, 57, 61, 86 and 92 in the project's simulator. The unequal tiles give 999 at seeds 8 and 30 of 1 to 40. In those windows five to seven free slots find no ready quad, because every waiting quad's line is still in flight, and each such slot leaves the wait list one quad deeper. The list holds 45 to 49 entries at the end of the window and grows by a few more over millions of cycles, against the 43 of the cycle model, and the specification's statement that the one free slot without a replay falls in the warm-up does not hold for the RTL.
+     - The workload order drawn from other seeds than the bench's: at the specified measure (8,192 cycles after 4,096 of warm-up) seeds 8, 30, 45, 57, 67, 96 and 99 of 1 to 100 give 999 quads per 1,000 cycles in Verilator (8,186 or 8,187 quads out), and seeds 32, 57, 61, 86 and 92 in the project's simulator. The unequal tiles give 999 at seeds 8 and 30 of 1 to 40 in Verilator and at seed 32 in the project's simulator, with the workload's counts at the same seeds window for window. In those windows five to seven free slots find no ready quad, because every waiting quad's line is still in flight, and each such slot leaves the wait list one quad deeper. The list holds 45 to 49 entries at the end of the window and grows by a few more over millions of cycles, against the 43 of the cycle model, and the specification's statement that the one free slot without a replay falls in the warm-up does not hold for the RTL.
      - serious
      - None yet. The Throughput section of the specification records the finding. The RTL, the measure and the bench's seed were not changed.
      - open: ``test=workload`` with ``+seed=N`` (for instance ``make bench-run BENCH_ARGS="+test=workload +seed=57"``), which fails its rate check. With ``+windows=N`` the same run measures the windows after the specified one, and in 1,000 such windows in each of six runs every window returned at least 8,190 quads (run record Later windows of the workload at other seeds)
@@ -216,8 +216,9 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   three to nine over those 8.2 million cycles. The block therefore loses most of
   its slots in the warm-up and then keeps one quad per cycle, but the specified
   measure does not separate the two, and nothing bounds the wait list's slow growth
-  before it reaches 64 entries. The unequal tiles were not measured over later
-  windows.
+  before it reaches 64 entries. The unequal tiles repeat the workload's counts
+  window for window at every seed compared, so their rate adds no evidence of its
+  own.
 - The INVALIDATE step of ``test=resets`` also fails when no trial reads 1 after
   the reset pin rises, so that its bound is known to be reached. The interface
   only allows that read, so an RTL without the extra invalidate would fail the

@@ -382,7 +382,8 @@ for the five orders at the bound.
 The bench draws each order from seed 1, and the goal is met there. The same
 orders drawn from other seeds do not all meet it with this measure: the workload
 gives 999 at 7 of seeds 1 to 100 in Verilator and 5 in the project's simulator,
-and the unequal tiles at 2 of 40 (Design review, R-22). At those seeds the wait
+and the unequal tiles, which repeat the workload's counts window for window, at 2
+of 40 in Verilator and 1 in the project's simulator (Design review, R-22). At those seeds the wait
 list is still deepening in the measured window. A free slot finds no ready quad
 when every waiting quad's line is still in flight, and each such slot leaves the
 list one quad deeper for good, so it holds 45 to 49 entries at the end of the

@@ -98,6 +98,40 @@ deepens, and then three to five more over the next 8.2 million cycles. The bench
 seed loses one slot in that window and nine after it. The block therefore keeps
 one quad per cycle to within two quads a window once warm-up is over, but the
 specified measure counts the warm-up's slots at about one seed in fifteen, so R-22
-stays open. The unequal tiles, which gave 999 at seeds 8 and 30, were not run over
-later windows, because ``+windows`` applies to the workload run alone. Nothing was run beyond 8.2 million cycles, so the list's growth towards its
-64 entries is known only over that span.
+stays open. Nothing was run beyond 8.2 million cycles, so the list's growth
+towards its 64 entries is known only over that span.
+
+Unequal tiles
+-------------
+
+Commit 1859391 gave ``+windows=N`` to the unequal tiles of ``test=batches`` as well.
+Over seeds 1 to 40 with ``+windows=4``, the specified window gave 999 at seeds 8
+and 30 in Verilator (8,187 quads out) and at seed 32 in the project's simulator
+(8,187), and windows 2 to 4 gave 8,188 or more at every seed in both. With
+``+windows=1001``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator, seed
+     - Specified window
+     - Later windows at 8,192, 8,191 quads out
+     - Quads inside at window 2, 501, 1001
+   * - Verilator, 8
+     - 8,187 (999)
+     - 995, 5
+     - 86, 91, 91
+   * - Verilator, 30
+     - 8,187 (999)
+     - 996, 4
+     - 87, 90, 91
+   * - project's simulator, 32
+     - 8,187 (999)
+     - 997, 3
+     - 88, 90, 91
+
+These equal the workload's rows at the same seeds window for window, with the same
+quads in and out, L1 requests and quads inside. The unequal tiles are the
+workload's windows with the end-of-batch flags moved, and at full rate every batch
+closes full at 32 quads, so the flags change nothing. Their rate is therefore no
+evidence beyond the workload's.

@@ -64,7 +64,8 @@ drain holds and retries (the Protocol models document).
 
 Open: the throughput goal at other seeds. The bench draws each order from seed 1.
 Drawn from seeds 1 to 100, the workload gives 999 at seven of them in Verilator
-(five in the project's simulator), and the unequal tiles at two of 40, because at
+(five in the project's simulator), and the unequal tiles, which repeat the
+workload's counts, at two of 40 (one), because at
 those seeds the wait list is still deepening in the measured window (the
 specification's Throughput section and the design review's R-22). With
 `+windows=N`, which the bench gained in commit 71ea2a8, the workload run measures
