@@ -4300,6 +4300,9 @@ module tb_texture_cache;
         bench_fail($sformatf("+windows=%0d, expected 1 or more", windows));
       end
       cycle_limit = cycle_limit + (windows - 1) * STEADY_WINDOW;
+    end else if (windows != 1) begin
+      bench_fail($sformatf("+windows=%0d given to the %s run, but +windows applies only to the workload and batches runs",
+                           windows, test));
     end
 
     if (!$value$plusargs("seed=%d", seed)) begin
