@@ -388,7 +388,7 @@ list is still deepening in the measured window. A free slot finds no ready quad
 when every waiting quad's line is still in flight, and each such slot leaves the
 list one quad deeper for good, so it holds 45 to 49 entries at the end of the
 measured window. The workload run's ``+windows=N`` measures N - 1 windows after the
-specified one. In 1,000 later windows of five such runs, every window returned
+specified one, and so does that of the unequal tiles. Any other run given it fails. In 1,000 later windows of five such runs, every window returned
 8,191 or 8,192 quads, and three to five slots were lost in the 8.2 million cycles
 (8,190 or more and nine slots at the bench's seed). The block therefore loses most of its slots
 during warm-up and keeps one quad per cycle after it, but warm-up lasts longer

@@ -104,7 +104,9 @@ towards its 64 entries is known only over that span.
 Unequal tiles
 -------------
 
-Commit 1859391 gave ``+windows=N`` to the unequal tiles of ``test=batches`` as well.
+Commit 1859391 gave ``+windows=N`` to the unequal tiles of ``test=batches`` as well,
+and since commit 4615e80 any other run given ``+windows=N`` with N other than 1
+fails instead of ignoring it.
 Over seeds 1 to 40 with ``+windows=4``, the specified window gave 999 at seeds 8
 and 30 in Verilator (8,187 quads out) and at seed 32 in the project's simulator
 (8,187), and windows 2 to 4 gave 8,188 or more at every seed in both. With
