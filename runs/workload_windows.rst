@@ -88,6 +88,52 @@ sorting arrays and the pipeline as well as the wait list. They grew by three to
 nine over the 8.2 million cycles, which is the wait list's slow deepening seen at
 the ports.
 
+Ten thousand windows
+--------------------
+
+The bench of commit 4615e80, built in Verilator by the sign-off command's bench
+check, ran four seeds with ``+windows=10001``, so 10,000 windows (81,920,000
+cycles) followed the specified one. The command was that of the bench check's
+runs with the plusargs added::
+
+   bench +verilator+seed+1 +test=workload +seed=8 +windows=10001 +period_ns=1
+
+Each run took about 33 minutes and 2.3 GB, four side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Later windows below 8,192 quads out
+     - Fewest quads out
+     - Slots lost in the 10,000 windows
+     - Quads inside at window 2, 1001, 5001, 10001
+   * - 1 (the bench's)
+     - 9
+     - 8,190
+     - 10
+     - 84, 93, 93, 94
+   * - 8
+     - 7
+     - 8,191
+     - 7
+     - 86, 91, 92, 93
+   * - 30
+     - 6
+     - 8,191
+     - 6
+     - 87, 91, 92, 93
+   * - 57
+     - 5
+     - 8,191
+     - 5
+     - 88, 92, 93, 93
+
+The first 1,000 windows repeat the runs above exactly. Over the next 9,000 the
+quads inside grew by one or two, against three to nine over the first 1,000, so
+the deepening slows down as the list gets deeper, and no window lost more than two
+slots.
+
 Result
 ------
 
@@ -98,8 +144,9 @@ deepens, and then three to five more over the next 8.2 million cycles. The bench
 seed loses one slot in that window and nine after it. The block therefore keeps
 one quad per cycle to within two quads a window once warm-up is over, but the
 specified measure counts the warm-up's slots at about one seed in fifteen, so R-22
-stays open. Nothing was run beyond 8.2 million cycles, so the list's growth
-towards its 64 entries is known only over that span.
+stays open. Over 82 million cycles the list grew by five to ten quads in all and
+by one or two in the last 74 million, but nothing bounds that growth below its 64
+entries, and nothing was run beyond 82 million cycles.
 
 Unequal tiles
 -------------
