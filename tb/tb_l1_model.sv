@@ -68,6 +68,12 @@ module tb_l1_model (
     return 0;
   endfunction
 
+  // drops the request log by block and by line, while request_count goes on counting
+  function automatic void forget_requests();
+    request_count_by_address.delete();
+    request_lines.delete();
+  endfunction
+
   // line tags of the requests that no response has answered yet
   function automatic void open_lines(output logic [7:0] lines [$]);
     lines.delete();

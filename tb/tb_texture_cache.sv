@@ -4209,6 +4209,11 @@ module tb_texture_cache;
                name, number, accepted, returned, l1.request_count - requests_start, scoreboard.outstanding, most_inside);
       check_rate($sformatf("%s window %0d", name, number), (input_rate < output_rate) ? input_rate : output_rate);
 
+      // Each window requests about 4,096 new blocks, and no check after the later windows reads
+      // the logs of L1 requests by block, so they are dropped to keep memory flat over the run.
+      l1.forget_requests();
+      line_of_block.delete();
+
       if (number == 2 || returned < fewest_returned) begin
         fewest_returned = returned;
         fewest_window = number;
