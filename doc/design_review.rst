@@ -214,7 +214,7 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   32 and 57 in the project's simulator, every later window returned 8,191 or 8,192
   quads, and at the bench's seed at least 8,190. The quads inside the block grew by
   three to nine over those 8.2 million cycles, and by one or two more over the next
-  73.7 million at seeds 1, 8, 30 and 57 in Verilator (``+windows=10001``). The block therefore loses most of
+  73.7 million in the same six runs (``+windows=10001``). The block therefore loses most of
   its slots in the warm-up and then keeps one quad per cycle, but the specified
   measure does not separate the two, and nothing bounds the wait list's slow growth
   before it reaches 64 entries. The unequal tiles repeat the workload's counts

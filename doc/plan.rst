@@ -390,8 +390,8 @@ list one quad deeper for good, so it holds 45 to 49 entries at the end of the
 measured window. The workload run's ``+windows=N`` measures N - 1 windows after the
 specified one, and so does that of the unequal tiles. Any other run given it fails. In 1,000 later windows of five such runs, every window returned
 8,191 or 8,192 quads, and three to five slots were lost in the 8.2 million cycles
-(8,190 or more and nine slots at the bench's seed). Over 9,000 further windows at
-four of these seeds, no window returned fewer than 8,190 and the quads inside grew
+(8,190 or more and nine slots at the bench's seed). Over 9,000 further windows of
+the same six runs, no window returned fewer than 8,190 and the quads inside grew
 by one or two. The block therefore loses most of its slots
 during warm-up and keeps one quad per cycle after it, but warm-up lasts longer
 than 4,096 cycles at some seeds, and the specified

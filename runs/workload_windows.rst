@@ -98,12 +98,18 @@ runs with the plusargs added::
 
    bench +verilator+seed+1 +test=workload +seed=8 +windows=10001 +period_ns=1
 
-Each run took about 33 minutes and 2.3 GB, four side by side.
+Each run took about 33 minutes and 2.3 GB, four side by side. That bench kept a
+log of every L1 request by block, about 4,096 entries a window, and the
+project's simulator stopped out of memory after window 2,285 of seeds 32 and 57.
+Since commit fe55412 the later windows drop those logs, which no later check
+reads, and every window line is printed as before. The project's simulator then
+ran seeds 32 and 57 through ``make bench-run`` with ``+windows=10001`` in 25 and
+29 minutes, at about 0.3 GB each.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
+   * - Seed (Verilator unless named)
      - Later windows below 8,192 quads out
      - Fewest quads out
      - Slots lost in the 10,000 windows
@@ -128,6 +134,16 @@ Each run took about 33 minutes and 2.3 GB, four side by side.
      - 8,191
      - 5
      - 88, 92, 93, 93
+   * - 32, project's simulator
+     - 5
+     - 8,191
+     - 5
+     - 88, 91, 92, 93
+   * - 57, project's simulator
+     - 4
+     - 8,191
+     - 4
+     - 89, 92, 93, 93
 
 The first 1,000 windows repeat the runs above exactly. Over the next 9,000 the
 quads inside grew by one or two, against three to nine over the first 1,000, so
@@ -144,8 +160,8 @@ deepens, and then three to five more over the next 8.2 million cycles. The bench
 seed loses one slot in that window and nine after it. The block therefore keeps
 one quad per cycle to within two quads a window once warm-up is over, but the
 specified measure counts the warm-up's slots at about one seed in fifteen, so R-22
-stays open. Over 82 million cycles the list grew by five to ten quads in all and
-by one or two in the last 74 million, but nothing bounds that growth below its 64
+stays open. Over 82 million cycles, in six runs of both simulators, four to ten
+slots were lost in all and one or two in the last 74 million, but nothing bounds that growth below its 64
 entries, and nothing was run beyond 82 million cycles.
 
 Unequal tiles

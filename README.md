@@ -72,7 +72,7 @@ specification's Throughput section and the design review's R-22). With
 the windows after the specified one. In windows 2 to 4 of the 100 runs every seed
 returned 8,188 or more quads per 8,192 cycles (1,000) in both simulators, and in
 1,000 later windows in each of six runs (8.2 million cycles) every window returned 8,190
-or more. Four of them ran on to 10,000 later windows (82 million cycles), with no
+or more. All six ran on to 10,000 later windows (82 million cycles), with no
 window below 8,190 and the quads inside one or two higher over the last 9,000
 ([Later windows of the workload at other seeds](runs/workload_windows.rst)).
 The block therefore loses its slots in the warm-up and keeps one quad per cycle
