@@ -9,7 +9,7 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit 8053cfc (`make signoff` from a clean
+**Not signed off.** The sign-off run of commit fe55412 (`make signoff` from a clean
 clone on a rebuilt machine, recorded as [Sign-off run with the later-window bench on a rebuilt machine](runs/signoff_windows.rst)
 in the run records) ended in SIGNOFF OPEN: every check of the sign-off command
 passed, the RTL check included, but the mutant check, which caught 25 of 30
@@ -17,11 +17,11 @@ mutants (83.3%, against 85%). It is listed in `signoff/pending`. The project's o
 checks passed on the same database. The throughput goals are met on every order
 at the bound as the bench draws it, but not at every seed of the same orders
 (open, below). The layout figures equal those of the sign-off runs of commits
-d9ee917, 32840ee, e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
+8053cfc, d9ee917, 32840ee, e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
 
 ## Targets and results
 
-Figures from the sign-off run of commit 8053cfc, on the block routed from the RTL
+Figures from the sign-off run of commit fe55412, on the block routed from the RTL
 of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
 freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
