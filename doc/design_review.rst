@@ -239,11 +239,21 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   Three change the flag that says whether waiting quads still read a line buffer,
   each for one buffer and one wait-list entry (entries 30, 48 and 55), so a new
   block may take back a buffer that a quad still wants, and the quad replays from
-  the line store instead. One lets entry 26 ignore the pointer of the line store
-  replay choice. Only a wait list at least 27 deep reaches these entries. Each quad
+  the line store instead. Two of them can also make a held buffer that no quad
+  reads count as wanted: the entry-30 mutant inverts that entry's term for buffer
+  19, which then counts as wanted whenever entry 30 does not read it, and the
+  mutant that compares with the neighbouring buffer number counts a reader of
+  that neighbour. Such a buffer is passed over until no held buffer is free of
+  readers, so 19 buffers serve reuse meanwhile. The entry-30 inversion acts at
+  any depth of the wait list, and the order that sets the count of 20, the
+  clustered one, ran at 1,000 with it (below). One lets entry 26 ignore the
+  pointer of the line store replay choice. Apart from that inversion, only a wait
+  list at least 27 deep reaches these entries. Each quad
   still returns once with the right texels and within every bound that the
-  specification states, and the specification leaves both choices free, so no
-  test separates them. The returned quads and L1 requests of all twelve bench
+  specification states. The specification gives the order of buffer choice (the
+  Cache protocol section), which these mutants break, but no port shows which
+  buffer was taken, and it leaves the return order free, so no test of the bench
+  separates them. The returned quads and L1 requests of all twelve bench
   runs were compared cycle by cycle with and without each of these four (on the
   mutated design of the sign-off run of commit 8941bcd). Those of entries 48 and
   55 changed nothing in any run, and the other two changed only the order in

@@ -82,8 +82,12 @@ the measure and the seed were not changed.
 Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
 modules, against 26. The survivors change only which line buffer a new block takes
 back or which ready quad replays first from the line store, each for one wait-list
-entry that only a deep wait list reaches, which the specification leaves free, or
-a reset that no output shows (the design review's Known weaknesses). In control
+entry, or a reset that no output shows. The specification states the order of
+buffer choice, which three of them break, but no port shows which buffer was
+taken, and it leaves the replay order free. One of them, an inverted term, acts at
+any depth of the wait list and keeps one line buffer from reuse while another
+written buffer has no reader; the others need a wait list at least 27 deep (the
+design review's Known weaknesses). In control
 logic the check caught 20 of 20.
 
 The RTL check and the mutant proofs need much memory: the RTL check's reader held
