@@ -115,9 +115,11 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit 41867ff, on a rebuilt machine with 56 GB of swap, in 14 minutes 3 seconds,
-with the mutant check at 25 of 30 over all modules and 20 of 20 in control logic.
-The later commits change only documents and run records. On commit c55f63e, before
+commit ee7a50c, which changed the wording of the pending row after the sign-off
+run, on a rebuilt machine with 56 GB of swap, in 14 minutes 30 seconds, with the
+mutant check at 25 of 30 over all modules and 20 of 20 in control logic. The later
+commits change only this README. On commit 41867ff it passed in 14 minutes 3
+seconds with the same counts. On commit c55f63e, before
 the bench's later windows dropped their request logs, it passed in 18 minutes 4
 seconds while two runs of the simulator shared the machine. It passed on a clean
 clone of commit d9ee917, which added the INVALIDATE step to the bench, in 14 minutes 53
