@@ -1003,8 +1003,173 @@ module tb_texture_cache;
     end
   endtask
 
-  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3, DR-4, and the
-  // reuse of line buffers and ways
+  // Buffer choice (Cache protocol): a block takes an empty line buffer, else a written buffer
+  // that no waiting quad reads, else the next written buffer in turn; and among the quads that
+  // can replay from a buffer, those whose line is written go first. A written buffer that a
+  // waiting quad still reads is therefore kept while another written buffer has no reader. The
+  // round builds that case from a gpu reset and checks it at the texel port alone:
+  // - twenty blocks fill the twenty empty buffers, and each line is written as its quad replays;
+  // - behind twelve quads of a block that the L1 keeps back, 21 new blocks miss: the first with
+  //   one quad, the next eighteen with two, and the last two with one. The L1 then answers the
+  //   first 19, which take 19 of the 20 written buffers that no quad reads, and all-hit batches
+  //   leave the lookup no free slot but those that single quads of the kept-back block make;
+  // - the first such slot replays the one-quad block and writes its line. The second replays
+  //   the first quad of a two-quad block and writes that line;
+  // - the L1 then answers the two late blocks. Two written buffers have no reader when they take
+  //   theirs (the one left of the twenty and the one-quad block's), so neither may take the
+  //   buffer of the line written last, and its second quad, the only waiting quad whose line is
+  //   written, must be the next to return.
+  // Which quads the slots replay is the design's choice, and the port shows it. The round fails
+  // as not reaching its case when the first return is not the one-quad block's, when the second
+  // is not the first quad of a two-quad block or comes after the first late answer, or when the
+  // third does not come after the second late answer and within the line store wait of it,
+  // where a quad that had lost its buffer would still yield to the quads that read buffers.
+  //
+  // Schedule, in cycles from the first accepted quad: the 51 misses sort in two batches that
+  // have popped by about 85, so the L1 answers from 90, after every miss has left its slot
+  // with nothing to replay or write. The first 19 lines have decoded by about 135. The all-hit
+  // batches pop one after another, 32 cycles each, and a quad of the kept-back block sorts
+  // first in the fourth, fifth and seventh (slots at about 164, 196 and 260), so the two first
+  // slots come within the hold age of 128 cycles after the first decode. The late blocks are
+  // answered at 225 and 250, after the second return, so the third slot follows the second
+  // late block's take within the line store wait of 32 cycles.
+  localparam int KEPT_BACK_QUADS = 12;
+  localparam int KEPT_BACK_LATENCY = 400;
+  localparam int KEPT_HIT_BATCHES = 8;
+  localparam int KEPT_FIRST_RELEASE = 90;
+  localparam int KEPT_LATE_RELEASE [2] = '{225, 250};
+  localparam int KEPT_SLOT_BATCH [3] = '{4, 5, 7};
+
+  task automatic append_batch(ref quad_t stream [$], input quad_t batch [$]);
+    batch[batch.size() - 1].end_of_batch = 1'b1;
+    foreach (batch[i]) begin
+      stream.push_back(batch[i]);
+    end
+  endtask
+
+  // The L1 model picks at most one response at each edge while hold is low, so hold is raised
+  // at the falling edge after the last pick
+  task automatic release_responses(input int count);
+    int unsigned target;
+    target = l1.response_count + (l1.current_valid ? 1 : 0) + count;
+    l1.hold = 1'b0;
+    forever begin
+      @(negedge gpu_clk);
+      if (l1.response_count + (l1.current_valid ? 1 : 0) >= target) begin
+        l1.hold = 1'b1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic kept_buffer_round();
+    logic [30:0] written [$];
+    logic [30:0] fresh [$];
+    logic [30:0] kept_back;
+    quad_t stream [$];
+    quad_t batch [$];
+    int quads_of [logic [30:0]];
+    bit is_fresh [logic [30:0]];
+    logic [30:0] returned [$];
+    int unsigned returned_cycle [$];
+    int unsigned accepted_before;
+    int unsigned base;
+    int unsigned late_cycle [2];
+
+    gpu_reset(4);
+    wait_cycles(64);
+    l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
+    filter.set_random(100);
+
+    for (int i = 0; i < LINE_BUFFERS; i++) begin
+      written.push_back(fresh_block({4'd1, 6'(40 + i)}));
+    end
+    push_blocks(written);
+    wait_drained();
+
+    kept_back = fresh_block({4'd0, 6'd0});
+    for (int i = 0; i <= LINE_BUFFERS; i++) begin
+      fresh.push_back(fresh_block({4'd0, 6'(1 + i)}));
+      quads_of[fresh[i]] = (i >= 1 && i <= LINE_BUFFERS - 2) ? 2 : 1;
+      is_fresh[fresh[i]] = 1'b1;
+    end
+    l1.block_latency[kept_back] = KEPT_BACK_LATENCY;
+
+    // the misses in the order they sort, in batches of 32
+    repeat (KEPT_BACK_QUADS) batch.push_back(make_quad(kept_back));
+    foreach (fresh[i]) begin
+      repeat (quads_of[fresh[i]]) begin
+        batch.push_back(make_quad(fresh[i]));
+        if (batch.size() == BATCH_QUADS) begin
+          append_batch(stream, batch);
+          batch.delete();
+        end
+      end
+    end
+    append_batch(stream, batch);
+
+    // all-hit batches; a quad of the kept-back block sorts first in three of them
+    for (int number = 1; number <= KEPT_HIT_BATCHES; number++) begin
+      batch.delete();
+      foreach (KEPT_SLOT_BATCH[i]) begin
+        if (number == KEPT_SLOT_BATCH[i]) begin
+          batch.push_back(make_quad(kept_back));
+        end
+      end
+      while (batch.size() < BATCH_QUADS) begin
+        batch.push_back(make_quad(pick(written)));
+      end
+      append_batch(stream, batch);
+    end
+
+    l1.hold = 1'b1;
+    accepted_before = scoreboard.accepted_total;
+    scoreboard.clear_records();
+    scoreboard.recording = 1'b1;
+    push_batch(stream);
+    wait (scoreboard.accepted_total > accepted_before);
+    base = scoreboard.cycle;
+
+    wait (scoreboard.cycle >= base + KEPT_FIRST_RELEASE);
+    release_responses(LINE_BUFFERS - 1);
+    for (int i = 0; i < 2; i++) begin
+      wait (scoreboard.cycle >= base + KEPT_LATE_RELEASE[i]);
+      late_cycle[i] = scoreboard.cycle;
+      release_responses(1);
+    end
+    wait (send_queue.size() == 0);
+    l1.hold = 1'b0;
+    wait_drained();
+    scoreboard.recording = 1'b0;
+    l1.block_latency.delete();
+
+    foreach (scoreboard.return_records[i]) begin
+      if (is_fresh.exists(scoreboard.return_records[i].address)) begin
+        returned.push_back(scoreboard.return_records[i].address);
+        returned_cycle.push_back(scoreboard.return_records[i].return_cycle);
+      end
+    end
+    if (returned.size() < 3) begin
+      bench_fail($sformatf("kept buffer round: %0d quads of the new blocks returned, fewer than three", returned.size()));
+    end else if (returned[0] != fresh[0]) begin
+      bench_fail("kept buffer round: the first return was not the one-quad block's, so the round did not reach its case");
+    end else if (quads_of[returned[1]] != 2 || returned_cycle[1] >= late_cycle[0]) begin
+      bench_fail("kept buffer round: the second return was not the first quad of a two-quad block ahead of the late answers, so the round did not reach its case");
+    end else if (returned_cycle[2] <= late_cycle[1] || returned_cycle[2] > late_cycle[1] + STORE_WAIT) begin
+      bench_fail($sformatf("kept buffer round: the third return came %0d cycles after the second late answer, not 1 to %0d, so the round did not reach its case",
+                           int'(returned_cycle[2]) - int'(late_cycle[1]), STORE_WAIT));
+    end else if (returned[2] != returned[1]) begin
+      bench_fail($sformatf("kept buffer round: a quad of the block of set %0d returned ahead of the second quad of the block of set %0d, whose line was written and whose buffer two written buffers without a reader should have kept",
+                           block_hash(returned[2]) % 64, block_hash(returned[1]) % 64));
+    end
+    $display("kept buffer round: returns from sets %0d, %0d and %0d at %0d, %0d and %0d cycles, late answers at %0d and %0d",
+             block_hash(returned[0]) % 64, block_hash(returned[1]) % 64, block_hash(returned[2]) % 64,
+             returned_cycle[0] - base, returned_cycle[1] - base, returned_cycle[2] - base,
+             late_cycle[0] - base, late_cycle[1] - base);
+  endtask
+
+  // directed: hits, misses, colliding hashes, a response to an idle line, DR-3, DR-4, the reuse
+  // of line buffers and ways, and the buffer that a waiting quad reads kept from reuse
 
   task automatic test_directed();
     logic [30:0] blocks [$];
@@ -1203,6 +1368,9 @@ module tb_texture_cache;
     for (int round = 0; round <= 10; round++) begin
       way_reuse_round(3 * round, round);
     end
+
+    step("a written line buffer that a waiting quad reads is kept while another has no reader");
+    kept_buffer_round();
     l1.set_latency(24, 24, 1'b0);
   endtask
 
