@@ -1004,41 +1004,48 @@ module tb_texture_cache;
   endtask
 
   // Buffer choice (Cache protocol): a block takes an empty line buffer, else a written buffer
-  // that no waiting quad reads, else the next written buffer in turn; and among the quads that
-  // can replay from a buffer, those whose line is written go first. A written buffer that a
-  // waiting quad still reads is therefore kept while another written buffer has no reader. The
-  // round builds that case from a gpu reset and checks it at the texel port alone:
+  // that no waiting quad reads, else the next written buffer in turn. The next quad to replay
+  // from a buffer is chosen in the cycle of the previous one's replay, those whose line was
+  // written before that cycle first, and keeps its place until it replays or its buffer is
+  // taken back. A written buffer that a waiting quad still reads is therefore kept while another
+  // written buffer has no reader. Each round builds that case from a gpu reset and checks it at
+  // the texel port alone:
   // - twenty blocks fill the twenty empty buffers, and each line is written as its quad replays;
-  // - behind twelve quads of a block that the L1 keeps back, 21 new blocks miss: the first with
-  //   one quad, the next eighteen with two, and the last two with one. The L1 then answers the
-  //   first 19, which take 19 of the 20 written buffers that no quad reads, and all-hit batches
-  //   leave the lookup no free slot but those that single quads of the kept-back block make;
-  // - the first such slot replays the one-quad block and writes its line. The second replays
-  //   the first quad of a two-quad block and writes that line;
+  // - behind quads of a block that the L1 keeps back, 21 new blocks miss. The L1 answers the
+  //   first 19, which take 19 of the 20 written buffers that no quad reads. All-hit batches then
+  //   leave the lookup no free slot but four, made by single quads that wait;
+  // - the first free slot replays the first new block, which has one quad, and writes its line.
+  //   The second and third replay the first quads of two blocks that have two, and write their
+  //   lines. When the third replays, the line of the second is written and that of the third is
+  //   being written, so the second quad of the second block becomes the next to replay;
   // - the L1 then answers the two late blocks. Two written buffers have no reader when they take
-  //   theirs (the one left of the twenty and the one-quad block's), so neither may take the
-  //   buffer of the line written last, and its second quad, the only waiting quad whose line is
-  //   written, must be the next to return.
-  // Which quads the slots replay is the design's choice, and the port shows it. The round fails
-  // as not reaching its case when the first return is not the one-quad block's, when the second
-  // is not the first quad of a two-quad block or comes after the first late answer, or when the
-  // third does not come after the second late answer and within the line store wait of it,
-  // where a quad that had lost its buffer would still yield to the quads that read buffers.
+  //   theirs (the one left of the twenty and the first new block's), so neither may take the
+  //   buffer of the second block, and its second quad must be the next to return.
+  // Which blocks the second and third slots replay is the design's choice, and the port shows
+  // it. A round fails as not reaching its case when the first return is not the first new
+  // block's, when the second and third are not the first quads of two two-quad blocks ahead of
+  // the late answers, or when the fourth does not come after the second late answer and within
+  // the line store wait of it, where a quad that had lost its buffer would still yield to the
+  // quads that read buffers.
   //
-  // Schedule, in cycles from the first accepted quad: the 51 misses sort in two batches that
-  // have popped by about 85, so the L1 answers from 90, after every miss has left its slot
-  // with nothing to replay or write. The first 19 lines have decoded by about 135. The all-hit
-  // batches pop one after another, 32 cycles each, and a quad of the kept-back block sorts
-  // first in the fourth, fifth and seventh (slots at about 164, 196 and 260), so the two first
-  // slots come within the hold age of 128 cycles after the first decode. The late blocks are
-  // answered at 225 and 250, after the second return, so the third slot follows the second
-  // late block's take within the line store wait of 32 cycles.
-  localparam int KEPT_BACK_QUADS = 12;
+  // Schedule, in cycles from the first accepted quad: the misses have popped by about 85, so
+  // the L1 answers from 90, after every miss has left its slot with nothing to replay or write.
+  // The first 19 lines have decoded by about 135. The all-hit batches pop one after another, 32
+  // cycles each, and a single waiting quad sorts first in the fourth to seventh (slots at about
+  // 164, 196, 228 and 260), so the slots come within the hold age of 128 cycles of each other
+  // and of the first decode. The late blocks are answered at 235 and 250, so the fourth slot
+  // follows the second late block's take within the line store wait of 32 cycles.
+  //
+  // The first round gives the 18 middle blocks two quads each, behind 12 quads of the kept-back
+  // block, and waits 10 cycles after the twenty blocks. The second gives every new block one
+  // quad, behind 34 of the kept-back block, sends the second quads of blocks 6 and 7 as the
+  // first two slots' single quads, and waits 33 cycles. The waits move the design's choices of
+  // the second and third slots' replays onto two different two-quad blocks, the earlier first.
   localparam int KEPT_BACK_LATENCY = 400;
   localparam int KEPT_HIT_BATCHES = 8;
   localparam int KEPT_FIRST_RELEASE = 90;
-  localparam int KEPT_LATE_RELEASE [2] = '{225, 250};
-  localparam int KEPT_SLOT_BATCH [3] = '{4, 5, 7};
+  localparam int KEPT_LATE_RELEASE [2] = '{235, 250};
+  localparam int KEPT_SLOT_BATCH [4] = '{4, 5, 6, 7};
 
   task automatic append_batch(ref quad_t stream [$], input quad_t batch [$]);
     batch[batch.size() - 1].end_of_batch = 1'b1;
@@ -1062,7 +1069,9 @@ module tb_texture_cache;
     end
   endtask
 
-  task automatic kept_buffer_round();
+  // late_pair[i] >= 0 names the new block whose second quad is the single quad of slot i;
+  // with both below 0, blocks 1 to 18 send their two quads with the misses
+  task automatic kept_buffer_round(input int kept_back_quads, input int late_pair [2], input int delay);
     logic [30:0] written [$];
     logic [30:0] fresh [$];
     logic [30:0] kept_back;
@@ -1070,6 +1079,7 @@ module tb_texture_cache;
     quad_t batch [$];
     int quads_of [logic [30:0]];
     bit is_fresh [logic [30:0]];
+    bit late;
     logic [30:0] returned [$];
     int unsigned returned_cycle [$];
     int unsigned accepted_before;
@@ -1086,19 +1096,21 @@ module tb_texture_cache;
     end
     push_blocks(written);
     wait_drained();
+    wait_cycles(delay);
 
+    late = late_pair[0] >= 0;
     kept_back = fresh_block({4'd0, 6'd0});
     for (int i = 0; i <= LINE_BUFFERS; i++) begin
       fresh.push_back(fresh_block({4'd0, 6'(1 + i)}));
-      quads_of[fresh[i]] = (i >= 1 && i <= LINE_BUFFERS - 2) ? 2 : 1;
       is_fresh[fresh[i]] = 1'b1;
+      quads_of[fresh[i]] = (late ? (i == late_pair[0] || i == late_pair[1]) : (i >= 1 && i <= LINE_BUFFERS - 2)) ? 2 : 1;
     end
     l1.block_latency[kept_back] = KEPT_BACK_LATENCY;
 
     // the misses in the order they sort, in batches of 32
-    repeat (KEPT_BACK_QUADS) batch.push_back(make_quad(kept_back));
+    repeat (kept_back_quads) batch.push_back(make_quad(kept_back));
     foreach (fresh[i]) begin
-      repeat (quads_of[fresh[i]]) begin
+      repeat (late ? 1 : quads_of[fresh[i]]) begin
         batch.push_back(make_quad(fresh[i]));
         if (batch.size() == BATCH_QUADS) begin
           append_batch(stream, batch);
@@ -1108,12 +1120,12 @@ module tb_texture_cache;
     end
     append_batch(stream, batch);
 
-    // all-hit batches; a quad of the kept-back block sorts first in three of them
+    // all-hit batches; a single waiting quad sorts first in four of them
     for (int number = 1; number <= KEPT_HIT_BATCHES; number++) begin
       batch.delete();
       foreach (KEPT_SLOT_BATCH[i]) begin
         if (number == KEPT_SLOT_BATCH[i]) begin
-          batch.push_back(make_quad(kept_back));
+          batch.push_back(make_quad((late && i < 2) ? fresh[late_pair[i]] : kept_back));
         end
       end
       while (batch.size() < BATCH_QUADS) begin
@@ -1149,22 +1161,23 @@ module tb_texture_cache;
         returned_cycle.push_back(scoreboard.return_records[i].return_cycle);
       end
     end
-    if (returned.size() < 3) begin
-      bench_fail($sformatf("kept buffer round: %0d quads of the new blocks returned, fewer than three", returned.size()));
+    if (returned.size() < 4) begin
+      bench_fail($sformatf("kept buffer round: %0d quads of the new blocks returned, fewer than four", returned.size()));
     end else if (returned[0] != fresh[0]) begin
-      bench_fail("kept buffer round: the first return was not the one-quad block's, so the round did not reach its case");
-    end else if (quads_of[returned[1]] != 2 || returned_cycle[1] >= late_cycle[0]) begin
-      bench_fail("kept buffer round: the second return was not the first quad of a two-quad block ahead of the late answers, so the round did not reach its case");
-    end else if (returned_cycle[2] <= late_cycle[1] || returned_cycle[2] > late_cycle[1] + STORE_WAIT) begin
-      bench_fail($sformatf("kept buffer round: the third return came %0d cycles after the second late answer, not 1 to %0d, so the round did not reach its case",
-                           int'(returned_cycle[2]) - int'(late_cycle[1]), STORE_WAIT));
-    end else if (returned[2] != returned[1]) begin
+      bench_fail("kept buffer round: the first return was not the first new block's, so the round did not reach its case");
+    end else if (quads_of[returned[1]] != 2 || quads_of[returned[2]] != 2 || returned[1] == returned[2]
+                 || returned_cycle[2] >= late_cycle[0]) begin
+      bench_fail("kept buffer round: the second and third returns were not the first quads of two two-quad blocks ahead of the late answers, so the round did not reach its case");
+    end else if (returned_cycle[3] <= late_cycle[1] || returned_cycle[3] > late_cycle[1] + STORE_WAIT) begin
+      bench_fail($sformatf("kept buffer round: the fourth return came %0d cycles after the second late answer, not 1 to %0d, so the round did not reach its case",
+                           int'(returned_cycle[3]) - int'(late_cycle[1]), STORE_WAIT));
+    end else if (returned[3] != returned[1]) begin
       bench_fail($sformatf("kept buffer round: a quad of the block of set %0d returned ahead of the second quad of the block of set %0d, whose line was written and whose buffer two written buffers without a reader should have kept",
-                           block_hash(returned[2]) % 64, block_hash(returned[1]) % 64));
+                           block_hash(returned[3]) % 64, block_hash(returned[1]) % 64));
     end
-    $display("kept buffer round: returns from sets %0d, %0d and %0d at %0d, %0d and %0d cycles, late answers at %0d and %0d",
-             block_hash(returned[0]) % 64, block_hash(returned[1]) % 64, block_hash(returned[2]) % 64,
-             returned_cycle[0] - base, returned_cycle[1] - base, returned_cycle[2] - base,
+    $display("kept buffer round: returns from sets %0d, %0d, %0d and %0d at %0d, %0d, %0d and %0d cycles, late answers at %0d and %0d",
+             block_hash(returned[0]) % 64, block_hash(returned[1]) % 64, block_hash(returned[2]) % 64, block_hash(returned[3]) % 64,
+             returned_cycle[0] - base, returned_cycle[1] - base, returned_cycle[2] - base, returned_cycle[3] - base,
              late_cycle[0] - base, late_cycle[1] - base);
   endtask
 
@@ -1370,7 +1383,8 @@ module tb_texture_cache;
     end
 
     step("a written line buffer that a waiting quad reads is kept while another has no reader");
-    kept_buffer_round();
+    kept_buffer_round(12, '{-1, -1}, 10);
+    kept_buffer_round(34, '{6, 7}, 33);
     l1.set_latency(24, 24, 1'b0);
   endtask
 
