@@ -205,9 +205,13 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   store: the slot of a quad that missed or waits, of a drain hold, or of a cycle in
   which the drain had no key. It carries one line store write and one replay,
   chosen in cycle 2. The write is of the line of the next replay from a buffer
-  when that line is unwritten, else of another complete line. Among the quads that
-  can replay from a buffer, those whose line is already written go first, because
-  their buffers are the ones a new block takes back. A quad whose line is only in
+  when that line is unwritten, else of another complete line. The next quad to
+  replay from a buffer is chosen a cycle ahead, in the cycle in which the previous
+  one replays or in any cycle while none is chosen, and keeps its place until it
+  replays or its buffer is taken back. Among the quads that can replay from a
+  buffer, those whose line was written before the cycle of the choice go first,
+  because their buffers are the ones a new block takes back; a line written in
+  that cycle counts from the next choice. A quad whose line is only in
   the line store takes the port ahead of the write when no quad can replay from a
   buffer, or when such a quad has been ready for 32 cycles without a line store
   slot, unless every buffer holds an unwritten line.
