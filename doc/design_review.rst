@@ -9,8 +9,9 @@ the changed throughput plan (line buffers, wait list, hold age and the rules of 
 free slot), which had only the requirements and the changed sections. R-16 was
 found by a bench run after the RTL freeze, and R-17 to R-19 come from a review of
 its fix and of the new Resets paragraphs in the same way. R-20 and R-21 were
-found by reading the interface against the control and status crossing, and R-22
-by runs of the workload order at other seeds than the bench's.
+found by reading the interface against the control and status crossing, R-22
+by runs of the workload order at other seeds than the bench's, and R-23 while the
+bench's kept-buffer rounds were built.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +203,11 @@ by runs of the workload order at other seeds than the bench's.
      - serious
      - None yet. The Throughput section of the specification records the finding. The RTL, the measure and the bench's seed were not changed.
      - open: ``test=workload`` with ``+seed=N`` (for instance ``make bench-run BENCH_ARGS="+test=workload +seed=57"``), which fails its rate check. With ``+windows=N`` the same run measures the windows after the specified one, and in 1,000 such windows in each of six runs every window returned at least 8,190 quads (run record Later windows of the workload at other seeds)
+   * - R-23
+     - A round of the bench in which the second free slot replays the first quad of block 6 and writes its line: the choice of the next replay from a buffer, made in that same cycle, takes the first quad of block 7, whose line is unwritten, and keeps it, so the third slot replays it ahead of the second quad of block 6, although that quad reads a line written a slot earlier. The rule that quads whose line is written go first named no time of choice.
+     - minor
+     - The specification's Cache protocol section says that the next replay from a buffer is chosen a cycle ahead, in the cycle of the previous replay, keeps its place until it replays or loses its buffer, and counts a line written in that cycle from the next choice. The RTL was not changed. The pipeline model already chooses its candidates a cycle ahead and keeps them while they can replay (Protocol models), and was not run again.
+     - bench run ``test=directed`` (the kept-buffer rounds, whose checks rest on a line written a slot before the choice that they decide)
 
 Known weaknesses of the verification
 ------------------------------------
@@ -233,40 +239,40 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   at latencies of 9 to 15 and 18 to 19 cycles when they were written. No port
   shows that the case was reached, so an RTL change of that order could leave the
   rounds passing without testing it.
-- Five of the 30 mutants of the sign-off's draw survive the bench (83.3%, against
-  85%). A lost reset of a set's round-robin pointer is unobservable, because the
-  pointer is written whenever a way of its set becomes valid, before it is read.
-  Three change the flag that says whether waiting quads still read a line buffer,
-  each for one buffer and one wait-list entry (entries 30, 48 and 55), so a new
-  block may take back a buffer that a quad still wants, and the quad replays from
-  the line store instead. Two of them can also make a held buffer that no quad
-  reads count as wanted: the entry-30 mutant inverts that entry's term for buffer
-  19, which then counts as wanted whenever entry 30 does not read it, and the
-  mutant that compares with the neighbouring buffer number counts a reader of
-  that neighbour. Such a buffer is passed over until no held buffer is free of
-  readers, so 19 buffers serve reuse meanwhile. The entry-30 inversion acts at
-  any depth of the wait list, and the order that sets the count of 20, the
-  clustered one, ran at 1,000 with it (below). One lets entry 26 ignore the
-  pointer of the line store replay choice. Apart from that inversion, only a wait
-  list at least 27 deep reaches these entries. Each quad
-  still returns once with the right texels and within every bound that the
-  specification states. The specification gives the order of buffer choice (the
-  Cache protocol section), which these mutants break, but no port shows which
-  buffer was taken, and it leaves the return order free, so no test of the bench
-  separates them. The returned quads and L1 requests of all twelve bench
-  runs were compared cycle by cycle with and without each of these four (on the
-  mutated design of the sign-off run of commit 8941bcd). Those of entries 48 and
-  55 changed nothing in any run, and the other two changed only the order in
-  which quads returned. Forty further orders at the bound, drawn at random (new
-  blocks and hits in any mix, groups of one to four quads, hits to earlier windows,
-  the L1 at up to 24 cycles in any order), were run on the RTL and on a copy with
-  the entry-30 mutant: the quads out and the free slots without a replay were the
-  same in all forty, although the mutant took back another buffer 4 to 101 times
-  a window. The clustered order with up to four groups of several quads, and L1
-  latencies of 1 to 24 cycles, ran at 1,000 with all four mutants. That search
-  stopped at the finding of R-22. The miss is listed in ``signoff/pending``. A
-  sixth survivor, the written-first priority of one entry, made a quad of the recent
-  order wait until its tag came round, and ``test=orders`` now catches it.
+- Two of the 30 mutants of the sign-off's draw survive the bench (93.3%, in the
+  sign-off run of commit 3526d77). A lost reset of
+  a set's round-robin pointer is unobservable, because the pointer is written
+  whenever a way of its set becomes valid, before it is read. The other lets
+  wait-list entry 26 ignore the pointer of the line store replay choice, so that
+  entry replays first among quads that read the line store, an order that the
+  specification leaves free. The mutant design of the sign-off run of commit
+  fe55412 was built with a copy of the bench whose scoreboard printed each
+  return's cycle and tag, and the twelve runs were compared with and without each
+  survivor of that run: the entry-26 mutant changed the order of returns in
+  ``test=random`` (both seeds), ``test=starvation`` and ``test=resets``, and the
+  reset mutant changed nothing; no check failed and no figure changed. Three more
+  survivors of that run change the flag that says whether waiting quads still
+  read a line buffer, for buffer 19 with entries 30 and 48 and for buffer 6 with
+  entry 55. They changed the order of returns in six, none and one of the twelve
+  runs, and no figure, until the kept-buffer rounds of ``test=directed`` (below)
+  caught all three. A survivor of an earlier draw, the written-first priority of
+  one entry, made a quad of the recent order wait until its tag came round, and
+  ``test=orders`` catches it.
+- The kept-buffer rounds of ``test=directed`` reach their case only through the
+  present choices of the design: a new block takes the lowest-numbered free
+  buffer, the first quad to become ready is the first chosen, and the waits of 10
+  and 33 cycles before the rounds place the replay pointer so that the second and
+  third free slots replay two different blocks of two quads (in the second round
+  blocks 6 and 7, with the second quad of block 6 in wait-list entry 55, the
+  first round leaving the second quad of block 18 in entry 48). Their guards fail
+  the run when the port shows that the case was not reached: of the waits tried,
+  10 and 12 cycles reached the first round's case and 0, 4 to 9, 11 and 13 failed
+  its guards, and only 33 of 31 to 35 reached the second's; four other schedules
+  of the slots and the L1 answers, and a first new block answered late, failed
+  them too. An RTL change of these choices therefore fails the rounds rather than
+  passing them untested, and would need new waits, not a new check.
+  The guard on fewer than four returns was not seen to fail. The rounds check one
+  consequence of the buffer choice at the port, not the choice itself.
 - The sign-off run of commit e768a31 drew the same five survivors over all
   modules. In control logic it found one more, the tag age hold's flag stuck at
   0, which the sparse-slot step now catches through the hold's bound in accepted
