@@ -9,19 +9,20 @@ partition. Control is a 32-bit AHB-Lite port on the fabric clock.
 
 <img src="doc/images/floorplan.png" alt="placed block with macros, keep-out and regions" width="640">
 
-**Not signed off.** The sign-off run of commit fe55412 (`make signoff` from a clean
-clone on a rebuilt machine, recorded as [Sign-off run with the later-window bench on a rebuilt machine](runs/signoff_windows.rst)
-in the run records) ended in SIGNOFF OPEN: every check of the sign-off command
-passed, the RTL check included, but the mutant check, which caught 25 of 30
-mutants (83.3%, against 85%). It is listed in `signoff/pending`. The project's own
-checks passed on the same database. The throughput goals are met on every order
-at the bound as the bench draws it, but not at every seed of the same orders
-(open, below). The layout figures equal those of the sign-off runs of commits
-8053cfc, d9ee917, 32840ee, e768a31 and 4f8e449, since the committed files rebuilt the same routed block.
+**Signed off.** The sign-off run of commit 3526d77 (`make signoff` from a clean
+clone, recorded as [Kept-buffer rounds and the sign-off run with them](runs/signoff_kept_buffer.rst)
+in the run records) ended in SIGNOFF PASS, with every check of the sign-off
+command passed in both modes (`func` and `shift`), the mutant check at 28 of 30
+mutants (93.3%) and 20 of 20 in control logic, and nothing pending. The project's
+own checks passed on the same database. The throughput goals are met on every
+order at the bound as the bench draws it, but not at every seed of the same
+orders (open, below; not a check of the sign-off). The layout figures equal those
+of the sign-off runs of commits fe55412, 8053cfc, d9ee917, 32840ee, e768a31 and
+4f8e449, since the committed files rebuilt the same routed block.
 
 ## Targets and results
 
-Figures from the sign-off run of commit fe55412, on the block routed from the RTL
+Figures from the sign-off run of commit 3526d77, on the block routed from the RTL
 of commit 2c95cbc, which added the tag stall and the tag age hold after the RTL
 freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 
@@ -42,7 +43,7 @@ freeze ([Quad tag given twice behind sparse misses](runs/tag_reuse.rst)).
 | Wires on reserved tracks, clock trunk below M5, abutted padded cells | 0, 0, 0 | 0, 0, 0 | met (own check) |
 | DRC and LVS | clean | 0 violations, 0 opens, 0 shorts | met |
 | Coverage, lines and branches | at least 90% | 99.8%, 98.7% | met |
-| Mutants caught, all and control logic | 85%, 70% | 83.3%, 100% | **open** |
+| Mutants caught, all and control logic | 85%, 70% | 93.3%, 100% | met |
 | Power on the workload at TT | none | 102.6 mW, 43.5 mW of it in the SRAMs (estimate) | figure only |
 
 ## Closed and open
@@ -53,7 +54,7 @@ routed netlist with the synthesized netlist and with the RTL, gate-level
 simulation of the synthesized and routed netlists, the bench with its rate goals
 at the bench's seeds, the register timing of the interface and the time for which
 INVALIDATE can read 1 after a `gpu_clk` reset,
-coverage, power, IR drop and the constraints. The project's own checks passed on
+coverage, the mutant check, power, IR drop and the constraints. The project's own checks passed on
 the same database: the manufacturability check, the SLVT share, utilization, a
 scan shift simulation through all 17 chains of the placed netlist and a
 four-state reset simulation in which no control output stays unknown, and their
@@ -79,16 +80,15 @@ The block therefore loses its slots in the warm-up and keeps one quad per cycle
 after it, but the specified measure counts the warm-up at those seeds. The RTL,
 the measure and the seed were not changed.
 
-Open: the mutant check. The bench catches 25 of the 30 mutants drawn over all
-modules, against 26. The survivors change only which line buffer a new block takes
-back or which ready quad replays first from the line store, each for one wait-list
-entry, or a reset that no output shows. The specification states the order of
-buffer choice, which three of them break, but no port shows which buffer was
-taken, and it leaves the replay order free. One of them, an inverted term, acts at
-any depth of the wait list and keeps one line buffer from reuse while another
-written buffer has no reader; the others need a wait list at least 27 deep (the
-design review's Known weaknesses). In control
-logic the check caught 20 of 20.
+The mutant check caught 28 of the 30 mutants drawn over all modules and 20 of 20
+in control logic. Three survivors of the earlier runs, which change the flag that
+says whether waiting quads still read a line buffer, are caught by the
+kept-buffer rounds of `test=directed` (commits 1c31ff8 and 32ae4d1). Building
+them showed that the specification's rule for the order of replays from line
+buffers named no time of choice, and the specification now states the RTL's
+(the design review's R-23). The two survivors are a reset that no output shows
+and the pointer test of one wait-list entry in the line store replay order,
+which the specification leaves free (the design review's Known weaknesses).
 
 The RTL check and the mutant proofs need much memory: the RTL check's reader held
 up to 25 GB, and the mutant check converts the design twice side by side, at up
@@ -96,7 +96,8 @@ to 28 GB each, before its proofs. On a 48 GB machine shared with other checks
 they were killed or ran out of time in earlier runs. The machine of the sign-off
 run had 56 GB of swap added, of which up to 29 GB were seen in use, and the
 configuration gives the tools six times their time-outs (`patience`). Where the proofs do not finish, two mutants that change no output
-stay in the draw and the check reports 24 of 30.
+stay in the draw and the check reports 26 of 30 (24 of 30 before the kept-buffer
+rounds).
 
 The RTL is frozen (the RTL freeze section of the specification) with
 `SORT_ENTRIES` = 32, 20 line buffers and 64 wait entries, and the die of
@@ -115,11 +116,12 @@ include; the Clock tree and power grid document says what a router without it
 would need.
 
 CI (`.ci/run`, which calls `make ci`) passed with an empty HOME on a clean clone of
-commit ee7a50c, which changed the wording of the pending row after the sign-off
-run, on a rebuilt machine with 56 GB of swap, in 14 minutes 30 seconds, with the
-mutant check at 25 of 30 over all modules and 20 of 20 in control logic. The later
-commits change only this README. On commit 41867ff it passed in 14 minutes 3
-seconds with the same counts. On commit c55f63e, before
+commit ac36655, which changed only the design review and run records after the
+signed-off commit 3526d77, on a machine with 56 GB of swap, in 13 minutes 32
+seconds, with the mutant check at 28 of 30 over all modules (93.3%) and 20 of 20
+in control logic. The later commits change only this README. Before the
+kept-buffer rounds it passed on commit ee7a50c in 14 minutes 30 seconds and on
+commit 41867ff in 14 minutes 3 seconds, with the mutant check at 25 of 30. On commit c55f63e, before
 the bench's later windows dropped their request logs, it passed in 18 minutes 4
 seconds while two runs of the simulator shared the machine. It passed on a clean
 clone of commit d9ee917, which added the INVALIDATE step to the bench, in 14 minutes 53
