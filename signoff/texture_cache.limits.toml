@@ -79,3 +79,9 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: die 267.705 x 178.470 um
+[[goal]]
+figure = "die_area_um2"
+min = 47777.2
+max = 47777.4
