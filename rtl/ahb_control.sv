@@ -36,21 +36,32 @@ module ahb_control (
   logic       register_space;
   logic       write_pending;
   logic [2:0] write_register;
+  logic       write_lane0;
 
   assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign register_space = ahb_haddr[11:5] == 7'd0;
+
+  // Byte lane 0 (data bits 7:0), which holds every write field, is active for a word transfer,
+  // a halfword at offset 0 and a byte at offset 0 of the word; sizes above a word do not occur
+  // on a 32-bit bus and count as a word.
+  logic address_lane0;
+
+  assign address_lane0 = ahb_hsize[2:1] != 2'b00 || (ahb_hsize[0] ? !ahb_haddr[1] : ahb_haddr[1:0] == 2'b00);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pending <= 1'b0;
       write_register <= CONTROL;
+      write_lane0 <= 1'b0;
     end else begin
       write_pending <= transfer && ahb_hwrite && register_space;
       write_register <= ahb_haddr[4:2];
+      write_lane0 <= address_lane0;
     end
   end
 
-  // register writes in the data phase
+  // register writes in the data phase: a field changes only when its byte lane is active, and
+  // any write to a counter clears it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       control_intake_enable <= 1'b1;
@@ -61,11 +72,13 @@ module ahb_control (
     end else if (write_pending) begin
       case (write_register)
         CONTROL: begin
-          control_intake_enable <= ahb_hwdata[0];
-          control_counter_enable <= ahb_hwdata[1];
+          if (write_lane0) begin
+            control_intake_enable <= ahb_hwdata[0];
+            control_counter_enable <= ahb_hwdata[1];
+          end
         end
         INVALIDATE: begin
-          if (ahb_hwdata[0] && !invalidate_pending) begin
+          if (write_lane0 && ahb_hwdata[0] && !invalidate_pending) begin
             invalidate_toggle <= !invalidate_toggle;
           end
         end
@@ -78,7 +91,8 @@ module ahb_control (
 
   // read data, taken at the address phase
   // A write in its data phase is forwarded to a read of the same register in the same cycle, so a
-  // read that directly follows a write returns the new CONTROL value and the pending invalidate.
+  // read that directly follows a write returns the new CONTROL value and the pending invalidate,
+  // under the same byte lane rule as the write.
   logic [1:0]  control_view;
   logic        pending_view;
   logic [31:0] read_value;
@@ -86,10 +100,10 @@ module ahb_control (
   always_comb begin
     control_view = {control_counter_enable, control_intake_enable};
     pending_view = invalidate_pending;
-    if (write_pending && write_register == CONTROL) begin
+    if (write_pending && write_register == CONTROL && write_lane0) begin
       control_view = ahb_hwdata[1:0];
     end
-    if (write_pending && write_register == INVALIDATE && ahb_hwdata[0]) begin
+    if (write_pending && write_register == INVALIDATE && write_lane0 && ahb_hwdata[0]) begin
       pending_view = 1'b1;
     end
 

@@ -120,6 +120,7 @@ module texture_cache #(
   logic [106:0]     front_payload_write_data;
   logic             front_payload_read_enable;
   logic [6:0]       front_payload_read_address;
+  logic [2:0]       tag_eighth;
 
   quad_intake #(
     .ENTRIES (SORT_ENTRIES)
@@ -224,7 +225,6 @@ module texture_cache #(
   logic [6:0]                    wait_count;
   logic                          wait_any_ready;
   logic                          wait_old;
-  logic [2:0]                    tag_eighth;
   logic [5:0]                    lock_set;
   logic [3:0]                    lock_ways;
   logic [5:0]                    retry_lock_set;
