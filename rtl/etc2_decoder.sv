@@ -9,25 +9,22 @@ module etc2_decoder (
   input  logic [7:0]   block_line,
 
   output logic         texels_valid,
-  output logic         texels_half,
   output logic [7:0]   texels_line,
-  output logic [255:0] texels_data,
+  output logic [511:0] texels_data,
 
   output logic         decode_event
 );
 
-  // half 0 of a block accepted at edge a is valid in the cycle that ends at edge a + 3
+  // the line of a block accepted at edge a is valid in the cycle that ends at edge a + 3
   localparam int DECODE_LATENCY = 3;
 
-  // block register, held for both halves
+  // block register
   logic        block_loaded;
-  logic        block_phase;
   logic [63:0] block_word;
   logic [7:0]  block_word_line;
 
-  // per-half stage
+  // palette stage
   logic           stage_valid;
-  logic           stage_half;
   logic [7:0]     stage_line;
   logic           stage_planar;
   logic           stage_paint;
@@ -36,10 +33,9 @@ module etc2_decoder (
   logic [23:0]    stage_first_colour;
   logic [23:0]    stage_second_colour;
   logic [6:0]     stage_distance;
-  logic [1:0]     stage_index [8];
-  logic           stage_subblock [8];
-  logic [8:0]     stage_even_row [3];
-  logic [9:0]     stage_odd_row [3];
+  logic [1:0]     stage_index [16];
+  logic           stage_subblock [16];
+  logic [9:0]     stage_row [4][3];
   logic [8:0]     stage_step [3];
   logic [10:0]    stage_step3 [3];
 
@@ -65,7 +61,7 @@ module etc2_decoder (
     if (!reset_n) begin
       block_ready <= 1'b0;
     end else begin
-      block_ready <= !accept;
+      block_ready <= 1'b1;
     end
   end
 
@@ -73,11 +69,9 @@ module etc2_decoder (
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       block_loaded <= 1'b0;
-      block_phase <= 1'b0;
       decode_event <= 1'b0;
     end else begin
-      block_loaded <= accept || (block_loaded && !block_phase);
-      block_phase <= block_loaded && !block_phase;
+      block_loaded <= accept;
       decode_event <= accept;
     end
   end
@@ -219,11 +213,11 @@ module etc2_decoder (
     h_order = {h_colour[0][7:0], h_colour[0][15:8], h_colour[0][23:16]} >= {h_colour[1][7:0], h_colour[1][15:8], h_colour[1][23:16]};
   end
 
-  // planar terms for the two rows of this half
+  // planar terms, four times the colour at the start of each row plus two for rounding
   logic [7:0] planar_origin [3];
   logic [7:0] planar_horizontal [3];
   logic [7:0] planar_vertical [3];
-  logic [9:0]  row_value [2][3];
+  logic [9:0]  row_value [4][3];
   logic [8:0] step_value [3];
   logic [10:0] step3_value [3];
 
@@ -239,19 +233,16 @@ module etc2_decoder (
     planar_vertical[2] = expand6(block_word[5:0]);
 
     for (int c = 0; c < 3; c++) begin
-      if (block_phase) begin
-        row_value[0][c] = {1'b0, planar_origin[c], 1'b0} + {1'b0, planar_vertical[c], 1'b0} + 10'd2;
-        row_value[1][c] = {2'b0, planar_origin[c]} + {1'b0, planar_vertical[c], 1'b0} + {2'b0, planar_vertical[c]} + 10'd2;
-      end else begin
-        row_value[0][c] = {planar_origin[c], 2'b10};
-        row_value[1][c] = {1'b0, planar_origin[c], 1'b0} + {2'b0, planar_origin[c]} + {2'b0, planar_vertical[c]} + 10'd2;
-      end
+      row_value[0][c] = {planar_origin[c], 2'b10};
+      row_value[1][c] = {1'b0, planar_origin[c], 1'b0} + {2'b0, planar_origin[c]} + {2'b0, planar_vertical[c]} + 10'd2;
+      row_value[2][c] = {1'b0, planar_origin[c], 1'b0} + {1'b0, planar_vertical[c], 1'b0} + 10'd2;
+      row_value[3][c] = {2'b0, planar_origin[c]} + {1'b0, planar_vertical[c], 1'b0} + {2'b0, planar_vertical[c]} + 10'd2;
       step_value[c] = {1'b0, planar_horizontal[c]} - {1'b0, planar_origin[c]};
       step3_value[c] = {2'b0, planar_horizontal[c], 1'b0} + {3'b0, planar_horizontal[c]} - {2'b0, planar_origin[c], 1'b0} - {3'b0, planar_origin[c]};
     end
   end
 
-  // per-half stage: palette, texel indices and planar terms
+  // palette, texel indices and planar terms
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
@@ -260,10 +251,9 @@ module etc2_decoder (
     end
   end
 
-  // texel i of half h sits at x = i % 4, y = 2h + i / 4, and its index bits at 4x + y and 16 + 4x + y
+  // texel i sits at x = i % 4, y = i / 4, and its index bits at 4x + y and 16 + 4x + y
   always_ff @(posedge gated_clk) begin
     if (block_loaded) begin
-      stage_half <= block_phase;
       stage_line <= block_word_line;
       stage_planar <= planar_mode;
       stage_paint <= t_mode || h_mode;
@@ -272,13 +262,14 @@ module etc2_decoder (
       stage_first_colour <= t_mode ? t_colour[0] : h_colour[0];
       stage_second_colour <= t_mode ? t_colour[1] : h_colour[1];
       stage_distance <= t_mode ? distance({block_word[35:34], block_word[32]}) : distance({block_word[34], block_word[32], h_order});
-      for (int i = 0; i < 8; i++) begin
-        stage_index[i] <= {block_word[16 + 4 * (i % 4) + 2 * block_phase + i / 4], block_word[4 * (i % 4) + 2 * block_phase + i / 4]};
-        stage_subblock[i] <= flip ? block_phase : (i % 4 >= 2);
+      for (int i = 0; i < 16; i++) begin
+        stage_index[i] <= {block_word[16 + 4 * (i % 4) + i / 4], block_word[4 * (i % 4) + i / 4]};
+        stage_subblock[i] <= flip ? (i / 4 >= 2) : (i % 4 >= 2);
       end
       for (int c = 0; c < 3; c++) begin
-        stage_even_row[c] <= row_value[0][c][9:1];
-        stage_odd_row[c] <= row_value[1][c];
+        for (int y = 0; y < 4; y++) begin
+          stage_row[y][c] <= row_value[y][c];
+        end
         stage_step[c] <= step_value[c];
         stage_step3[c] <= step3_value[c];
       end
@@ -304,10 +295,10 @@ module etc2_decoder (
   end
 
   // texel select and planar interpolation
-  logic [23:0] texel_colour [8];
+  logic [23:0] texel_colour [16];
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       logic [9:0] row;
       if (stage_paint) begin
         texel_colour[i] = paint_palette[stage_index[i]];
@@ -318,7 +309,7 @@ module etc2_decoder (
         for (int c = 0; c < 3; c++) begin
           logic [11:0] column_term;
           logic [9:0]  scaled;
-          row = (i / 4 == 0) ? {stage_even_row[c], 1'b0} : stage_odd_row[c];
+          row = stage_row[i / 4][c];
           case (i % 4)
             0: column_term = 12'd0;
             1: column_term = {{3{stage_step[c][8]}}, stage_step[c]};
@@ -347,11 +338,10 @@ module etc2_decoder (
     end
   end
 
-  logic [23:0] texels_colour [8];
+  logic [23:0] texels_colour [16];
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid) begin
-      texels_half <= stage_half;
       texels_line <= stage_line;
       texels_colour <= texel_colour;
     end
@@ -359,15 +349,15 @@ module etc2_decoder (
 
   // alpha is always opaque and needs no register
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       texels_data[32*i +: 32] = {8'hFF, texels_colour[i]};
     end
   end
 
   // latency check, for blocks accepted since the last reset
-  half_latency : assert property (@(posedge clk) disable iff (!reset_n)
+  line_latency : assert property (@(posedge clk) disable iff (!reset_n)
     $past(accept, DECODE_LATENCY) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
-    && $past(reset_n, DECODE_LATENCY) |-> (texels_valid && !texels_half))
-  else $error("decoder half 0 not at DECODE_LATENCY");
+    && $past(reset_n, DECODE_LATENCY) |-> texels_valid)
+  else $error("decoder line not at DECODE_LATENCY");
 
 endmodule

@@ -1,6 +1,6 @@
 module line_fill #(
   parameter int LINE_BUFFERS = 20,
-  // cycles from the block handshake edge to the edge that takes half 0 from the decoder
+  // cycles from the block handshake edge to the edge that takes the line from the decoder
   parameter int DECODE_LATENCY = 3
 ) (
   input  logic                                 clk,
@@ -20,9 +20,8 @@ module line_fill #(
   output logic [7:0]                           block_line,
 
   input  logic                                 texels_valid,
-  input  logic                                 texels_half,
   input  logic [7:0]                           texels_line,
-  input  logic [255:0]                         texels_data,
+  input  logic [511:0]                         texels_data,
 
   output logic                                 write_pending,
   output logic [7:0]                           write_line,
@@ -69,7 +68,6 @@ module line_fill #(
   typedef enum logic [2:0] {
     BUFFER_EMPTY,
     BUFFER_RESERVED,
-    BUFFER_HALF,
     BUFFER_COMPLETE,
     BUFFER_HELD
   } buffer_state_t;
@@ -156,9 +154,9 @@ module line_fill #(
   logic                     empty_found;
   logic [BUFFER_BITS-1:0]   free_choice;
   logic                     empty_choice;
-  logic [BUFFER_BITS-1:0]   half0_buffer;
-  logic [BUFFER_BITS-1:0]   half1_buffer;
+  logic [BUFFER_BITS-1:0]   decoded_buffer;
   logic                     block_taken;
+  logic [LINE_BUFFERS-1:0]  taken_now;
 
   always_comb begin
     free_count = '0;
@@ -170,10 +168,9 @@ module line_fill #(
       buffer_held[buffer] = state[buffer] == BUFFER_HELD;
       buffer_holds[buffer] = buffer_complete[buffer] || buffer_held[buffer];
       buffer_written[buffer] = buffer_held[buffer];
-      texel_match[buffer] = texels_valid && (texels_half ? half1_buffer : half0_buffer) == BUFFER_BITS'(buffer)
-                            && (state[buffer] == BUFFER_RESERVED || state[buffer] == BUFFER_HALF);
+      texel_match[buffer] = texels_valid && decoded_buffer == BUFFER_BITS'(buffer) && state[buffer] == BUFFER_RESERVED;
       free_count = free_count + (BUFFER_BITS+1)'(buffer_empty[buffer] || buffer_held[buffer]);
-      if (texel_match[buffer] && texels_half) begin
+      if (texel_match[buffer]) begin
         fill_done = 1'b1;
         fill_done_buffer = BUFFER_BITS'(buffer);
       end
@@ -181,28 +178,30 @@ module line_fill #(
   end
 
   // an empty buffer first, else a held one that no waiting quad reads, else the next held one.
-  // The choice is registered, because the decoder takes a block at most every second cycle and
-  // no buffer leaves the empty or held state in between
+  // The choice is registered and leaves out the buffer taken in its cycle, since only a taken
+  // block moves a buffer out of the empty or held state
+  assign taken_now = block_taken ? one_hot(free_buffer) : '0;
+
   always_comb begin
     empty_choice = 1'b0;
     free_choice = '0;
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
-      if (buffer_held[buffer]) begin
+      if (buffer_held[buffer] && !taken_now[buffer]) begin
         free_choice = BUFFER_BITS'(buffer);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
-      if (buffer_held[buffer] && BUFFER_BITS'(buffer) >= reclaim_pointer) begin
+      if (buffer_held[buffer] && !taken_now[buffer] && BUFFER_BITS'(buffer) >= reclaim_pointer) begin
         free_choice = BUFFER_BITS'(buffer);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
-      if (buffer_held[buffer] && !buffer_wanted[buffer]) begin
+      if (buffer_held[buffer] && !taken_now[buffer] && !buffer_wanted[buffer]) begin
         free_choice = BUFFER_BITS'(buffer);
       end
     end
     for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
-      if (buffer_empty[buffer]) begin
+      if (buffer_empty[buffer] && !taken_now[buffer]) begin
         empty_choice = 1'b1;
         free_choice = BUFFER_BITS'(buffer);
       end
@@ -215,7 +214,7 @@ module line_fill #(
   end
 
   // the line of the next quad to replay from a buffer goes first, so that its buffer is
-  // released with the replay; else a complete line, else the line whose half 1 arrives now
+  // released with the replay; else a complete line, else the line that arrives now
   always_comb begin
     write_pending = fill_done;
     write_buffer = fill_done_buffer;
@@ -268,11 +267,6 @@ module line_fill #(
         case (state[buffer])
           BUFFER_RESERVED: begin
             if (texel_match[buffer]) begin
-              state[buffer] <= texels_half ? BUFFER_COMPLETE : BUFFER_HALF;
-            end
-          end
-          BUFFER_HALF: begin
-            if (texel_match[buffer] && texels_half) begin
               state[buffer] <= BUFFER_COMPLETE;
             end
           end
@@ -290,10 +284,10 @@ module line_fill #(
   end
 
   // an RGB8 texel's alpha byte is always 0xFF, so the buffers keep only red, green and blue
-  logic [191:0] texels_colour;
+  logic [383:0] texels_colour;
 
   always_comb begin
-    for (int texel = 0; texel < 8; texel++) begin
+    for (int texel = 0; texel < 16; texel++) begin
       texels_colour[24*texel +: 24] = texels_data[32*texel +: 24];
     end
   end
@@ -303,27 +297,23 @@ module line_fill #(
       if (block_taken && free_buffer == BUFFER_BITS'(buffer)) begin
         buffer_line[buffer] <= block_line;
       end
-      if (texel_match[buffer] && !texels_half) begin
-        line_data[buffer][191:0] <= texels_colour;
-      end
-      if (texel_match[buffer] && texels_half) begin
-        line_data[buffer][383:192] <= texels_colour;
+      if (texel_match[buffer]) begin
+        line_data[buffer] <= texels_colour;
       end
     end
   end
 
   // the buffer reserved for each block, delayed to the decoder's fixed latency
-  logic [BUFFER_BITS-1:0] taken_buffer [DECODE_LATENCY+1];
+  logic [BUFFER_BITS-1:0] taken_buffer [DECODE_LATENCY];
 
   always_ff @(posedge clk) begin
     taken_buffer[0] <= free_buffer;
-    for (int stage = 1; stage <= DECODE_LATENCY; stage++) begin
+    for (int stage = 1; stage < DECODE_LATENCY; stage++) begin
       taken_buffer[stage] <= taken_buffer[stage-1];
     end
   end
 
-  assign half0_buffer = taken_buffer[DECODE_LATENCY-1];
-  assign half1_buffer = taken_buffer[DECODE_LATENCY];
+  assign decoded_buffer = taken_buffer[DECODE_LATENCY-1];
 
   // block to the decoder, sent only with a line buffer reserved
   always_ff @(posedge clk) begin
@@ -382,29 +372,23 @@ module line_fill #(
     end
   end
 
-  // the decoder returns half 0, then half 1 in the next cycle, at a fixed latency; a block
-  // taken before a reset is not followed, because the reset empties the decoder
+  // the decoder returns the line at a fixed latency; a block taken before a reset is not
+  // followed, because the reset empties the decoder
   assert property (@(posedge clk) disable iff (!reset_n)
     $past(block_taken, DECODE_LATENCY) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
     && $past(reset_n, DECODE_LATENCY)
-    |-> texels_valid && !texels_half && texels_line == $past(block_line, DECODE_LATENCY))
-    else $error("line_fill: half 0 off the decoder latency");
-
-  assert property (@(posedge clk) disable iff (!reset_n)
-    $past(block_taken, DECODE_LATENCY + 1) && $past(reset_n, 1) && $past(reset_n, DECODE_LATENCY - 1)
-    && $past(reset_n, DECODE_LATENCY) && $past(reset_n, DECODE_LATENCY + 1)
-    |-> texels_valid && texels_half && texels_line == $past(block_line, DECODE_LATENCY + 1))
-    else $error("line_fill: half 1 off the decoder latency");
+    |-> texels_valid && texels_line == $past(block_line, DECODE_LATENCY))
+    else $error("line_fill: line off the decoder latency");
 
   assert property (@(posedge clk) disable iff (!reset_n) $past(write_go) |-> !(texels_valid && |(texel_match & one_hot(write_now_buffer))))
     else $error("line_fill: buffer refilled during its line store write");
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    block_taken |-> |((buffer_empty | buffer_held) & one_hot(free_buffer)) && !$past(block_taken))
+    block_taken |-> |((buffer_empty | buffer_held) & one_hot(free_buffer)))
     else $error("line_fill: block taken into a buffer that is not free");
 
   assert property (@(posedge clk) disable iff (!reset_n) texels_valid |-> |texel_match)
-    else $error("line_fill: decoded half for a line without a reserved buffer");
+    else $error("line_fill: decoded line without a reserved buffer");
 
   assert property (@(posedge clk) disable iff (!reset_n) !(fifo_push && fifo_count == 3'(FIFO_DEPTH) && !block_load))
     else $error("line_fill: response queue overflow");

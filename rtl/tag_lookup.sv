@@ -491,7 +491,7 @@ module tag_lookup #(
   assign retry_room = 4'(retry_count) + 4'(quads_ahead) <= 4'(RETRY_ENTRIES);
   assign pop_room = 4'(retry_count) + 4'(quads_ahead) < 4'(RETRY_ENTRIES);
   assign retry_go = retry_ready && slot_open && room && retry_room;
-  assign free_hold = (wait_age >= 8'(HOLD_AGE) || buffers_blocked || tag_hold) && slot_open
+  assign free_hold = (wait_age >= 8'(HOLD_AGE) || tag_hold) && slot_open
                      && !(hold_slot0 || hold_slot1 || hold_slot2);
   assign invalidate_hold = (invalidate_pending || invalidate_request) && !invalidate_clear;
   assign pop_allow = slot_open && room && pop_room && !invalidate_hold && !retry_go && !free_hold;

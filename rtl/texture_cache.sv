@@ -78,9 +78,8 @@ module texture_cache #(
   logic [63:0]  block_data;
   logic [7:0]   block_line;
   logic         texels_valid;
-  logic         texels_half;
   logic [7:0]   texels_line;
-  logic [255:0] texels_data;
+  logic [511:0] texels_data;
 
   // control and status, gpu side
   logic         intake_enable;
@@ -416,7 +415,6 @@ module texture_cache #(
     .block_data         (block_data),
     .block_line         (block_line),
     .texels_valid       (texels_valid),
-    .texels_half        (texels_half),
     .texels_line        (texels_line),
     .texels_data        (texels_data),
     .write_pending      (write_pending),
@@ -486,7 +484,6 @@ module texture_cache #(
     .block_data   (block_data),
     .block_line   (block_line),
     .texels_valid (texels_valid),
-    .texels_half  (texels_half),
     .texels_line  (texels_line),
     .texels_data  (texels_data),
     .decode_event (decode_event)
