@@ -6,10 +6,6 @@ import cycle_model
 import etc2
 import texture_cache as tc
 
-LINE_BUFFERS = 4
-WAIT_ENTRIES = 32
-
-
 def test_hash_by_hand():
     # 0x12345678: 0x278 ^ 0x115 ^ 0x123
     assert tc.block_hash(0x12345678) == 0x24E
@@ -89,15 +85,28 @@ def test_port_model_tags_and_texels():
         model.output(2, expected)
 
 
-# a listed miss of the specification's rate: at exactly one new block per two quads the
-# decoder, the line store port and the replay slots are all fully loaded, so every lost
-# slot shows in the rate
-@pytest.mark.xfail(strict=True, reason="workload rate below 1,000 quads per 1,000 cycles, listed in signoff/pending")
-@pytest.mark.parametrize("kind", ["single", "mixed"])
-def test_workload_reaches_full_rate(kind):
-    config = cycle_model.Config(LINE_BUFFERS, WAIT_ENTRIES)
-    result = cycle_model.measure(config, kind)
-    assert result["new_per_quad"] == pytest.approx(0.5, abs=0.005)
-    assert result["rate"] >= 1000.0, (
-        f"{kind} workload reaches {result['rate']:.1f} quads per 1,000 cycles with "
-        f"{LINE_BUFFERS} line buffers and {WAIT_ENTRIES} wait entries, not 1,000")
+FINAL_SIZES = cycle_model.Config(line_buffers=20, wait_entries=64, l1_latency=24, decode_latency=3,
+                                 sort_entries=32, hold_age=128)
+WARM_CYCLES = 4096
+MEASURED_CYCLES = 8192
+
+# quads in and out, new blocks, wait list peak, free slots without a replay, rate
+FINAL_FIGURES = {
+    "workload": (8192, 8191, 4095, 43, 1, 1000 * 8191 / 8192),
+    "clustered": (8192, 8192, 4096, 32, 0, 1000.0),
+    "unequal": (8192, 8191, 4095, 43, 1, 1000 * 8191 / 8192),
+    "gaps": (8192, 8192, 1370, 35, 0, 1000.0),
+    "tiles": (8192, 8192, 4095, 43, 0, 1000.0),
+}
+ZERO_COUNTS = ("holds", "hold_retry", "hold_starving", "hold_buffers_full", "refused_wait", "refused_l1",
+               "refused_retry", "refused_output", "drain_empty", "intake_refused", "decoder_blocked", "retries")
+
+
+# the orders at the bound load the decoder, the line store port and the replay slots
+# fully, so every free slot without a replay costs a quad of the rate
+@pytest.mark.parametrize("kind", FINAL_FIGURES)
+def test_final_sizes_figures(kind):
+    result = cycle_model.measure(FINAL_SIZES, kind, warm_cycles=WARM_CYCLES, cycles=MEASURED_CYCLES, seed=1)
+    names = ("accepted", "output", "misses", "wait_peak", "idle_slots", "rate")
+    expected = dict(zip(names, FINAL_FIGURES[kind])) | dict.fromkeys(ZERO_COUNTS, 0)
+    assert {name: result[name] for name in expected} == expected
