@@ -102,6 +102,14 @@ ZERO_COUNTS = ("holds", "hold_retry", "hold_starving", "hold_buffers_full", "ref
                "refused_retry", "refused_output", "drain_empty", "intake_refused", "decoder_blocked", "retries")
 
 
+def test_model_sizes_are_final():
+    assert cycle_model.Config() == FINAL_SIZES
+    fixed = {name: getattr(cycle_model, name) for name in ("PIPELINE_STAGES", "L1_QUEUE_ENTRIES", "RETRY_ENTRIES",
+                                                            "OUTPUT_PLACES", "TAG_BUFFER_ENTRIES", "STORE_WAIT")}
+    assert fixed == {"PIPELINE_STAGES": 7, "L1_QUEUE_ENTRIES": 8, "RETRY_ENTRIES": 4,
+                     "OUTPUT_PLACES": 8, "TAG_BUFFER_ENTRIES": 2, "STORE_WAIT": 32}
+
+
 # the orders at the bound load the decoder, the line store port and the replay slots
 # fully, so every free slot without a replay costs a quad of the rate
 @pytest.mark.parametrize("kind", FINAL_FIGURES)
