@@ -34,7 +34,8 @@ must be held low for at least one cycle of its own clock, so that it spans one
 rising edge. The block leaves reset two or three ``gpu_clk`` cycles after
 ``gpu_rst_n`` rises. A transfer
 offered in the first cycle after the reset pin rises is held by the source until
-the port is ready, as for any valid/ready transfer.
+the port is ready, as for any valid/ready transfer. Either clock may run below its
+rated frequency; the register times hold at any ratio.
 
 Ports
 -----
@@ -113,7 +114,7 @@ Ports
    * - ``l1_rsp_tag``
      - in
      - 8
-     - the ``l1_req_tag`` of the request that it answers
+     - the ``l1_req_tag`` of the request that it answers; the L1 answers each request exactly once
    * - ``ahb_*``
      - 
      - 
@@ -164,8 +165,9 @@ tag. The block counts the quads inside for each eighth of the tag space (512
 tags). While quads with tags of the next eighth from the previous round are still
 inside, at most the tags up to three short of that eighth are given: with the
 port open, the last quad accepted has the tag three short of it (``quad_ready``
-is registered, so it falls one edge after the next tag comes within three). The
-port opens again at the edge after the last of those quads leaves the texel port.
+is registered, so it falls one edge after the next tag comes within three).
+``quad_ready`` rises again at the edge after the last of those quads leaves the
+texel port.
 A quad that waits long also makes the block hold its lookup, with at most three
 pops between two holds, once its tag is two eighths behind the next tag (the tag
 age hold of the specification's Cache protocol section), so the port stops for
@@ -193,9 +195,12 @@ never later than the seventh.
 Control and status registers
 ----------------------------
 
-The registers are 32 bits wide, at word offsets of ``ahb_haddr``. Accesses of any
-size act on the whole register. The slave inserts no wait state and always
-answers OKAY. Offsets not listed read 0 and ignore writes.
+The registers are 32 bits wide, at word offsets of ``ahb_haddr``.
+``ahb_haddr[1:0]`` and ``ahb_hsize`` select byte lanes of the register at the word
+offset. A read returns the whole register; a write changes only the fields in its
+active lanes, and any write to HIT_COUNT or DECODE_COUNT clears it. Bits outside
+the listed fields read 0 and ignore writes. The slave inserts no wait state and
+always answers OKAY. Offsets not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +242,8 @@ no quad is inside the block and no fill is outstanding. Batch in progress means
 that intake or a sorting array holds a quad. Fill outstanding means that a line is
 in flight. The counters count while counter enable is 1 and wrap at 2^32.
 
-With intake enable at 0, ``quad_ready`` falls within four ``gpu_clk`` cycles and
-the filling batch closes as soon as the draining batch is empty, so that every
+With intake enable at 0, no quad is accepted after the fourth ``gpu_clk`` edge
+after W (Register timing), and the filling batch closes as soon as the draining batch is empty, so that every
 accepted quad still returns.
 
 Register timing
@@ -246,7 +251,7 @@ Register timing
 
 A write takes effect at the ``fabric_clk`` edge that ends its data phase, called W
 below. A read returns the value taken at the edge that ends its address phase,
-called A. F is one ``fabric_clk`` cycle and G one ``gpu_clk`` cycle, so 8F + 4G is
+called A. A read whose address phase ends at W returns the written value. F is one ``fabric_clk`` cycle and G one ``gpu_clk`` cycle, so 8F + 4G is
 24 ns at the functional clocks. The ranges allow for a synchronizer that resolves a
 changing input one cycle late. The times hold in normal operation, and after a
 reset from the times given under Resets.
@@ -289,7 +294,7 @@ Requests that meet
    * - A lookup of a line in the cycle of its fill write, or one cycle later
      - the quad sees the line in flight, joins the wait list and is replayed from the line buffer or the line store
    * - A response for a line that is not in flight
-     - accepted and dropped
+     - accepted and dropped without a decode
    * - Every way of a set locked or in flight
      - the quad is retried later; the order of return is free
    * - Invalidate while fills are outstanding or quads wait
@@ -309,8 +314,10 @@ Resets
 A reset of the ``gpu_clk`` domain alone clears every quad, line, batch, queue,
 counter and the tag count. From the first ``gpu_clk`` edge after ``gpu_rst_n``
 falls until the domain leaves reset, ``quad_ready``, ``texel_valid``,
-``l1_req_valid`` and ``l1_rsp_ready`` are low. The L1 must drop the block's
-outstanding requests when ``gpu_rst_n`` is asserted. AHB-Lite keeps working. An
+``l1_req_valid`` and ``l1_rsp_ready`` are low. The reset acts at the first
+``gpu_clk`` edge after ``gpu_rst_n`` falls: a transfer at that edge still takes
+place, and the reset clears its quad, request or response. The L1 must drop every
+request that it took up to that edge. AHB-Lite keeps working. An
 invalidate that was pending completes, either at the reset or by a run just after
 it. Because the ``gpu_clk`` side of the invalidate handshake restarts from its
 reset value, INVALIDATE may also read 1 from the fall of ``gpu_rst_n`` when no
@@ -325,7 +332,8 @@ timing holds.
 A reset of the ``fabric_clk`` domain alone returns CONTROL to 0x3 and the
 register copies to their reset values, and texture traffic keeps running. The
 domain leaves reset two or three ``fabric_clk`` cycles after ``fabric_rst_n``
-rises. While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
+rises. A transfer to the block must not have its address phase end before the
+third ``fabric_clk`` edge after ``fabric_rst_n`` rises. While ``fabric_rst_n`` is asserted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY,
 writes have no effect and reads return 0. The counters themselves live in the
 ``gpu_clk`` domain and keep counting, and their copies read 0 until they are
 published again, at most 3F + 4G (11.5 ns) after the domain leaves reset. The
@@ -338,7 +346,9 @@ returned.
 
 An invalidate or counter clear written shortly before a ``fabric_clk`` reset is
 carried out when ``fabric_rst_n`` is still high at W + F, the edge at which its
-request leaves the ``fabric_clk`` domain, and lost when it falls before that edge.
+request leaves the ``fabric_clk`` domain, and ``gpu_clk`` runs at least twice as
+fast as ``fabric_clk``, or when it is still high at W + F + 2G, and lost when it
+falls before W + F.
 Software that needs the operation writes the register again after the reset.
 INVALIDATE reads 0 after the reset, also while an invalidate that did cross is
 still waiting for fills and quads, and lookup stays held until that invalidate

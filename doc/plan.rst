@@ -175,8 +175,8 @@ never in flight, and never a way whose two-entry tag write buffer is full.
 
 - Hit on a resident line: the quad is replayed from the line store.
 - Hit on a line in flight: the quad joins the wait list.
-- Miss: the victim is an invalid way, else the next usable way after the set's
-  round-robin pointer. Its tag is written through the write buffer of its way,
+- Miss: the victim is the lowest usable invalid way, else the next usable way
+  after the set's round-robin pointer. Its tag is written through the write buffer of its way,
   the line becomes in flight, a request tagged with the line index is queued and
   the quad joins the wait list.
 - No usable way: the quad and its whole payload move to the retry buffer. An entry
