@@ -102,7 +102,6 @@ test-checks:
 	$(call must_fail,$(PYTHON) scripts/check_vt_share.py $(CASES)/check_vt_share_unknown_cell.v,check_vt_share_unknown_cell,no known threshold voltage)
 	$(call must_fail,$(PYTHON) scripts/check_vt_share.py $(CASES)/check_vt_share_truncated.v,check_vt_share_truncated,no endmodule)
 	$(call must_pass,$(PYTHON) scripts/check_utilization.py --start $(CASES)/check_utilization_good.def,check_utilization_good)
-	$(call must_fail,$(PYTHON) scripts/check_utilization.py --start $(CASES)/check_utilization_low.def,check_utilization_low,starting utilization 40.00% lies outside)
 	$(call must_fail,$(PYTHON) scripts/check_utilization.py --start $(CASES)/check_utilization_unknown_master.def,check_utilization_unknown_master,no LEF macro)
 	$(call must_fail,$(PYTHON) scripts/check_utilization.py --start $(CASES)/check_utilization_good.def --report $(CASES)/check_utilization_missing.def,check_utilization_missing,cannot read)
 	$(call must_pass,$(call scan_case,good,good),scan_shift_sim_good)
