@@ -4110,6 +4110,136 @@ module tb_texture_cache;
 
   // registers and counters
 
+  // byte lanes of the 32-bit data bus that a transfer drives, little-endian
+  function automatic logic [3:0] active_lanes(input logic [1:0] offset, input logic [2:0] size);
+    case (size)
+      3'd0: return 4'b0001 << offset;
+      3'd1: return offset[1] ? 4'b1100 : 4'b0011;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  function automatic string size_name(input logic [2:0] size);
+    return (size == 3'd0) ? "byte" : (size == 3'd1) ? "halfword" : "word";
+  endfunction
+
+  // Every write field of CONTROL and INVALIDATE is in byte lane 0. The lanes that carry no field
+  // data hold values that would change every field if the slave took them, and each write is read
+  // back at its own address and size. Mismatches are collected so that one run names every lane
+  // that fails.
+  task automatic narrow_register_writes();
+    string mismatches [$];
+    logic [30:0] resident [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0] lanes;
+    int fetches [$];
+    int changed;
+    int unsigned start;
+
+    // CONTROL from two start values, so that the writes outside lane 0 meet all four field values
+    for (int round = 0; round < 2; round++) begin
+      logic [1:0] present;
+      present = (round == 0) ? 2'b11 : 2'b01;
+      ahb.write(CONTROL, {30'd0, present});
+      for (int size = 0; size < 2; size++) begin
+        for (int offset = 0; offset < 4; offset += size + 1) begin
+          logic [1:0] expected;
+          lanes = active_lanes(2'(offset), 3'(size));
+          expected = lanes[0] ? ~present : present;
+          for (int lane = 0; lane < 4; lane++) begin
+            data[8 * lane +: 8] = {6'($urandom), (lane == 0 && lanes[0]) ? expected : ~expected};
+          end
+          ahb.write(CONTROL | 12'(offset), data, 3'(size));
+          ahb.read(CONTROL | 12'(offset), value, 3'(size));
+          if (value !== {30'd0, expected}) begin
+            mismatches.push_back($sformatf("CONTROL read 0x%08h after a %s write of 0x%08h at 0x%03h, expected 0x%08h",
+                                           value, size_name(3'(size)), data, CONTROL | 12'(offset), {30'd0, expected}));
+            ahb.read(CONTROL, value);
+          end
+          present = value[1:0];
+        end
+      end
+    end
+    ahb.write(CONTROL, 32'h3);
+
+    // resident lines, which an invalidate started by mistake would clear
+    for (int i = 0; i < 4; i++) begin
+      resident.push_back(random_block());
+    end
+    push_blocks(resident);
+    wait_drained();
+    foreach (resident[i]) begin
+      fetches.push_back(l1.requests_for(resident[i]));
+    end
+
+    // writes that start no invalidate: lane 0 inactive, or active with bit 0 clear, and bit 0
+    // set in every other lane
+    for (int size = 0; size < 2; size++) begin
+      for (int offset = 0; offset < 4; offset += size + 1) begin
+        lanes = active_lanes(2'(offset), 3'(size));
+        for (int lane = 0; lane < 4; lane++) begin
+          data[8 * lane +: 8] = {7'($urandom), !(lane == 0 && lanes[0])};
+        end
+        start = scoreboard.cycle;
+        ahb.write(INVALIDATE | 12'(offset), data, 3'(size));
+        ahb.read(INVALIDATE | 12'(offset), value, 3'(size));
+        if (value !== 32'h0) begin
+          mismatches.push_back($sformatf("INVALIDATE read 0x%08h after a %s write of 0x%08h at 0x%03h, expected 0",
+                                         value, size_name(3'(size)), data, INVALIDATE | 12'(offset)));
+          wait_invalidate_done(INVALIDATE_BOUND, start);
+        end
+      end
+    end
+    push_blocks(resident);
+    wait_drained();
+    changed = 0;
+    foreach (resident[i]) begin
+      changed += (l1.requests_for(resident[i]) != fetches[i]);
+      fetches[i] = l1.requests_for(resident[i]);
+    end
+    if (changed > 0) begin
+      mismatches.push_back($sformatf("%0d of %0d resident blocks missed after the INVALIDATE writes that start no invalidate",
+                                     changed, resident.size()));
+    end
+
+    // a byte and a halfword write of 1 in lane 0 start an invalidate, with bit 0 clear in the other lanes
+    for (int size = 0; size < 2; size++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        data[8 * lane +: 8] = {7'($urandom), lane == 0};
+      end
+      scoreboard.new_generation();
+      start = scoreboard.cycle;
+      ahb.write(INVALIDATE, data, 3'(size));
+      ahb.read(INVALIDATE, value, 3'(size));
+      if (value !== 32'h1) begin
+        mismatches.push_back($sformatf("INVALIDATE read 0x%08h after a %s write of 0x%08h at 0x%03h, expected 1",
+                                       value, size_name(3'(size)), data, INVALIDATE));
+      end
+      wait_invalidate_done(INVALIDATE_BOUND, start);
+      push_blocks(resident);
+      wait_drained();
+      changed = 0;
+      foreach (resident[i]) begin
+        changed += (l1.requests_for(resident[i]) != fetches[i] + 1);
+        fetches[i] = l1.requests_for(resident[i]);
+      end
+      if (changed > 0) begin
+        mismatches.push_back($sformatf("%0d of %0d resident blocks were not fetched once more after a %s write of 0x%08h at 0x%03h",
+                                       changed, resident.size(), size_name(3'(size)), data, INVALIDATE));
+      end
+    end
+
+    if (mismatches.size() > 0) begin
+      string text;
+      text = $sformatf("narrow writes, %0d mismatches: %s", mismatches.size(), mismatches[0]);
+      for (int i = 1; i < mismatches.size(); i++) begin
+        text = {text, "; ", mismatches[i]};
+      end
+      bench_fail(text);
+    end
+  endtask
+
   task automatic test_registers();
     logic [30:0] blocks [$];
     logic [30:0] passes [$];
@@ -4154,6 +4284,9 @@ module tb_texture_cache;
     ahb.write(CONTROL, 32'h3);
     ahb.write(STATUS, 32'h0);
     expect_status(STATUS_IDLE, "STATUS after a write");
+
+    step("narrow writes: CONTROL and INVALIDATE take their fields from byte lane 0 alone");
+    narrow_register_writes();
 
     step("status with fills held back");
     l1.hold = 1'b1;
