@@ -87,8 +87,6 @@ module tb_texture_cache;
   localparam int WARM_CYCLES = 4096;
   localparam int TILE_WARM_CYCLES = 256;
   localparam int STEADY_WINDOW = 8192;
-  // The recent order leaves a few more quads inside at one end of a window than at the other,
-  // so its rate is taken over a longer window to keep them from rounding it below the goal.
   localparam int RECENT_WINDOW = 32768;
   localparam int STALL_LIMIT = 4000;
   // cycles from a gpu reset release to the transfer of the quad held on the port; the
@@ -699,10 +697,9 @@ module tb_texture_cache;
   // rates over a window of rising edges, per 1,000 cycles
   string rate_failures [$];
 
-  // Each rate is rounded to the nearest whole quad per 1,000 cycles, because the wait list
-  // and pipeline hold a few quads more or fewer at one end of the window than at the other.
+  // rounded down, so 1,000 needs a quad in and a quad out in every cycle of the window
   function automatic int per_kcycle(input int unsigned count, input int window);
-    return int'((64'(count) * 1000 + 64'(window / 2)) / 64'(window));
+    return int'(64'(count) * 1000 / 64'(window));
   endfunction
 
   task automatic measure_rate(input string name, input int window, output int rate);
