@@ -1027,17 +1027,21 @@ module tb_texture_cache;
   //
   // Schedule, in cycles from the first accepted quad: the misses have popped by about 85, so
   // the L1 answers from 90, after every miss has left its slot with nothing to replay or write.
-  // The first 19 lines have decoded by about 135. The all-hit batches pop one after another, 32
-  // cycles each, and a single waiting quad sorts first in the fourth to seventh (slots at about
-  // 164, 196, 228 and 260), so the slots come within the hold age of 128 cycles of each other
-  // and of the first decode. The late blocks are answered at 235 and 250, so the fourth slot
-  // follows the second late block's take within the line store wait of 32 cycles.
+  // The decoder takes a block a cycle, so the first 19 lines have decoded by about 116. The
+  // all-hit batches pop one after another, 32 cycles each, and a single waiting quad sorts first
+  // in the fourth to seventh (slots at about 164, 196, 228 and 260), so the slots come within
+  // the hold age of 128 cycles of each other and of the first decode. The late blocks are
+  // answered at 235 and 250 and take their buffers at 239 and 254, so the fourth slot follows
+  // the second take within the line store wait of 32 cycles.
   //
   // The first round gives the 18 middle blocks two quads each, behind 12 quads of the kept-back
-  // block, and waits 10 cycles after the twenty blocks. The second gives every new block one
+  // block, and waits 31 cycles after the twenty blocks. The second gives every new block one
   // quad, behind 34 of the kept-back block, sends the second quads of blocks 6 and 7 as the
-  // first two slots' single quads, and waits 33 cycles. The waits move the design's choices of
+  // first two slots' single quads, and waits 54 cycles. The waits move the design's choices of
   // the second and third slots' replays onto two different two-quad blocks, the earlier first.
+  // The replay choice searches the wait list from a pointer that steps in every cycle without a
+  // chosen quad, so the wait sets where it stands when the first slot's replay makes the next
+  // choice. Any change in the decoder's timing therefore moves the waits that reach the case.
   localparam int KEPT_BACK_LATENCY = 400;
   localparam int KEPT_HIT_BATCHES = 8;
   localparam int KEPT_FIRST_RELEASE = 90;
@@ -1380,8 +1384,8 @@ module tb_texture_cache;
     end
 
     step("a written line buffer that a waiting quad reads is kept while another has no reader");
-    kept_buffer_round(12, '{-1, -1}, 10);
-    kept_buffer_round(34, '{6, 7}, 33);
+    kept_buffer_round(12, '{-1, -1}, 31);
+    kept_buffer_round(34, '{6, 7}, 54);
     l1.set_latency(24, 24, 1'b0);
   endtask
 
