@@ -36,10 +36,6 @@ module tb_texture_cache;
   // then needs a drain hold, three lookup cycles and the request queue before its L1 request
   localparam int RETRY_BOUND = 16;
 
-  // the decoder fills every line buffer two cycles per block after the first response, and 32
-  // cycles cover response capture, decode latency and the hold's slot before the replay
-  localparam int BLOCKED_HOLD_BOUND = 2 * LINE_BUFFERS + 32 + HIT_LATENCY_LIMIT;
-
   // A full wait list empties within HOLD_AGE + HOLD_SPACING + 4 x WAIT_ENTRIES cycles of the
   // last popped quad that left a free slot, where HOLD_SPACING is the three cycles with a pop
   // that the first hold waits for. Counted from acceptance, a waiting quad also spends up to
@@ -48,6 +44,8 @@ module tb_texture_cache;
   localparam int HOLD_SPACING = 3;
   localparam int DRAIN_BOUND = HOLD_AGE + HOLD_SPACING + 4 * WAIT_ENTRIES;
   localparam int FILL_CYCLES = 6;
+  // first line decoded, age of 128, three cycles to the hold's cycle 2, replay within a hit's latency
+  localparam int AGE_HOLD_BOUND = FILL_CYCLES + HOLD_AGE + 3 + HIT_LATENCY_LIMIT;
   localparam int WAITING_BOUND = (3 * BATCH_QUADS + 3) + (4 + L1_LATENCY + FILL_CYCLES) + DRAIN_BOUND
                                  + HIT_LATENCY_LIMIT;
 
@@ -3959,10 +3957,11 @@ module tb_texture_cache;
 
     // In test mode the pin resets the domain at a single edge. Each round decodes one line per
     // line buffer after a reset, the last one alone, and pulses the reset at one edge of its
-    // decode, so that some round meets a buffer as its first half arrives. Then one new line
-    // per buffer decodes behind all-hit traffic. Once every buffer holds an unwritten line the
-    // drain is held for a free slot, so the first quad of the burst returns long before the
-    // hold age of 128 could act.
+    // decode, so that some round meets a buffer as its line arrives. Then one new line per
+    // buffer decodes behind all-hit traffic, which leaves no free slot. A buffer that holds an
+    // unwritten line does not hold the drain, so the first quad of the burst waits for the hold
+    // age of 128. Through a hold of the full buffers it would return about 32 cycles after the
+    // first response.
     step("one-edge gpu reset in test mode during a decode, then a new line in every buffer");
     l1.set_latency(L1_LATENCY, L1_LATENCY, 1'b0);
     l1.set_ready_random(100);
@@ -4025,10 +4024,14 @@ module tb_texture_cache;
         for (; checked < scoreboard.return_records.size(); checked++) begin
           returned = returned || burst.exists(scoreboard.return_records[checked].address);
         end
-        if (scoreboard.cycle - first_response > BLOCKED_HOLD_BOUND) begin
-          bench_fail($sformatf("with a new line in every line buffer, no quad of them returned within %0d cycles of the first response",
-                               BLOCKED_HOLD_BOUND));
+        if (scoreboard.cycle - first_response > AGE_HOLD_BOUND) begin
+          bench_fail($sformatf("with a new line in every line buffer behind all-hit traffic, no quad of them returned within %0d cycles of the first response",
+                               AGE_HOLD_BOUND));
         end
+      end
+      if (scoreboard.cycle - first_response <= HOLD_AGE) begin
+        bench_fail($sformatf("with a new line in every line buffer behind all-hit traffic, a quad of them returned %0d cycles after the first response, before the hold age of %0d could act",
+                             scoreboard.cycle - first_response, HOLD_AGE));
       end
       $display("one-edge reset %0d cycles into the decode: first quad of the burst returned %0d cycles after its first response",
                offset, scoreboard.cycle - first_response);
