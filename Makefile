@@ -27,14 +27,16 @@ handoff: final views
 test:
 	python3 -m pytest -q tests
 
+# The goals wait for the full run, which measures the die area of the routed block; the
+# bench fails on its own when a rate, latency or wait misses its limit.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # the bench's checks of the RTL that every landing runs; they need far less memory than
 # the layout checks, so they run on eight jobs to keep CI near 20 minutes
 FUNCTION_JOBS ?= 8
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(FUNCTION_JOBS)
 
 early: $(LAYOUT_DIR)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_JOBS)
