@@ -62,7 +62,6 @@ class Counters:
     buffer_peak: int = 0
     hold_retry: int = 0
     hold_starving: int = 0
-    hold_buffers_full: int = 0
     refused_wait: int = 0
     refused_l1: int = 0
     refused_retry: int = 0
@@ -92,7 +91,6 @@ class CycleModel:
         self.l1_queue = []
         self.l1_inflight = []
         self.buffers = []
-        self.decoder_busy = False
         self.staged = None
         self.hold_age = config.hold_age
         self.drain_reason = None
@@ -305,14 +303,11 @@ class CycleModel:
 
     def decoder(self):
         # a block waits in the block register with its line buffer already reserved, as in
-        # the RTL, and the decoder takes one block every two cycles
-        if self.decoder_busy:
-            self.decoder_busy = False
-        elif self.staged is not None:
+        # the RTL, and the decoder takes it in the next cycle
+        if self.staged is not None:
             line, address = self.staged
             self.staged = None
-            self.buffers.append(LineBuffer(line, address, self.cycle + self.config.decode_latency + 2))
-            self.decoder_busy = True
+            self.buffers.append(LineBuffer(line, address, self.cycle + self.config.decode_latency + 1))
         if self.staged is not None or not self.l1_inflight or self.l1_inflight[0][0] > self.cycle:
             return
         if len(self.buffers) >= self.config.line_buffers:
@@ -369,13 +364,12 @@ class CycleModel:
         self.served_previous = self.served
         self.served = False
         starving = self.wait_age >= self.hold_age
-        full = len(self.buffers) >= self.config.line_buffers and len(complete) == len(self.buffers)
 
         # one hold already on its way makes the slot that is needed
         coming = any(slot is not None and slot.kind in ("empty", "hold") for slot in self.pipeline[:3])
-        if (starving or full) and not coming:
+        if starving and not coming:
             self.drain_allow = False
-            self.drain_reason = "hold_starving" if starving else "hold_buffers_full"
+            self.drain_reason = "hold_starving"
             self.counters.holds += 1
             return
         retry_room = len(self.retry) + reserve <= RETRY_ENTRIES
@@ -527,9 +521,8 @@ class Workload:
 
 
 KINDS = ("workload", "clustered", "unequal", "gaps", "tiles")
-LOSSES = ("hold_retry", "hold_starving", "hold_buffers_full", "refused_wait", "refused_l1",
-          "refused_retry", "refused_output", "drain_empty", "intake_refused", "idle_slots",
-          "decoder_blocked")
+LOSSES = ("hold_retry", "hold_starving", "refused_wait", "refused_l1", "refused_retry",
+          "refused_output", "drain_empty", "intake_refused", "idle_slots", "decoder_blocked")
 
 
 def measure(config, kind, warm_cycles=4096, cycles=8192, seed=1):
