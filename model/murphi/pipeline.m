@@ -445,7 +445,7 @@ end;
 -- none in the three cycles after a cycle that allowed no pop
 function drain_hold(): boolean;
 begin
-  return (wait_age >= HOLD_AGE | buffers_full()) & hold_gap = 0;
+  return wait_age >= HOLD_AGE & hold_gap = 0;
 end;
 
 function retry_wake(): boolean;
@@ -534,7 +534,6 @@ var
   tag: block_t;
   ready: boolean;
   clear_lines: boolean;
-  decoding_now: boolean;
   written_block: block_t;
   k: way_t;
 begin
@@ -574,12 +573,10 @@ begin
   end;
 
   -- decoder output
-  decoding_now := false;
   for i: buffer_index_t do
     if !isundefined(line_buffer[i].line) then
       if line_buffer[i].state = decoding then
         completing[line_buffer[i].line] := true;
-        decoding_now := true;
       end;
     end;
   end;
@@ -671,10 +668,10 @@ begin
     end;
   end;
 
-  -- l1 response, one block per two cycles
+  -- l1 response, one block per cycle
   if response < LINES then
     if !isundefined(l1_outstanding[response]) then
-      if !decoding_now & take < LINE_BUFFERS then
+      if take < LINE_BUFFERS then
         if state_now[response] = in_flight then
           undefine line_buffer[take];
           incoming.state := decoding;
