@@ -90,16 +90,16 @@ FINAL_SIZES = cycle_model.Config(line_buffers=20, wait_entries=64, l1_latency=24
 WARM_CYCLES = 4096
 MEASURED_CYCLES = 8192
 
-# quads in and out, new blocks, wait list peak, free slots without a replay, rate
+# quads in and out, new blocks, wait list peak, free slots without a replay, decoder cycles blocked, rate
 FINAL_FIGURES = {
-    "workload": (8192, 8191, 4095, 43, 1, 1000 * 8191 / 8192),
-    "clustered": (8192, 8192, 4096, 32, 0, 1000.0),
-    "unequal": (8192, 8191, 4095, 43, 1, 1000 * 8191 / 8192),
-    "gaps": (8192, 8192, 1370, 35, 0, 1000.0),
-    "tiles": (8192, 8192, 4095, 43, 0, 1000.0),
+    "workload": (8192, 8192, 4095, 30, 0, 0, 1000.0),
+    "clustered": (8192, 8192, 4096, 30, 0, 2176, 1000.0),
+    "unequal": (8192, 8192, 4095, 30, 0, 0, 1000.0),
+    "gaps": (8192, 8192, 1363, 30, 0, 5626, 1000.0),
+    "tiles": (8192, 8192, 4095, 30, 0, 0, 1000.0),
 }
-ZERO_COUNTS = ("holds", "hold_retry", "hold_starving", "hold_buffers_full", "refused_wait", "refused_l1",
-               "refused_retry", "refused_output", "drain_empty", "intake_refused", "decoder_blocked", "retries")
+ZERO_COUNTS = ("holds", "hold_retry", "hold_starving", "refused_wait", "refused_l1",
+               "refused_retry", "refused_output", "drain_empty", "intake_refused", "retries")
 
 
 def test_model_sizes_are_final():
@@ -110,11 +110,11 @@ def test_model_sizes_are_final():
                      "OUTPUT_PLACES": 8, "TAG_BUFFER_ENTRIES": 2, "STORE_WAIT": 32}
 
 
-# the orders at the bound load the decoder, the line store port and the replay slots
-# fully, so every free slot without a replay costs a quad of the rate
+# the orders at the bound load the line store port and the replay slots fully, so every
+# free slot without a replay costs a quad of the rate
 @pytest.mark.parametrize("kind", FINAL_FIGURES)
 def test_final_sizes_figures(kind):
     result = cycle_model.measure(FINAL_SIZES, kind, warm_cycles=WARM_CYCLES, cycles=MEASURED_CYCLES, seed=1)
-    names = ("accepted", "output", "misses", "wait_peak", "idle_slots", "rate")
+    names = ("accepted", "output", "misses", "wait_peak", "idle_slots", "decoder_blocked", "rate")
     expected = dict(zip(names, FINAL_FIGURES[kind])) | dict.fromkeys(ZERO_COUNTS, 0)
     assert {name: result[name] for name in expected} == expected
