@@ -4,7 +4,7 @@ Specification
 The texture cache is one flat block, `texture_cache`, placed once in each of the
 ten shader cores of the GPU. It sorts each batch of quads by block hash, looks the
 sorted batch up in a 4-way cache of 256 decoded lines, fetches missing ETC2 RGB8
-blocks from the L1 texture memory, decodes them at eight texels per cycle, and
+blocks from the L1 texture memory, decodes them at one block per cycle, and
 replays sixteen 32-bit texels per quad to the filter partition. The ports,
 registers and the outcome of every request that meets another are given in
 Interface. This section gives the structure, the timing and the physical plan.
@@ -96,7 +96,7 @@ Units
      - 64 quads whose line is in flight or not yet replayed, matched on line index by each fill
    * - decoder
      - ``etc2_decoder``
-     - ETC2 RGB8 in all five modes, eight texels per cycle
+     - ETC2 RGB8 in all five modes, one block of sixteen texels per cycle
    * - line fill
      - ``line_fill``
      - response intake, 20 line buffers of sixteen 24-bit texels, line store write, replay of waiting quads from the buffers
@@ -183,7 +183,10 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   is retried as soon as its set has a usable way and the wait list and request
   queue have room. The drain is then held for one cycle and the retry takes cycle
   1 of that slot.
-- Fill: the decoder writes texels 0 to 7, then 8 to 15, into a free line buffer.
+- Fill: the decoder takes a block every cycle and writes all sixteen texels of
+  its line into a free line buffer three cycles later. While every buffer holds an
+  unwritten line, the next block waits in the block register and responses wait
+  in the response queue and the L1, until a free slot writes a line.
   A buffer keeps red, green and blue of each texel, since the alpha byte of an
   RGB8 texel is always 0xFF. The line is written to the line store in one cycle of
   a free slot and becomes resident in that cycle. Waiting quads replay from the
@@ -217,7 +220,7 @@ never in flight, and never a way whose two-entry tag write buffer is full.
   slot, unless every buffer holds an unwritten line.
 - The hold age counts the cycles since a popped quad last left a free slot that
   carried a write or a replay, while any decoded line or ready quad waits. When it
-  reaches 128, or when every line buffer holds an unwritten line, the drain is held
+  reaches 128, the drain is held
   for one cycle to make a free slot, and again every fourth cycle (the hold's slot
   reaches cycle 2 three cycles later) until nothing waits, since the slots that
   holds make do not reset the age. A hold is made only while the output queue has
@@ -292,8 +295,7 @@ open. Each has a counterexample when it is left out or changed.
 - A free slot carries one line store write and one replay, which may read the
   buffer being written. A waiter whose line is only in the line store needs a
   slot with no write.
-- An L1 response is accepted only while a line buffer is free and the decoder can
-  take a block.
+- An L1 response enters the decoder only while a line buffer is free.
 - A hit keeps its line locked until its line store read in cycle 3.
 - The round-robin pointer of a set moves to every victim chosen in it.
 
@@ -309,18 +311,21 @@ Each sorting array takes one key per cycle and the lookup drains one per cycle.
 Each quad takes exactly one replay slot. A hit uses the line store port in its
 slot, and a quad that misses or waits leaves its slot's port free for a line write
 and its replay slot free for a waiting quad. With at most one new block per two
-quads, writes never exceed the free slots, and the decoder at two cycles a block
-keeps pace. The block therefore sustains one quad per cycle in and out, provided
-that the L1 accepts a request every cycle and returns each block within 24
-cycles. Beyond that the wait list fills and the block slows down but stays
-correct.
+quads, writes never exceed the free slots. The block therefore sustains one quad
+per cycle in and out, provided that the L1 accepts a request every cycle and
+returns each block within 24 cycles. Beyond that the wait list fills and the block
+slows down but stays correct.
 
-At exactly one new block per two quads the decoder, the line store port and the
-replay slots all run at full load, so every slot that finds no quad to replay is
-lost for good. The orders that need the most buffering set the sizes below, at
-``SORT_ENTRIES`` = 32, where every batch of the lookup is 32 quads. With 64 entries
-the longest run of hits would be 64 and would need about 36 line buffers, so these
-sizes hold only for 32.
+At exactly one new block per two quads the line store port and the replay slots
+run at full load, so every free slot that finds no ready quad is lost for good and
+leaves the wait list one quad deeper. The decoder takes a block every cycle, twice
+the rate of new blocks, so a response held back behind a late one or behind full
+buffers is decoded as soon as it can be, and a quad's line is ready a fixed time
+after its request. In the bench runs of the orders below, free slots were lost
+only while the wait list first filled, within the warm-up.
+A decoder at two cycles a block would run at full load as well, and every late
+response would delay every later line for good. The sizes below hold for
+``SORT_ENTRIES`` = 32, where every batch of the lookup is 32 quads.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +336,10 @@ sizes hold only for 32.
    * - Line buffers
      - 20
      - The clustered order: 16 hits end one batch and 16 start the next, so no slot
-       is free for 32 cycles while the decoder completes 16 lines. Three more
-       buffers are taken by the blocks in the block register and in the decoder,
-       and one more keeps the decoder from ever waiting for a buffer.
+       is free for 32 cycles. The decoder fills every buffer in that time and then
+       waits, with the responses held in the response queue and the L1, and
+       catches up once free slots
+       return, so no quad is lost. Fewer buffers were not tried with this decoder.
    * - Hold age
      - 128 cycles
      - The gaps order: a batch of 16 misses and 16 hits followed by two all-hit
@@ -342,7 +348,8 @@ sizes hold only for 32.
    * - Wait entries
      - 64
      - The workload: the quads of new blocks wait about 30 cycles for their L1
-       round trip and decode, and the model peaks at 43 entries (the RTL at 45 to 49)
+       round trip and decode. The orders at the bound peak at 31 entries in the
+       bench.
    * - Buffer width
      - 384 bits
      - Sixteen texels of red, green and blue, because alpha is constant
@@ -352,9 +359,9 @@ sizes hold only for 32.
        that replay from buffers
    * - Retry buffer
      - 4 entries
-     - Unchanged. New blocks of every order below fall in consecutive sets, and no
-       retry occurred in the model or the bench windows. A retry costs one input
-       cycle (a drain hold).
+     - New blocks of every order below fall in consecutive sets, and no retry
+       occurred in the model or the bench windows. A retry costs one input cycle
+       (a drain hold).
 
 The bench builds five orders at exactly the bound. The workload is made of 32-quad
 windows, each one batch of the lookup. A window holds 16 new blocks in consecutive
@@ -371,144 +378,91 @@ one-quad new blocks and 16 hits, which the sort mixes, and two all-hit batches,
 with hits to blocks that were new six to eleven windows earlier. The recent order
 uses the workload's windows with hits to blocks that were new one and two windows
 earlier, so that its hits find their lines in flight, in a line buffer or just
-written, and wait. Its wait list swings by a few quads more from one end of a
-window to the other, so its rate is taken over 32,768 cycles. No quad of it may
+written, and wait. Its rate is taken over 32,768 cycles. No quad of it may
 take longer than 527 cycles from acceptance to return: three batches of pops, 34
 cycles of request, L1 round trip and decode, the drain bound of 387 cycles and the
 hit latency. That limit leaves out the four cycles for each woken retry that takes
 a held cycle, which the ports do not show. A sixth order, the tile-shuffled one, draws 32 new blocks for each 64-quad tile and shuffles the
 tile, so about half of its 32-quad batches are over the bound. Its rate is
-reported without a goal. Each rate is the lower of the input and output rates over
-8,192 cycles after 4,096 cycles of warm-up, rounded to the nearest whole quad per
-1,000 cycles, with the L1 at 24 cycles and ``texel_ready`` high. The goal is 1,000
-for the five orders at the bound.
+reported without a goal.
 
-The bench draws each order from seed 1, and the goal is met there. The same
-orders drawn from other seeds do not all meet it with this measure: the workload
-gives 999 at 7 of seeds 1 to 100 in Verilator and 5 in the project's simulator,
-and the unequal tiles, which repeat the workload's counts window for window, at 2
-of 40 in Verilator and 1 in the project's simulator (Design review, R-22). At those seeds the wait
-list is still deepening in the measured window. A free slot finds no ready quad
-when every waiting quad's line is still in flight, and each such slot leaves the
-list one quad deeper for good, so it holds 45 to 49 entries at the end of the
-measured window. The workload run's ``+windows=N`` measures N - 1 windows after the
-specified one, and so does that of the unequal tiles. Any other run given it fails. In 1,000 later windows of five such runs, every window returned
-8,191 or 8,192 quads, and three to five slots were lost in the 8.2 million cycles
-(8,190 or more and nine slots at the bench's seed). Over 9,000 further windows of
-the same six runs, no window returned fewer than 8,190 and the quads inside grew
-by one or two. The block therefore loses most of its slots
-during warm-up and keeps one quad per cycle after it, but warm-up lasts longer
-than 4,096 cycles at some seeds, and the specified
-measure counts it. This is open.
+Each rate is counted as quads accepted and texel transfers in the 8,192 cycles
+(32,768 for the recent order) that follow 4,096 cycles from the first offered quad, with the L1 taking a request in every
+cycle and offering each response 24 ``gpu_clk`` cycles after the request, and with
+``texel_ready`` high. The lower of the two counts, times 1,000 and divided by the
+cycles of the window, rounded down, is the rate, so 1,000 means a quad accepted and a texel transfer in every
+cycle of the window. The goal is 1,000 for the five orders at the bound.
 
-The cycle model (``python3 model/cycle_model.py``) runs the same orders, except
-the recent one, through
-the lookup, fill and replay, cycle by cycle, with the rules above. It counts every
-cycle in which the drain pops no key by its cause, and every free slot that
-replays no quad. These are its figures for the sizes of the previous design, for
-the sizes alone, and for the final sizes:
+The bench draws each order from seed 1. Drawn from other seeds in Verilator, the
+workload (seeds 1 to 100), the unequal tiles (1 to 40) and the clustered, gaps and
+recent orders (1 to 20) took and returned a quad in every cycle of the measured
+window at every seed, and so did the workload at seeds 8, 32, 57, 61, 86 and 92 in
+the project's simulator. The workload run's ``+windows=N`` measures N - 1 windows after the specified
+one, and so does that of the unequal tiles. Any other run given it fails.
+
+The cycle model (``python3 model/cycle_model.py --line-buffers 20 --wait-entries
+64``) runs the same orders, except the recent one, through the lookup, fill and
+replay, cycle by cycle, with the rules above. It counts every cycle in which the
+drain pops no key by its cause, every free slot that replays no quad, and every
+cycle in which the decoder waits for a buffer. At the final sizes, seed 1 and the
+specified window it gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Buffers, wait entries, hold age
-     - Order
+   * - Order
      - Rate
-     - Holds (age, buffers full)
-     - Pops refused (wait list)
+     - Holds
+     - Pops refused
      - Free slots without a replay
      - Decoder cycles blocked
-   * - 4, 32, 16
-     - workload
-     - 936.6
-     - 0, 0
-     - 518
-     - 518
-     - 213
-   * - 4, 32, 16
-     - clustered
-     - 743.5
-     - 570, 95
-     - 1,434
-     - 2,101
-     - 2,850
-   * - 4, 32, 16
-     - gaps
-     - 860.4
-     - 1,077, 73
-     - 0
-     - 1,138
-     - 3,273
-   * - 16, 64, 48
-     - clustered
-     - 941.4
-     - 0, 0
-     - 480
-     - 480
-     - 605
-   * - 16, 64, 48
-     - gaps
-     - 933.5
-     - 517, 29
-     - 0
-     - 546
-     - 0
-   * - 20, 64, 128
-     - workload
-     - 999.9
-     - 0, 0
-     - 0
-     - 1
-     - 0
-   * - 20, 64, 128
-     - clustered
+     - Wait list peak
+   * - workload
      - 1000.0
-     - 0, 0
      - 0
      - 0
      - 0
-   * - 20, 64, 128
-     - unequal tiles
-     - 999.9
-     - 0, 0
      - 0
-     - 1
-     - 0
-   * - 20, 64, 128
-     - gaps
+     - 30
+   * - clustered
      - 1000.0
-     - 0, 0
      - 0
      - 0
      - 0
-   * - 20, 64, 128
-     - tile-shuffled
+     - 2,176
+     - 30
+   * - unequal tiles
      - 1000.0
-     - 0, 0
      - 0
      - 0
      - 0
+     - 0
+     - 30
+   * - gaps
+     - 1000.0
+     - 0
+     - 0
+     - 0
+     - 5,626
+     - 30
+   * - tile-shuffled
+     - 1000.0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 30
 
-No pop was refused by the L1 request queue, the retry buffer or the output queue,
-and no retry occurred, in any row. An L1 response waits only while the decoder is
-blocked, so the last column also counts the responses held back. At the final
-sizes the decoder never waits and no hold fires. The one free slot without a
-replay falls in the warm-up of the wait list: every such slot leaves one more quad
-waiting, and once a few are waiting every free slot finds one. Bench and model
-agree to a quad per 1,000 where both were run with 18 line buffers (985 and 984.6
-on the clustered order).
+No retry occurred in any row. A decoder cycle is blocked when every line buffer
+holds an unwritten line, which happens behind the all-hit stretches of the
+clustered and gaps orders and costs no quad. With the buffers-full hold kept, the
+clustered order gives 969.7 in the model (249 holds) and 970 in the bench.
 
-Three rules of the free slot came from the bench, where the first RTL at the new
-sizes gave 995 on the workload and 989 on the clustered order. A slot that wrote a
-line while the only ready quads read the line store replayed nothing. The next
-quad to replay from a buffer lost its slot when a new block took that buffer back
-in the same cycle. And the round-robin choice among ready quads left written
-buffers with waiting quads, which new blocks then took back. These slots were
-lost, about 45 in 8,192 cycles, and the wait list grew until it refused pops. The
-store-first rule, the replay from a buffer in the cycle it is taken back, and the
-order of written lines first removed them. The line buffer count and the hold age
-then came from a review of the changed plan, which worked the clustered order with
-resident hits and the gaps order through it.
+Three rules of the free slot keep slots from being lost where a quad is ready: a
+quad whose line is only in the line store takes the port when no quad can replay
+from a buffer, the next replay from a buffer still replays in the cycle its buffer
+is taken back, and quads whose line is written go first, because their buffers are
+the ones a new block takes back.
 
 Control
 -------
@@ -537,19 +491,18 @@ reaches the registers behind it.
 RTL freeze
 ----------
 
-The RTL was first frozen with ``SORT_ENTRIES`` = 32, four line buffers and 32
-wait entries, at an outline of 229.230 x 152.820 um. The freeze moved once,
-because those sizes left the workload at 887 and the clustered order at 725
-quads per 1,000 cycles, below the one quad per cycle that the requirements ask
-for in every order at the bound. The sizes and rules of Throughput replaced
-them, and the outline was computed again from the changed netlist at 52%
-starting utilization and 1.5:1. It is fixed in the floorplan script. The RTL
-changed once more after that freeze, for the tag stall and the tag age hold
-(Cache protocol), because a bench run of hits with sparse misses behind a burst
-showed a quad still inside when its tag was given to a new quad. That change
-added about 1,400 cells (109,681 against 108,313) and the outline was kept, which
-puts the starting utilization at 52.43%. The table gives the outline as computed
-at the freeze:
+The RTL is frozen with ``SORT_ENTRIES`` = 32, 20 line buffers, 64 wait entries and
+a hold age of 128 cycles. The outline was computed from the frozen netlist at 52%
+starting utilization and 1.5:1, and is fixed in the floorplan script and in the
+locked limits. The RTL has changed three times since, each time at the same
+outline: for the tag stall and the tag age hold (Cache protocol), because a quad
+was still inside when its tag was given again; for the decoder that takes a block
+every cycle and the removal of the buffers-full hold (Throughput), because slots
+lost behind a decoder at full load left the workload one quad per 8,192 cycles
+short at some seeds; and for writes that change only the fields in their active
+byte lanes (Interface, Control and status registers). The netlist of the present
+RTL starts at 53.10% in the frozen outline. The table gives the outline as
+computed at the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +522,10 @@ at the freeze:
    * - Keep-out
      - a square of 6% of the die, centred at 65% of the width and 35% of the height
 
-The planned size of about 48,000 cells was an estimate. The netlist with the tag
-rules has 109,681 cells, 25,008 of them flip-flops, and this is the corrected
-planned size (the first frozen netlist had 108,313). A synthesis run that keeps
-the module boundaries (``make units``, 107,675 cells) counts them by unit:
+The planned size of about 48,000 cells was an estimate. The netlist of the present
+RTL has 112,036 cells, 25,280 of them flip-flops, and this is the corrected
+planned size. A synthesis run that keeps the module boundaries (``make units``,
+111,285 cells) counts them by unit:
 
 .. list-table::
    :header-rows: 1
@@ -581,34 +534,34 @@ the module boundaries (``make units``, 107,675 cells) counts them by unit:
      - Cells
      - Main contents
    * - line fill
-     - 34,429
+     - 34,142
      - 20 line buffers of 384 bits, their write and replay selects, response queue
    * - wait list
-     - 29,194
+     - 30,022
      - 64 entries of 89 bits, replay choice trees
    * - replay
-     - 18,052
+     - 18,068
      - sixteen 16:1 texel selects of 32 bits, output register and queue of 512 bits
    * - lookup
-     - 11,315
+     - 11,312
      - line state, partial tags, tag write buffers, retry buffer, drain control
-   * - sorting arrays
-     - 5,437
-     - two arrays of 32 keys
    * - decoder
-     - 4,827
-     - ETC2 RGB8, eight texels per cycle
+     - 7,613
+     - ETC2 RGB8, one block of sixteen texels per cycle
+   * - sorting arrays
+     - 5,750
+     - two arrays of 32 keys
    * - intake
-     - 2,041
+     - 2,014
      - input buffer, hash, key and payload write, quads inside by tag eighth
    * - L1 request queue
-     - 1,197
+     - 1,186
      - eight requests
    * - control and crossings
-     - 932
+     - 940
      - registers, counters and their crossings
    * - rest
-     - 251
+     - 238
      - batch control, the ten macros and their wrappers, clock gates, synchronizers, top level
 
 Every later RTL change needs a reason from a report, a review or a failing test.

@@ -88,8 +88,8 @@ The stalls and holds are these:
   every quad in cycles 0 to 2.
 * No stage after cycle 0 stalls.
 * The drain is held for one cycle when an unwritten line or ready waiter has
-  gone ``HOLD_AGE`` cycles without a served slot, and when every line buffer
-  holds a complete unwritten line.
+  gone ``HOLD_AGE`` cycles without a served slot. While every line buffer holds
+  a complete unwritten line, no response is taken and no hold is made for it.
 * The drain can be held for one cycle for an old quad tag (the tag age hold).
 * A woken retry takes the place of a pop in cycle 0.
 * An invalidate holds the drain until it completes.
@@ -144,8 +144,7 @@ rules, and when it is true it follows ``tag_lookup``.
      - retry, then hold, then pop. A woken retry takes the held cycle, because
        ``retry_go`` does not look at ``free_hold``.
    * - spacing
-     - the ``HOLD_AGE`` and full line buffer holds in every cycle in which they
-       are due
+     - the ``HOLD_AGE`` hold in every cycle in which it is due
      - no hold in the three cycles after a cycle that allowed no pop
        (``hold_slot0`` to ``hold_slot2``). The drain may have been closed by a
        hold, a retry, a full wait list or retry buffer, or an invalidate. A
@@ -340,10 +339,10 @@ Invariants
 Results
 -------
 
-The models were run one at a time with 4 threads on a shared machine with 15
-cores. The load average was 6 to 14 during the runs. For part of the time a
-second 4-thread model run shared the machine. Each run must finish in five
-minutes. A failing run stops at its first error, so its state count depends on
+The models were run one at a time with 4 threads, pinned to 4 cores of a shared
+machine with 15 cores, at commit 0a4fd2b of the model, where the decoder takes an
+L1 response in every cycle that has a free line buffer and no hold is made for
+full line buffers. Each run must finish in five minutes. A failing run stops at its first error, so its state count depends on
 thread timing and changes a little from run to run.
 
 .. list-table::
@@ -358,76 +357,81 @@ thread timing and changes a little from run to run.
      -
      - pass
      - 572,614
-     - 22
+     - 26
    * - ``pipeline``
      - 4 quads, 4 wait entries
      - pass
-     - 826,457
-     - 273
+     - 916,145
+     - 256
    * - ``pipeline_slots``
      - 5 quads, 5 wait entries, no invalidate, no liveness property
      - pass
-     - 2,790,762
-     - 175
+     - 3,298,814
+     - 186
    * - ``pipeline_no_tag``
      - 4 quads, 4 wait entries, ``TAG_HOLD`` off
      - pass
-     - 797,751
-     - 172
+     - 883,423
+     - 184
    * - ``pipeline_holds``
      - ``DESIGN_HOLDS``, 4 quads, 4 wait entries, no liveness property
      - pass
-     - 3,964,710
-     - 175
+     - 4,589,810
+     - 211
    * - ``pipeline_holds_hits``
      - ``DESIGN_HOLDS``, 2 sets, 4 blocks, 5 quads, 5 wait entries, no
        invalidate, ``TAG_HOLD`` off
      - pass
-     - 1,279,625
-     - 217
+     - 1,511,337
+     - 285
    * - ``pipeline_holds_bound``
      - as ``pipeline_holds_hits`` with ``SLOT_BOUND`` 5, no liveness property
      - fails, the age passes ``HOLD_AGE + 5``
-     - 1,215,890
-     - 39
+     - 1,483,036
+     - 55
    * - ``pipeline_no_dr3``
      - ``FIX_DR3`` off
      - fails, a waiter on a decoded line is not ready
-     - 47,100
-     - 0
+     - 37,272
+     - 1
    * - ``pipeline_no_dr4``
      - ``FIX_DR4`` off
      - fails, a resident line holds another block
-     - 170,010
-     - 3
+     - 186,246
+     - 4
    * - ``pipeline_no_dr6``
      - ``FIX_DR6`` off
      - fails, the tag macro loses a tag write
-     - 52,682
-     - 0
+     - 58,196
+     - 1
    * - ``pipeline_no_d4``
      - ``FIX_D4`` off
-     - fails, a waiter's line is cleared while its fill is outstanding
-     - 1,233
+     - fails, a waiter on a decoded line is not ready
+     - 681
      - 0
    * - ``pipeline_no_d6``
      - ``FIX_D6`` off
      - fails, a retry with a usable way is never woken
-     - 837,948
-     - 39
+     - 877,822
+     - 43
 
 The count behind the retry invariant does not restart in a cycle in which a
 hold keeps a woken retry back. It used to, which gave ``pipeline_slots`` 1,952
 fewer states. ``pipeline`` and ``pipeline_no_tag`` are not affected.
 
 The tag age hold adds 4% to the states of ``pipeline`` and a half to the rules
-fired. In ``pipeline`` the search takes 45 s and the liveness proof the rest,
-because rumur proves liveness on one thread after the search. This run has the
-least margin to the five-minute limit. Without the tag age hold the search
-takes 29 s. In ``pipeline_holds_hits`` the search takes 41 s.
+fired. In ``pipeline`` the search is short and the liveness proof takes the
+rest, because rumur proves liveness on one thread after the search.
+``pipeline_holds_hits`` (285 s) and ``pipeline`` (256 s) have the least margin
+to the five-minute limit, and a busier machine can push them over it.
 
-The table shows which requests of a free slot meet in each pipeline run. A case
-counts as reached when a copy of the run with an assertion that the case never
+The table shows which requests of a free slot meet in each pipeline run, as found
+with the earlier decoder, which took a response only while no other decode
+completed, and with the hold for full line buffers. It was not made again for the
+present rules. Copies of ``pipeline_no_tag`` and ``pipeline_slots`` with an
+assertion against each new case showed that a response is taken in a cycle in
+which another decode completes, and that a cycle comes in which the removed hold
+would have been due. A case counts as reached when a copy of the run with an assertion that the case never
 occurs fails. The table was made before the tag age hold was added. The hold
 only adds behaviour, so every case marked as reached is still reached.
 
@@ -778,11 +782,11 @@ The models fix the following points. The specification must state them.
   ``HOLD_AGE``. No hold of any kind is made in the three cycles after a cycle
   that allowed no pop. This is the rule of ``tag_lookup``. The models also pass
   with the earlier rule, in which every served slot and every hold
-  restart the count and the full line buffer hold repeats in every cycle.
+  restart the count. No hold is made for full line buffers.
 * The ``STORE_WAIT`` count runs in every cycle with a store candidate and
   restarts when a quad replays from the line store.
-* An L1 response is accepted only while a line buffer can be taken and the
-  decoder is not busy with a block. A response for a line not in flight is
+* An L1 response is accepted in any cycle in which a line buffer can be taken,
+  also while another line completes its decode. A response for a line not in flight is
   accepted and dropped, and takes no buffer.
 * A hit keeps its line locked until its line store read in cycle 3. An
   invalidate can complete while hits are in cycles 3 to 6, and their texels
