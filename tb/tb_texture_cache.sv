@@ -4040,6 +4040,106 @@ module tb_texture_cache;
       scoreboard.recording = 1'b0;
     end
 
+    // A gpu reset finds a decoded line in nearly every line buffer, left unwritten by all-hit
+    // traffic. From the first cycle after it, new blocks of the same sets follow as tiles of two
+    // quads. Each misses into way 0, the line that its set's old block had, so the second quad
+    // of a tile compares that line with the line buffers while the new fill is in flight. A
+    // buffer that kept its old line across the reset then replays the old block's texels, or
+    // writes them over the new line. The buffers are written lowest first once slots are free,
+    // so the tiles start from set 35, whose line took the last empty buffer. The first round
+    // pulses the pin for one cycle with hits in flight. The second resets at one edge in test
+    // mode, which must find no hit in the replay stages, because the hit latency check still
+    // counts a hit that was in them at the reset edge. Its hits stop until the first quad of the
+    // burst returns through the slots that this frees, so a few lines are written before the reset.
+    step("gpu reset with a decoded line unwritten in the line buffers, then new blocks in their lines");
+    for (int round = 0; round < 2; round++) begin
+      logic [30:0] blocks [$];
+      logic [30:0] hit_blocks [$];
+      logic [30:0] block;
+      bit burst [logic [30:0]];
+      quad_t batch [$];
+      int unsigned responses;
+      int unsigned first_response;
+      int checked;
+      bit returned;
+
+      gpu_reset(4);
+      wait_cycles(16);
+      for (int i = 0; i < 4; i++) begin
+        hit_blocks.push_back(fresh_block({4'd1, 6'(60 + i)}));
+      end
+      push_blocks(hit_blocks);
+      wait_drained();
+      warm_pool = hit_blocks;
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        blocks.push_back(fresh_block({4'd5, 6'(20 + i)}));
+        burst[blocks[i]] = 1'b1;
+        batch.push_back(make_quad(blocks[i]));
+      end
+      while (batch.size() < BATCH_QUADS) begin
+        batch.push_back(make_quad(pick(hit_blocks)));
+      end
+      batch.shuffle();
+      batch[BATCH_QUADS - 1].end_of_batch = 1'b1;
+
+      scoreboard.clear_records();
+      scoreboard.recording = 1'b1;
+      responses = l1.response_count;
+      push_batch(batch);
+      start_feeder(STYLE_HITS);
+      wait (l1.response_count > responses);
+      first_response = scoreboard.cycle;
+      wait (l1.response_count == responses + LINE_BUFFERS);
+      wait_cycles(FILL_CYCLES + 8);
+      @(negedge gpu_clk);
+      stop_feeder();
+      foreach (scoreboard.return_records[i]) begin
+        if (burst.exists(scoreboard.return_records[i].address)) begin
+          bench_fail("a quad of the burst returned before its lines were all decoded, so a line may have been written");
+        end
+      end
+      if (scoreboard.cycle - first_response >= HOLD_AGE) begin
+        bench_fail($sformatf("lines decoded %0d cycles after the first response, past the hold age",
+                             scoreboard.cycle - first_response));
+      end
+
+      // hits stop with the batch on the port left open
+      if (round == 1) begin
+        test_mode = 1'b1;
+        if (quad_valid) begin
+          send_queue = send_queue[0:0];
+        end else begin
+          send_queue.delete();
+        end
+        checked = scoreboard.return_records.size();
+        returned = 1'b0;
+        while (!returned) begin
+          @(negedge gpu_clk);
+          for (; checked < scoreboard.return_records.size(); checked++) begin
+            returned = returned || burst.exists(scoreboard.return_records[checked].address);
+          end
+        end
+      end
+      scoreboard.recording = 1'b0;
+
+      // the quad on the port stays offered across the reset, ahead of the new blocks
+      gpu_rst_n = 1'b0;
+      if (quad_valid) begin
+        send_queue = send_queue[0:0];
+      end else begin
+        send_queue.delete();
+      end
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        block = fresh_block({4'd6, 6'((i < 16) ? 35 - i : 55 - i)});
+        push_blocks('{block, block});
+      end
+      #(period_ns);
+      gpu_rst_n = 1'b1;
+      wait_cycles(4);
+      test_mode = 1'b0;
+      wait_drained();
+    end
+
     step("fabric reset alone, traffic running");
     start_feeder(STYLE_RANDOM);
     wait_cycles(300);
