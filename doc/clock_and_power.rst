@@ -70,9 +70,9 @@ Results
 ~~~~~~~
 
 The figures come from the sign-off run on the routed block, with parasitics
-extracted by the sign-off's own rules (the sign-off run of commit e768a31 in the
-run records, Sign-off run with the tag rules), and the tree sizes from the layout
-run of commit 2c95cbc. The SRAM arrivals and hold slacks rest on the macros' typical view, so
+extracted by the sign-off's own rules (the sign-off run of commit b143c70 in the
+run records, Decoder at one block per cycle, narrow writes, and the sign-off run
+with them), and the tree sizes from the clock tree stage of the same run. The SRAM arrivals and hold slacks rest on the macros' typical view, so
 they are estimates.
 
 .. list-table:: ``gpu_clk`` at the port registers (4,940)
@@ -83,13 +83,13 @@ they are estimates.
      - TT
      - FF
    * - Mean arrival
-     - 294 ps
-     - 223 ps
-     - 181 ps
+     - 297 ps
+     - 225 ps
+     - 183 ps
    * - Port skew, largest distance from the mean
-     - 34.4 ps
-     - 28.2 ps
-     - 24.7 ps
+     - 13.6 ps
+     - 9.9 ps
+     - 8.8 ps
 
 .. list-table:: Sign-off figures of both trees
    :header-rows: 1
@@ -97,15 +97,15 @@ they are estimates.
    * - Figure
      - Value
    * - Register skew, ``gpu_clk``
-     - 62.8 ps
+     - 32.8 ps
    * - Largest clock slew at a register, TT
-     - 46.4 ps (limit 60 ps)
+     - 42.0 ps (limit 60 ps)
    * - Worst setup slack, ``func`` at SS
-     - +39.0 ps
+     - +38.2 ps
    * - Worst hold slack, FF
-     - +6.3 ps
+     - +9.8 ps
    * - ``fabric_clk`` port skew at SS
-     - 0.7 ps
+     - 0.4 ps
 
 .. list-table:: Tree size
    :header-rows: 1
@@ -113,18 +113,15 @@ they are estimates.
    * - Clock
      - Sinks
      - Buffers
-     - Levels
      - Skew at the tree stage
    * - ``gpu_clk``
-     - 24,878
-     - 1,117 and 10 for the SRAMs
-     - 7
-     - 18.1 ps
+     - 25,150
+     - 1,119
+     - 11.9 ps
    * - ``fabric_clk``
-     - 130
-     - 15
-     - 2
-     - 0.7 ps
+     - 132
+     - 11
+     - 0.6 ps
 
 Latencies include the 5% derate (late at SS, early at FF). Timing repair after the
 tree aims at 10 ps of setup margin and 10 ps of hold margin at both corners. The

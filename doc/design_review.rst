@@ -10,8 +10,10 @@ free slot), which had only the requirements and the changed sections. R-16 was
 found by a bench run after the RTL freeze, and R-17 to R-19 come from a review of
 its fix and of the new Resets paragraphs in the same way. R-20 and R-21 were
 found by reading the interface against the control and status crossing, R-22
-by runs of the workload order at other seeds than the bench's, and R-23 while the
-bench's kept-buffer rounds were built.
+by runs of the workload order at other seeds than the bench's, R-23 while the
+bench's kept-buffer rounds were built, R-24 by reading the register file against
+the data bus rules of AHB-Lite, and R-25 by working the Resets paragraphs at clock
+ratios other than the rated one.
 
 .. list-table::
    :header-rows: 1
@@ -199,33 +201,37 @@ bench's kept-buffer rounds were built.
      - The interface's Resets section says that INVALIDATE may read 1 from the fall of ``gpu_rst_n`` when no invalidate is pending, and that every read whose address phase ends more than 3F + 4G (11.5 ns) after the block leaves reset returns 0, up to W + F of the next write of 1. The RTL was not changed.
      - bench run ``test=resets`` (24 resets of 1 to 8 cycles, with and without traffic, after an even or odd number of invalidates, with one pending at the fall or not, INVALIDATE read at every fabric edge; smallest margin 4.078 ns)
    * - R-22
-     - The workload order drawn from other seeds than the bench's: at the specified measure (8,192 cycles after 4,096 of warm-up) seeds 8, 30, 45, 57, 67, 96 and 99 of 1 to 100 give 999 quads per 1,000 cycles in Verilator (8,186 or 8,187 quads out), and seeds 32, 57, 61, 86 and 92 in the project's simulator. The unequal tiles give 999 at seeds 8 and 30 of 1 to 40 in Verilator and at seed 32 in the project's simulator, with the workload's counts at the same seeds window for window. In those windows five to seven free slots find no ready quad, because every waiting quad's line is still in flight, and each such slot leaves the wait list one quad deeper. The list holds 45 to 49 entries at the end of the window and grows by a few more over millions of cycles, against the 43 of the cycle model, and the specification's statement that the one free slot without a replay falls in the warm-up does not hold for the RTL.
+     - The workload order drawn from other seeds than the bench's: at the specified measure (8,192 cycles after 4,096 of warm-up) seeds 8, 30, 45, 57, 67, 96 and 99 of 1 to 100 gave 8,186 or 8,187 quads out in Verilator, and the bench's own seed 8,191, which the rate passed only because it was rounded to the nearest whole quad per 1,000 cycles. At each lost slot every waiting quad's line was still in flight, with two or three L1 responses queued for the decoder: at one new block per two quads the decoder at two cycles a block ran at full load, so a late response delayed every later line for good.
      - serious
-     - None yet. The Throughput section of the specification records the finding. The RTL, the measure and the bench's seed were not changed.
-     - open: ``test=workload`` with ``+seed=N`` (for instance ``make bench-run BENCH_ARGS="+test=workload +seed=57"``), which fails its rate check. With ``+windows=N`` the same run measures the windows after the specified one, and in 1,000 such windows in each of six runs every window returned at least 8,190 quads (run record Later windows of the workload at other seeds)
+     - The decoder takes a block every cycle and writes a whole line at once, and the drain is no longer held when every line buffer holds an unwritten line, since with the faster decoder that hold only cost input cycles in the clustered order (Throughput, Cache protocol). Each rate is rounded down, so 1,000 means a quad in and out in every cycle of the window.
+     - bench runs ``test=workload``, ``test=batches`` and ``test=orders`` (every order at the bound returns a quad in every cycle of its window at seed 1, and in Verilator the workload at seeds 1 to 100, the unequal tiles at 1 to 40 and the other orders at 1 to 20)
    * - R-23
      - A round of the bench in which the second free slot replays the first quad of block 6 and writes its line: the choice of the next replay from a buffer, made in that same cycle, takes the first quad of block 7, whose line is unwritten, and keeps it, so the third slot replays it ahead of the second quad of block 6, although that quad reads a line written a slot earlier. The rule that quads whose line is written go first named no time of choice.
      - minor
      - The specification's Cache protocol section says that the next replay from a buffer is chosen a cycle ahead, in the cycle of the previous replay, keeps its place until it replays or loses its buffer, and counts a line written in that cycle from the next choice. The RTL was not changed. The pipeline model already chooses its candidates a cycle ahead and keeps them while they can replay (Protocol models), and was not run again.
      - bench run ``test=directed`` (the kept-buffer rounds, whose checks rest on a line written a slot before the choice that they decide)
+   * - R-24
+     - A byte write of 0x01 to address 0x01 with byte lane 0 undriven and holding 0x02: CONTROL read 0x2, because the register file took both enables from data bits 1:0 whatever the size and address, and a byte write at 0x05 to 0x07 or a halfword write at 0x06 started an invalidate whenever bit 0 of the undriven lane was 1. The forwarding of a write to a read in its data phase did the same.
+     - serious
+     - The register file registers in the address phase whether byte lane 0 is active and writes and forwards the CONTROL and INVALIDATE fields only then; any write still clears a counter (Interface, Control and status registers).
+     - bench run ``test=registers`` (byte writes at 0x00 to 0x07 and halfword writes at 0x00 to 0x06, with the undriven lanes holding values that would change every field)
+   * - R-25
+     - ``gpu_clk`` at 3.0 ns and ``fabric_clk`` at 2.6 ns, a write to DECODE_COUNT with ``fabric_rst_n`` falling 1.7 ns after W + F: the clear request toggle changes at W + F and the synchronous fabric reset returns it at the next ``fabric_clk`` edge, before any ``gpu_clk`` edge sees it, so the count is not cleared, although the interface said that a write is carried out whenever the reset pin is still high at W + F.
+     - minor
+     - The interface's Resets section names both conditions (still high at W + F with ``gpu_clk`` at least twice as fast as ``fabric_clk``, or still high at W + F + 2G). The RTL was not changed.
+     - not simulated at that ratio; the bench's reset trials run at the rated clocks
 
 Known weaknesses of the verification
 ------------------------------------
 
 These were found by reasoning or by the mutant runs and are not closed by a test.
 
-- The rate goal is met by the bench's seed of each order, not by every seed of the
-  same order (R-22). With ``+windows=1001`` the workload run measures 1,000 windows
-  of 8,192 cycles after the specified one. At seeds 8, 30 and 57 in Verilator and
-  32 and 57 in the project's simulator, every later window returned 8,191 or 8,192
-  quads, and at the bench's seed at least 8,190. The quads inside the block grew by
-  three to nine over those 8.2 million cycles, and by one or two more over the next
-  73.7 million in the same six runs (``+windows=10001``). The block therefore loses most of
-  its slots in the warm-up and then keeps one quad per cycle, but the specified
-  measure does not separate the two, and nothing bounds the wait list's slow growth
-  before it reaches 64 entries. The unequal tiles repeat the workload's counts
-  window for window at every seed compared, so their rate adds no evidence of its
-  own.
+- The rate goal rests on the seeds run: the bench's seed of each order, and in
+  Verilator 100 seeds of the workload, 40 of the unequal tiles and 20 of the
+  other orders (R-22). No bound shows that a later window or another seed never
+  loses a slot, since the decoder's headroom removes the cause found, not every
+  conceivable one. The unequal tiles repeat the workload's counts window for
+  window, so their rate adds little evidence of its own.
 - The INVALIDATE step of ``test=resets`` also fails when no trial reads 1 after
   the reset pin rises, so that its bound is known to be reached. The interface
   only allows that read, so an RTL without the extra invalidate would fail the
@@ -239,40 +245,43 @@ These were found by reasoning or by the mutant runs and are not closed by a test
   at latencies of 9 to 15 and 18 to 19 cycles when they were written. No port
   shows that the case was reached, so an RTL change of that order could leave the
   rounds passing without testing it.
-- Two of the 30 mutants of the sign-off's draw survive the bench (93.3%, in the
-  sign-off run of commit 3526d77). A lost reset of
-  a set's round-robin pointer is unobservable, because the pointer is written
-  whenever a way of its set becomes valid, before it is read. The other lets
-  wait-list entry 26 ignore the pointer of the line store replay choice, so that
-  entry replays first among quads that read the line store, an order that the
-  specification leaves free. The mutant design of the sign-off run of commit
-  fe55412 was built with a copy of the bench whose scoreboard printed each
-  return's cycle and tag, and the twelve runs were compared with and without each
-  survivor of that run: the entry-26 mutant changed the order of returns in
-  ``test=random`` (both seeds), ``test=starvation`` and ``test=resets``, and the
-  reset mutant changed nothing; no check failed and no figure changed. Three more
-  survivors of that run change the flag that says whether waiting quads still
-  read a line buffer, for buffer 19 with entries 30 and 48 and for buffer 6 with
-  entry 55. They changed the order of returns in six, none and one of the twelve
-  runs, and no figure, until the kept-buffer rounds of ``test=directed`` (below)
-  caught all three. A survivor of an earlier draw, the written-first priority of
-  one entry, made a quad of the recent order wait until its tag came round, and
-  ``test=orders`` catches it.
+- Three of the 30 mutants of the sign-off's draw survive the bench (90%, in the
+  sign-off run of commit b143c70). A lost reset of a set's round-robin pointer is
+  unobservable, because the pointer is written whenever a way of its set becomes
+  valid, before it is read. Another lets wait-list entry 26 ignore the pointer of
+  the line store replay choice, so that entry replays first among quads that read
+  the line store, an order that the specification leaves free; with a copy of the
+  bench that printed every return, it changed only the order of returns. The
+  third keeps the line buffer states across a ``gpu_clk`` reset. A copy of the line
+  fill without that reset fails ``test=resets`` in Verilator twice over (a watchdog
+  in an earlier step, and a wrong texel in the step that resets with unwritten
+  lines in the buffers and then reuses their lines), but the mutant check's own
+  build of the change passed the bench, and why was not found.
+- The hit latency assertion of the replay counts a hit that was in its stages at
+  a one-edge reset in test mode, because the stage register of the hit flag has
+  no reset. The design drops that quad correctly; only the assertion fires. The
+  bench's one-edge reset with unwritten lines stops the hits before its reset to
+  stay clear of it.
+- The step label "sizes that act as words" in ``test=registers`` is true now only
+  of writes at offset 0.
 - The kept-buffer rounds of ``test=directed`` reach their case only through the
   present choices of the design: a new block takes the lowest-numbered free
-  buffer, the first quad to become ready is the first chosen, and the waits of 10
-  and 33 cycles before the rounds place the replay pointer so that the second and
-  third free slots replay two different blocks of two quads (in the second round
-  blocks 6 and 7, with the second quad of block 6 in wait-list entry 55, the
-  first round leaving the second quad of block 18 in entry 48). Their guards fail
-  the run when the port shows that the case was not reached: of the waits tried,
-  10 and 12 cycles reached the first round's case and 0, 4 to 9, 11 and 13 failed
-  its guards, and only 33 of 31 to 35 reached the second's; four other schedules
-  of the slots and the L1 answers, and a first new block answered late, failed
-  them too. An RTL change of these choices therefore fails the rounds rather than
-  passing them untested, and would need new waits, not a new check.
-  The guard on fewer than four returns was not seen to fail. The rounds check one
-  consequence of the buffer choice at the port, not the choice itself.
+  buffer, the first quad to become ready is the first chosen, and the waits of 31
+  and 54 cycles before the rounds place the replay pointer, which steps in every
+  cycle without a chosen quad, so that the second and third free slots replay two
+  different blocks of two quads (in the second round blocks 6 and 7). Their guards
+  fail the run when the port shows that the case was not reached: with the
+  one-block-per-cycle decoder every odd wait from 31 to 63 (and 0 and 1) reaches
+  the first round's case and the even waits from 2 to 30 fail its guards, and only
+  54 of 0 to 63 reaches the second's; the waits of the slower decoder (10 and 33),
+  late answers at 200 and 215 cycles, a fourth single quad in a ninth batch and a
+  second late answer at 300 cycles fail them too. An RTL change of these choices
+  or of the decode timing therefore fails the rounds rather than passing them
+  untested, and needs new waits, not a new check. The guards on the first return
+  and on fewer than four returns were not seen to fail. The rounds check one
+  consequence of the buffer choice at the port, not the choice itself: a wrong
+  reader flag of the third slot's block (buffer 2, entry 16) only lets a late
+  block take that buffer, and the watched quad still returns next.
 - The sign-off run of commit e768a31 drew the same five survivors over all
   modules. In control logic it found one more, the tag age hold's flag stuck at
   0, which the sparse-slot step now catches through the hold's bound in accepted

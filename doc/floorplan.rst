@@ -318,7 +318,7 @@ Measured
 ~~~~~~~~
 
 The sign-off's static drop check ran on the routed block in the sign-off run of
-commit e768a31, at the typical corner (102.6 mW at 0.7 V), fed at the points that
+commit b143c70, at the typical corner (102.4 mW at 0.7 V), fed at the points that
 ``scripts/power_sources.py`` writes from the routed DEF, 630 for each rail. The
 limit is 3% (21 mV). The worst and average drops below are from that run. The
 rows for the worst standard cell and the macro pins are from the earlier block of
@@ -333,10 +333,10 @@ same to within 0.01 mV.
      - VSS
    * - Worst drop, at tag macro 3
      - 6.99 mV (1.00%)
-     - 6.92 mV (0.99%)
+     - 6.93 mV (0.99%)
    * - Average drop reported by the analysis
-     - 1.34 mV
-     - 1.34 mV
+     - 1.33 mV
+     - 1.33 mV
    * - Worst standard cell
      - 4.3 mV
      - 4.3 mV

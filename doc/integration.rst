@@ -63,7 +63,7 @@ every group they cross. The block's grid estimate assumes that the M8 straps of 
 net cross at least every 20 um, and the block is signed off for static IR drop with
 its feed points where M8 would cross. The block's own limit is 3% of the supply,
 measured from those points, so the drop of the top's grid down to M8 adds to it
-and must fit what remains of the chip's budget. The sign-off run of commit e768a31
+and must fit what remains of the chip's budget. The sign-off run of commit b143c70
 measured 1.00% on VDD and 0.99% on VSS inside the block. The SRAM power used at sign-off is
 1.6 mW for each 256x128 macro, 0.9 mW for each 128x64 register file and 0.3 mW for
 each 64x28 macro, which are estimates.
@@ -75,10 +75,10 @@ Clocks and resets
 The block builds its own clock trees from the pins, so the top should balance its
 ``gpu_clk`` arrival at the pin against the insertion delay in the block's Liberty
 view. Port budgets count from the mean clock arrival at the port registers, which
-the sign-off run of commit e768a31 measured at 294 ps (SS), 223 ps (TT) and
-181 ps (FF) for ``gpu_clk`` and 68, 51 and 42 ps for ``fabric_clk``.
+the sign-off run of commit b143c70 measured at 297 ps (SS), 225 ps (TT) and
+183 ps (FF) for ``gpu_clk`` and 72, 54 and 43 ps for ``fabric_clk``.
 
-Hold inside the block had 6.3 ps of slack at FF after the 8 ps uncertainty in the
+Hold inside the block had 9.8 ps of slack at FF after the 8 ps uncertainty in the
 same run. A top that times the block flat, with its own clock tree in front of
 the pins, can read hold inside the block a few picoseconds worse than the block
 alone, so the top should check hold into the block's registers at FF in a flat

@@ -26,3 +26,4 @@ signoff_d9ee917,d9ee917,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run f
 signoff_8053cfc,8053cfc,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run from a clean clone on a rebuilt machine with the later-window bench; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 100%; layout figures equal to those of e768a31
 signoff_fe55412,fe55412,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run with the bench that drops its L1 request logs in later windows; SIGNOFF OPEN with 27 passed; open: mutants 83.3% (25 of 30); control 100%; layout figures equal to those of e768a31
 signoff_3526d77,3526d77,signoff,32,126371,39.0,0,6.3,17,0,19420.3,sign-off run with the kept-buffer rounds in test=directed; SIGNOFF PASS with 28 passed; mutants 93.3% (28 of 30); control 100%; layout figures equal to those of e768a31
+signoff_b143c70,b143c70,signoff,32,129190,38.2,0,9.8,,0,19743.9,sign-off run from a clean clone with the one-block-per-cycle decoder, no buffers-full hold and register writes by byte lane; SIGNOFF PASS with 28 passed; mutants 90% (27 of 30); control 100%; starting utilization 53.10% in the frozen outline
